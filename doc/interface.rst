@@ -488,7 +488,8 @@ runs a pass that it accepted before an APB reset. ``CORE_RESET`` is set while
 the core is in reset, as seen through a synchronizer. ``LAST_CMD`` is the
 code of the last accepted command. ``DROPPED`` and ``STALLS`` are copied from
 the core when a deposit pass finishes and hold until the next deposit pass
-finishes. Both count up to 2^32 - 1 and stop there.
+finishes. Both count up to 2^32 - 1 and stop there. A deposit pass stopped by a core
+reset does not change them.
 
 Error responses
 ---------------

@@ -1,0 +1,206 @@
+===========================
+Orizaba-PMD design review
+===========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+budgets across boundaries and corners, clocks, power and the design's own
+hazards. Only faults that could be shown with a failing case were kept. The
+plan was then fixed. Rows 1 to 11 come from that review. Rows 12 to 15 are
+further cases held against the plan, and rows 16 to 20 were found while the
+specification was written.
+
+Coverage names the bench test or the run that must show each fix. None of
+them has run yet, so no row is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With quantity-major lanes the last corner group of a cell moves at
+       t + 3 and eight beats at one every second cycle leave until t + 18,
+       so the window change at t + 16 finds corners 6 and 7 still in the
+       shadow. Every cell stalls and the block reaches 1,680 to 1,880
+       particles per 1,000 cycles instead of 2,000.
+     - serious
+     - Corner-major lanes, merge reading and writing in alternate cycles with
+       the add between the SRAM's read and write data, two-beat flush buffer.
+       The bank's 100% occupancy at four particles a cell is stated.
+     - ``workload`` (goal ``deposit_rate`` at least 1.0, ``STALLS`` zero)
+   * - 2
+     - The throughput window of 4,096 cycles is longer than a whole deposit
+       at four particles a cell (4,704 records, 2,352 cycles), so the figure
+       stays near 1,750 however good the hardware.
+     - serious
+     - A window of 2,048 cycles inside one deposit, from 64 cycles after its
+       first record.
+     - ``workload`` (``FIGURE`` lines read by the goal)
+   * - 3
+     - A weight of 1.0 (0x8000) read by a signed 16 x 16 multiplier is -1.0,
+       so a particle at offsets (0, 0, 0) deposits -q at corner 0 in all four
+       fields.
+     - serious
+     - Unsigned weights, zero-extended to 17 bits, times signed 16 bits.
+     - ``directed``
+   * - 4
+     - The readout cleared only the 147 owned words. The ghost words kept
+       the step's totals and the next ghost sum added them again.
+     - serious
+     - The readout clears all 256 words of every brick bank.
+     - ``two_steps``
+   * - 5
+     - Sorting by cell alone does not interleave bricks. A brick-sorted
+       stream keeps one tile busy (about 250 per 1,000 cycles), and a pair
+       can carry two records for one tile.
+     - serious
+     - The interface obliges the sender to local cell-major, brick-minor
+       order. A tile queue takes two records a cycle.
+     - ``workload``, ``brick_sorted`` (model's result at a lower rate, with
+       pairs for one brick)
+   * - 6
+     - The core read the configuration as static. An APB reset in
+       mid-readout changes the residual shift between nodes.
+     - serious
+     - The core copies the configuration when it accepts a command, and the
+       crossing is qualified by the request.
+     - ``apb_reset`` (reset in mid-readout after the copy)
+   * - 7
+     - An IR split of 1% tile and 2% top leaves the top too little. The bank
+       band draws 56 mW in about 250 x 84 um (2.7 W/mm²), and a kit case at
+       1.6 W/mm² with bumps 50 um apart read 1.3 to 2.7%.
+     - serious
+     - 0.5% tile and 2.5% top, fed at pad-sized areas at the bump pitch,
+       with a mesh denser than the stock grid.
+     - sign-off IR at tile and top, first full pass
+   * - 8
+     - The residual wrapped at 32 bits before the shift. Jx of -0x60000000
+       and +0x60000000 at adjacent nodes gives -2^30 instead of +3·2^30, and
+       a residual of -2^31 has no signed magnitude.
+     - minor
+     - 35-bit divergence, 33-bit charge difference, saturation to 32 bits,
+       unsigned magnitude for the maximum.
+     - ``directed``
+   * - 9
+     - The field bus valid was under the core reset, but the bus has no
+       ready, so words arriving during a core reset were lost.
+     - minor
+     - No reset in the field bus, valid included.
+     - ``core_reset``, with the bench's field bus monitor running through
+       the reset
+   * - 10
+     - Top flops stitched ahead of the tile chains mixed APB and core flops,
+       a hold path between unrelated trees in shift.
+     - minor
+     - Chains never mix clock domains, and the APB flops have a chain of
+       their own.
+     - scan shift simulation, sign-off timing in ``shift``
+   * - 11
+     - The kit's SRAM models OR a write into the stored word, so init, clear
+       and read-modify-write are wrong in simulation.
+     - minor
+     - Overwriting models of the project's own under the macros' names.
+     - ``passes``, ``two_steps``, ``apb`` (init after a step)
+   * - 12
+     - Two deposits before a readout counted boundary nodes twice. Ghost fill
+       after the first deposit left a copy of brick b ^ 1's node (0, y, z) in
+       ghost (7, y, z) of brick b, and the second ghost sum added it into
+       (0, y, z) again, because only readout or init cleared ghosts.
+     - serious
+     - The ghost sum clears each ghost word once it has read it, and the
+       ghost fill moves to the start of the readout.
+     - ``passes`` (three deposits and one readout against one joined pass)
+   * - 13
+     - A reset of one domain could replay a command or start one never
+       asked for. A level request left high across a core reset looks new
+       after it, and a toggle request leaves the sides unequal after an odd
+       count when only one side is reset.
+     - serious
+     - Each reset is synchronized into the other domain. An outstanding
+       request is cancelled, an accepted pass never by an APB reset. The
+       core accepts a command only after it has seen the request low. The
+       minimum reset lengths cover the exchange.
+     - ``reset_sweep`` (each reset and both at minimum length, in each cycle
+       of a command transfer), ``reset_random``, ``core_reset``
+   * - 14
+     - A ``STATUS`` read directly after a start command could still show
+       idle, because ``BUSY`` came back from the core through a
+       synchronizer.
+     - minor
+     - ``BUSY`` is set in the APB domain with the accepted write and cleared
+       only on completion or core reset. A start while busy gets
+       ``PSLVERR``.
+     - ``apb``, and the ``STATUS`` read after every start in the bench
+   * - 15
+     - The top's IR analysis had no load for the eight tiles, so the top
+       mesh under the tiles would go unchecked.
+     - serious
+     - Each tile's power on the sustained workload is drawn at its M5 supply
+       pins in the top's analysis, budgeted at 10 mW until measured. The
+       top's report must list eight nonzero tile loads.
+     - sign-off IR at the top, first full pass
+   * - 16
+     - Synchronizers cleared by their own domain's reset lose the other
+       side's state. A deposit is written at pclk edge P0, ``presetn`` falls
+       just after, and the core takes the request before the APB reset
+       clears it at P2. A reset acknowledge synchronizer then reads low for
+       two pclk cycles after release, so ``STATUS`` shows idle while the
+       deposit runs, and a start written then is matched to the old
+       acknowledge and never runs. In the core, a request synchronizer reset
+       to zero counts as seen low, so a request still high is taken again.
+     - serious
+     - Data synchronizers in both directions carry no reset. The APB reset
+       lasts longer than their two stages.
+     - ``apb_reset`` (access in the first cycle after the reset),
+       ``reset_sweep``
+   * - 17
+     - With a synchronous reset through a synchronizer and two registers,
+       ``part_ready`` stays high for up to three core edges after ``rst_n``
+       falls, and a pair offered then is taken by a feeder in reset. Likewise
+       for ``apb_pready``. A port gated by the synchronizer alone reopens one
+       edge before the logic leaves reset.
+     - minor
+     - Handshake outputs are gated by the synchronizer's output and by the
+       last register of the distribution. The reset paths to them have a
+       max-delay constraint.
+     - ``core_reset`` (pair offered through reset and release),
+       ``apb_reset`` (access held through the reset)
+   * - 18
+     - The last pair holds one record, for brick 5 at cell (6, 6, 2). Once it
+       has been sent the feeder is idle, while the record is still in the
+       link register and tile 5 and merge 5 still report idle. The ghost sum
+       starts, clears the ghosts of bank 5, and the late flush then adds
+       ghost corners that never reach bricks 4, 7 and 1, on a bank port
+       that the ghost sum is using.
+     - serious
+     - The ghost sum starts only after every ``tile_idle`` and
+       ``merge_idle`` has been high for 16 cycles in a row. The flush link
+       has no register between the tile and the merge.
+     - ``passes`` (last pairs with one record and with none)
+   * - 19
+     - A deposit finishes with ``DROPPED`` at 5. The next deposit is stopped
+       by a core reset after 3 drops. The acknowledge falls, the APB side
+       copies the core's counts, and ``DROPPED`` reads 3 or 0 though no
+       deposit has finished since.
+     - minor
+     - The counts are copied on the acknowledge's fall only if the core reset
+       is not seen in the same cycle. The reset's indication rises at once and
+       the acknowledge falls three core edges later, so the order holds
+       through the synchronizers.
+     - ``core_reset``, which must also read ``DROPPED`` and ``STALLS`` after
+       a deposit cut by a reset (not yet in the bench)
+   * - 20
+     - The queue depth of eight was fixed before the credit loop was timed.
+       Under the sender's order a tile's four credits of one frame must be
+       back before the frame after next, so full rate holds only for a round
+       trip of up to about 19 cycles. No failing case in the design as
+       specified, whose loop takes a few cycles.
+     - weakness
+     - None needed. The limit is stated in the specification so that the
+       loop does not grow unnoticed.
+     - ``workload``

@@ -1,0 +1,857 @@
+==========================
+Orizaba-PMD specification
+==========================
+
+Orizaba-PMD deposits the charge and current of particles, sorted by cell,
+onto the grid of one compute cluster. Eight copies of one hardened tile
+(``pmd_tile``) form the cloud-in-cell weights and accumulate one cell at a
+time in flops. The top (``pmd_top``) merges each finished cell into eight
+SRAM brick banks, adds the ghost planes into the neighbouring bricks, checks
+continuity against the previous step's charge, held in eight more banks, and
+streams the grid out. A 256-bit field bus from the mesh solver to the
+particle pusher crosses the block. The design is implemented in ASAP7 at
+1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with about 234,000 placed cells.
+
+Ports, formats, arithmetic, registers and the visible effect of each reset
+are given in *Orizaba-PMD interface* and are not repeated here. Every figure
+below that depends on synthesis or placement is an estimate until the run
+named in `Budgets`_ has produced it.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+   * - tile, hardened
+     - ``pmd_tile``
+     - ``u_tile0`` to ``u_tile7``
+     - 27,000 each
+   * - top
+     - ``pmd_top``
+     - one
+     - 18,000 own, 234,000 with the tiles
+
+Tile ``t`` owns brick ``t`` and feeds merge ``t``, which owns brick bank
+``t``. Every unit is one module in one file. SRAMs, clock gates and
+synchronizers are used only through ``pmd_sram_brick``, ``pmd_sram_prev``,
+``pmd_clock_gate`` and ``pmd_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``pmd_tile_queue``
+     - tile
+     - eight-record queue, two writes a cycle, credit return
+   * - ``pmd_weight``
+     - tile
+     - corner weights, rounded once to 15 fraction bits
+   * - ``pmd_charge_velocity``
+     - tile
+     - q·vx, q·vy, q·vz, rounded and saturated to 16 bits
+   * - ``pmd_deposit_lane``
+     - tile
+     - one 17 x 16 multiplier and its accumulators (``DEPOSIT_LANES`` of them)
+   * - ``pmd_window``
+     - tile
+     - window and shadow accumulators, window change, stall
+   * - ``pmd_flush``
+     - tile
+     - shadow to beats with node address, two-beat output buffer
+   * - ``pmd_feeder``
+     - top
+     - pair queue, ghost-plane drop and count, steering by brick, tile credits
+   * - ``pmd_merge``
+     - top
+     - read-modify-write of flush and ghost beats into its brick bank (eight)
+   * - ``pmd_grid_sequencer``
+     - top
+     - init, ghost sum, and the ghost fill at the start of a readout
+   * - ``pmd_readout``
+     - top
+     - residuals, per-brick sum and maximum, readout link, previous-charge
+       copy, clear
+   * - ``pmd_apb_regs``
+     - top
+     - APB registers and the APB side of the command handshake
+   * - ``pmd_pass_control``
+     - top
+     - core side of the handshake, pass sequencing, stall count
+   * - ``pmd_field_bus``
+     - top
+     - 256-bit pipeline of two stages, no reset
+
+Data flow
+=========
+
+Pairs of records enter the feeder, which drops records in ghost planes,
+counts them, and steers each remaining record to the tile of its brick over a
+two-record link. A tile turns each record into eight corner weights and three
+charge-velocity products, then multiplies and adds 32 products (eight corners
+of rho, Jx, Jy and Jz) into a window of 32 accumulators. When the cell
+changes, the window's contents move to a shadow copy and leave the tile as
+eight beats, one per corner, each a grid word with its node address. Merge
+``t`` adds each beat of tile ``t`` into brick bank ``t``.
+
+After the last pair and the last flush the grid sequencer runs the ghost
+sum. A readout pass first has the sequencer fill the ghost nodes that the
+residual needs, then streams grid words and residual sums on the readout
+link, copies rho to the previous-charge banks and clears the brick banks.
+Passes are started from APB. The field bus shares only the clock with the
+rest.
+
+Tile
+====
+
+Queue and credits
+-----------------
+
+The queue holds eight records, takes up to two a cycle and returns a credit
+(``rec_credit``) for each entry read out. Under the sender's order of
+*Orizaba-PMD interface* (Sender's order) a tile receives the four records of
+a cell in two cycles out of every 16, and reads one every four cycles. Eight
+credits hold two such frames, so a frame can be sent while the previous one
+is still outstanding, as long as the frame before that has returned all its
+credits. At four particles a cell the last record of a frame leaves the
+queue about 13 cycles after it arrived, and the frame after next arrives 32
+cycles after that frame, so the link keeps full rate for a credit round trip
+(feeder register, queue, credit flop, feeder counter) of up to about 19
+cycles. The loop as designed takes a few.
+
+Weights and products
+--------------------
+
+The weight stage works one corner group at a time, in step with the lanes.
+With eight lanes a group is the corner pair ``2k`` and ``2k + 1``, which share
+dy and dz, so the stage forms the exact product wy·wz once and both x corners
+from it, then rounds each corner once. The charge-velocity stage forms the
+three products once per particle, before the particle's first lane cycle.
+Both stages are pipelined ahead of the lanes, and their latency does not
+affect the rate.
+
+Deposit lanes
+-------------
+
+A tile has ``DEPOSIT_LANES`` (D) lanes and takes one particle every 32/D
+cycles. Lanes are corner-major. In cycle ``k`` of a particle, lane ``j`` adds
+quantity ``j mod 4`` (rho, Jx, Jy, Jz) of corner ``(D/4)·k + j div 4``. Each
+lane therefore owns 32/D window accumulators and as many shadow
+accumulators. Corner group ``k`` (D/4 corners) is complete after cycle ``k``
+of the cell's last particle.
+
+The lane's product (17-bit unsigned weight times signed 16-bit value) is
+registered. Each accumulator has its own 32-bit adder, so the accumulator
+loop is exactly one add and one two-way select (add, or restart from the
+product) in one cycle. The window-change and stall selects reach all 1,024
+window bits, so they are registered and replicated in every lane.
+
+Window, shadow and flush
+------------------------
+
+The window holds the current cell. When a particle of another cell reaches
+the lanes, each corner group moves to its shadow slot in the cycle that its
+first new product arrives, and its accumulators restart from that product. The
+groups therefore leave one per cycle, in the same order as they fill. A
+group that held no cell (the first cell of a pass) moves nothing.
+
+The flush unit reads the shadow in corner order, one corner per cycle, into a
+two-beat buffer that drives ``flush_valid``, ``flush_node`` and
+``flush_data`` from flops. A beat can enter the buffer in the cycle after its
+group moved, and a shadow slot is free once all its corners are in the
+buffer. The merge takes a beat at most every second cycle, and the second
+buffer entry lets the shadow keep moving while the merge is busy. After
+``deposit_end``, once the queue and pipeline are empty, the window moves to
+the shadow as at a cell change and the last cell is flushed.
+
+Stall
+-----
+
+A group moves only into an empty shadow slot. The decision is made in the
+cycle before the move, from the slot's state as it will be in the cycle of
+the move, and registered, so the hold select in the accumulator loop comes
+from a flop. If the slot will still be full, the tile holds the product and
+everything behind it for that cycle and raises ``stall``. ``STALLS`` counts
+the cycles in which any tile stalls.
+
+Rate at four particles a cell
+-----------------------------
+
+At D = 8 a cell of four particles occupies the lanes for 16 cycles (t to
+t + 15). Its eight beats need 16 bank cycles, so the merge must be busy in
+every cycle. The table follows cell N from the first cycle of cell N + 1, in
+steady state. A move at cycle n takes effect at the end of cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - lanes (cell N + 1)
+     - shadow
+     - into the buffer
+     - merge
+   * - t + 16
+     - corners 0, 1
+     - pair 0 moves
+     -
+     - reads corner 7 of cell N - 1
+   * - t + 17
+     - corners 2, 3
+     - pair 1 moves
+     - corner 0
+     - writes
+   * - t + 18
+     - corners 4, 5
+     - pair 2 moves, pair 0 free
+     - corner 1
+     - reads corner 0
+   * - t + 19
+     - corners 6, 7
+     - pair 3 moves
+     - corner 2
+     - writes
+   * - t + 20
+     - corners 0, 1
+     - pair 1 free
+     - corner 3
+     - reads corner 1
+   * - t + 22
+     -
+     -
+     - corner 4
+     - reads corner 2
+   * - t + 24
+     -
+     - pair 2 free
+     - corner 5
+     - reads corner 3
+   * - t + 26
+     -
+     -
+     - corner 6
+     - reads corner 4
+   * - t + 28
+     -
+     - pair 3 free
+     - corner 7
+     - reads corner 5
+   * - t + 30
+     -
+     -
+     -
+     - reads corner 6
+   * - t + 32 to t + 35
+     - cell N + 2, corners 0 to 7
+     - pairs 0 to 3 move
+     -
+     - reads corner 7 at t + 32, corner 0 of N + 1 at t + 34
+
+The merge reads in even cycles and writes in odd ones without a gap, and each
+cell's beats follow the previous cell's directly. The shadow pairs are free
+at t + 18, t + 20, t + 24 and t + 28 and are needed again at t + 32 to
+t + 35, at least six cycles later. The pattern repeats every 16 cycles, so no
+stall occurs. A cell of five particles lasts 20 cycles, which leaves the
+merge 20% slack. A cell of three lasts 12 cycles against the merge's 16, so
+the tile stalls down to about three quarters of its rate. At D = 4 a cell of
+four particles lasts 32 cycles and the merge is half busy.
+
+Lane count
+----------
+
+``DEPOSIT_LANES`` must divide 32 and lie between 4 and 8, so it is 4 or 8.
+The planned value is 8, which gives two particles a cycle for the block. It is
+chosen at the first synthesis of the tile, which has not run yet, and stays 8
+unless the lanes or the accumulator loop miss 941 ps at SS or the tile
+exceeds its planned size. At 4 the block takes one particle a cycle and the tile loses
+four multipliers. The ``LANES`` register reports the value built.
+
+Top
+===
+
+Feeder
+------
+
+The feeder lands each pair in a queue of two pairs, so ``part_ready`` comes
+from a flop, and closes the link at once when ``rst_n`` is asserted. The
+pair at the head leaves only when each tile that it feeds holds a credit for
+each of its records, and its records then go to the tiles through one
+register. A record whose cell lies in a ghost plane is counted and not sent.
+After the pair flagged ``part_last`` the feeder sends ``deposit_end`` to every
+tile behind that tile's last record.
+
+Merge
+-----
+
+A merge reads its bank in the cycle that it takes a beat and writes in the
+next cycle, with the four 32-bit adds between the SRAM's read data and its
+write data. It therefore takes a beat every second cycle and needs neither
+a bubble nor forwarding, because the next read always follows the last write.
+The path from the macro's read data through the adders to its write data
+starts and ends at the same macro clock pin, so clock skew does not enter it.
+The merge also carries the ghost beats of the ghost sum, and drives
+``merge_idle`` when it holds no beat and no pending write.
+
+Passes and bank occupancy
+-------------------------
+
+Banks are single-port, so every cycle allows one read or one write. The table
+counts accesses for one brick bank (B) and one previous-charge bank (P).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass or phase
+     - accesses per bank
+     - cycles available
+     - occupancy
+   * - init
+     - B and P: 256 writes
+     - 256
+     - 100%
+   * - deposit, four particles a cell
+     - B: 16 per cell (8 reads, 8 writes)
+     - 16 per cell
+     - 100%
+   * - deposit, five particles a cell
+     - B: 16 per cell
+     - 20 per cell
+     - 80%
+   * - ghost sum
+     - B: 436 (x 128, y 112, z 196)
+     - about 445
+     - about 98%
+   * - ghost fill, start of readout
+     - B: 91 reads, 91 writes
+     - 273 (3 a node)
+     - 67%
+   * - readout stream
+     - B: 588 reads, 256 clears
+     - 1,176 (8 a node)
+     - 72%
+   * - readout stream
+     - P: 147 reads, 147 writes
+     - 1,176
+     - 25%
+
+Ghost sum
+---------
+
+The ghost sum runs by itself after a deposit, in the order x, y, z, so that
+contributions at edges and corners travel on through the later axes. For
+each ghost node every bank reads its own ghost word, writes zero to it, reads
+the owned word of its partner's matching ghost (brick ``b ^ 1``, ``b ^ 2`` or
+``b ^ 4``) and writes the sum. The partners exchange the same positions, so
+every bank does these four accesses for each of the 32, 28 and 49 ghost nodes
+of the three axes. Sources and targets of one axis never overlap, and a short
+drain separates the axes. Clearing each ghost word as it is read keeps a
+second deposit pass before the readout from adding it again.
+
+Readout
+-------
+
+A readout starts with the ghost fill, run by the grid sequencer. Every bank
+reads each owned node on a low face (21 in x, 21 in y, 49 in z) and its
+partner writes it into the matching ghost word.
+
+The stream then gives each owned node a window of eight steps in every brick
+bank, bank ``b`` lagging bank 0 by ``b`` steps, so that one bank reads its
+own word in each cycle and the words leave node-major and brick-minor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access in the window of node (x, y, z)
+   * - 0
+     - read (x, y, z + 1), the +z neighbour
+   * - 1
+     - read (x, y + 1, z), the +y neighbour
+   * - 2
+     - read (x + 1, y, z), the x ghost at x = 6
+   * - 3
+     - read (x, y, z), and rho_prev from the previous-charge bank
+   * - 4
+     - clear (x, y, z)
+   * - 5
+     - clear (7, y, z) at x = 6
+   * - 6
+     - clear (x, 7, z) at y = 6, or one of the 18 ghost words that no
+       residual reads, in windows with z = 0 and y below 3
+   * - 7
+     - clear (x, y, 3) at z = 2
+
+A word is cleared in its own window, after every read of it as a neighbour,
+because those reads fall in earlier windows. The window of (6, 6, 2) uses all
+eight steps. The previous-charge bank writes rho two cycles after its read and
+is next read eight steps later. A low ``rd_ready`` holds the schedule, and the
+eight residual words follow the last grid word.
+
+End of a deposit pass
+---------------------
+
+Pass control starts the ghost sum after the last pair has been taken and
+the feeder has sent every record, once every ``tile_idle`` and
+``merge_idle`` has been high for 16 cycles in a row. The wait is longer than
+a record's way from the feeder into a tile plus the registers on the idle
+flags, so a record still on its way cannot be mistaken for an idle tile. The
+flush link has no register between the tile's buffer and the merge, so a beat
+is always held by one of them.
+
+Field bus
+---------
+
+The field bus is two register stages per row. Bits 127:0 and the valid cross
+the north row, bits 255:128 the south row. Stage 1 sits in the row's first
+channel and stage 2 in its last channel. The data flops load only with a
+valid word, through one clock gate per row and stage, and the valid flops
+load every cycle. None has a reset, so the latency stays two cycles through
+a core reset. The bus must never gain a stage, because the pusher's schedule
+depends on it.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - wrapper
+   * - brick bank, 256 x 128
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - ``pmd_sram_brick``
+   * - previous charge, 256 x 32
+     - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - ``pmd_sram_prev``
+
+Both macros are single-port, block M1 to M4, and have their pins on the left
+edge on M4. They are placed unrotated (R0 or MY). A read in cycle n gives
+its data after the rising edge that ends it (218 ps typical), for use in
+cycle n + 1. The wrappers define read data only in the cycle after a read,
+so no unit relies on the macro holding it. A write replaces the whole word.
+
+The kit's simulation models OR a write into the stored word. The project
+therefore supplies its own models under the macros' names, which overwrite
+and otherwise behave as the kit's (an unknown address or write enable with
+the macro enabled corrupts the array, and read data is unknown after a cycle
+without enable). The bench and the gate-level runs use them. The macros'
+Liberty is typical only and is derated by 10% in sign-off, so every timing
+figure through a macro is an estimate. No reset clears a macro.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - domain
+   * - core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - tiles, feeder, merges, banks, sequencer, readout, pass control, field bus
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - ``pmd_apb_regs``
+
+The clocks are asynchronous to each other. Uncertainty is 28 ps for setup and
+8 ps for hold, with 5% OCV. The modes are ``func`` and ``shift`` (both
+clocks at 100 MHz with ``scan_en`` high).
+
+Reset distribution
+------------------
+
+Each reset port feeds a reset synchronizer in its own domain, built from
+flops with an asynchronous clear (which are not scannable and stay out of the
+chains). The synchronizer asserts at once and releases after two edges. Its
+output drives a register at the top and one register per unit or tile,
+replicated as the loads require, and every control flop uses that copy as a
+synchronous reset. Datapath flops have no reset.
+
+The handshake outputs of the top's ports (``part_ready``, ``rd_valid`` and
+``apb_pready``) are gated by the synchronizer's output, so they fall as soon
+as the reset port is asserted, and by the last register of the distribution,
+so they cannot rise before the logic behind them has left reset. No port
+accepts a transfer while the logic behind it is in reset.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it must clear
+     - needed
+   * - ``rst_n``
+     - synchronizer, top register, unit or tile register, lane copy in the
+       tile, then the synchronous reset itself
+     - 4 core edges
+   * - ``rst_n``
+     - the APB side must see the core reset through its two-flop
+       synchronizer and cancel an outstanding request (two edges to capture
+       the level cleanly, one to act, one period of unknown phase)
+     - 4 pclk periods, 40 ns
+   * - ``presetn``
+     - synchronizer, distribution register, then the synchronous reset
+     - 3 pclk edges, up to 30 ns
+   * - ``presetn``
+     - the request falls at that third edge, and the core's synchronizers
+       must see it low and see the APB reset
+     - 2 more core edges
+   * - ``presetn``
+     - the status synchronizers in the APB domain (acknowledge, core reset)
+       carry no reset and must have sampled the core's state by release
+     - 2 pclk edges, inside the reset
+
+Both minimums in *Orizaba-PMD interface* (Resets), 40 ns and 16 core cycles,
+cover these needs. In ``func`` 40 ns is the binding figure (42 core cycles).
+The 16 core cycles bind when the core clock is slow, as in ``shift``, and
+leave room for a deeper distribution after placement. Pipelines need no
+flush, because their valid flags are reset and their data flops are not. The
+field bus is not reset, and the banks are not cleared.
+
+One domain in reset
+-------------------
+
+The visible behaviour is given in *Orizaba-PMD interface* (Resets). It comes
+from these rules:
+
+* A core reset resets the pass control, feeder, tiles, merges, sequencer and
+  readout, and drops the acknowledge. The APB side sees the core reset
+  through a synchronizer, cancels its request and clears ``BUSY``.
+* The core's synchronizer of the request has no reset, and the core accepts a
+  command only after it has seen the request low since its own reset or its
+  last acceptance. A request left high across a core reset never starts a
+  pass.
+* An APB reset clears the request. The core sees the APB reset through its own
+  synchronizer and accepts nothing while it lasts. A pass already accepted
+  runs on the copied configuration, and its acknowledge, carried by a
+  synchronizer without reset, keeps ``BUSY`` set from the first cycle after
+  the APB reset.
+
+Command handshake
+-----------------
+
+Commands use a four-phase request and acknowledge across the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - APB side
+     - core side
+   * - 1
+     - an accepted ``CMD`` write sets ``BUSY``, the command code and the
+       request at the same edge
+     -
+   * - 2
+     -
+     - on the synchronized request, if seen low before and idle, copies the
+       code and ``CONFIG.SHIFT``, starts the pass, raises the acknowledge
+   * - 3
+     - on the synchronized acknowledge, drops the request
+     -
+   * - 4
+     -
+     - drops the acknowledge once the pass has finished and the request is
+       seen low
+   * - 5
+     - on the acknowledge's fall clears ``BUSY``, and after a deposit copies
+       ``DROPPED`` and ``STALLS`` unless the core reset is seen in the same
+       cycle
+     -
+
+``BUSY`` reads as set from step 1 to step 5 and while the synchronized
+acknowledge is high, and as clear while the core reset is seen. A core
+reset raises its indication at once but drops the acknowledge only through
+the distribution, three core edges later, so the APB side never sees the
+acknowledge fall before it sees the reset, and an aborted deposit never
+overwrites the counts. The core holds its counts from the end of a deposit
+until it accepts the next one, which cannot happen before step 5.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - request
+     - pclk, clk
+     - two-flop synchronizer without reset
+   * - command code, ``SHIFT``
+     - pclk, clk
+     - data qualified by the request, stable from step 1 to step 3, paths
+       held to one core period by a max-delay constraint
+   * - acknowledge
+     - clk, pclk
+     - two-flop synchronizer without reset
+   * - core reset
+     - ``rst_n``, pclk
+     - two-flop synchronizer without reset
+   * - APB reset
+     - pclk, clk
+     - two-flop synchronizer without reset
+   * - dropped and stall counts
+     - clk, pclk
+     - data qualified by the acknowledge's fall, held by the core
+   * - ``rst_n``, ``presetn``
+     - port, own domain
+     - reset synchronizer, with a max-delay constraint on the paths
+       through its clear to the gated handshake ports
+
+Scan
+====
+
+Every flop except those of the reset synchronizers is an SDFH scan flop.
+These have only an inverting output, so each chain inverts once per flop and
+the shift simulation expects the stitched parity. Clock gates take
+``scan_en`` on their test enable, so every flop shifts. Chains never mix
+clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - order
+     - flops (estimate)
+   * - ``scan_in[4t + k]`` to ``scan_out[4t + k]``, t = 0 to 7, k = 0 to 3
+     - clk
+     - a 32nd of the top's core flops, then chain k of tile t
+     - about 1,080
+   * - ``scan_apb_in`` to ``scan_apb_out``
+     - pclk
+     - every APB-domain flop
+     - about 100
+
+A tile at D = 8 has about 3,800 flops (2,048 in window and shadow, 816 in the
+queue, 272 in the flush buffer, the rest in the weight and lane pipeline),
+about 950 a chain. The top has about 4,000 core flops, about 125 a chain.
+The target is at most about 1,000 a chain, so the count after stitching is
+checked and recorded. Hold on the links from top flops into tile chains is checked in
+``shift`` at the fast corner.
+
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Particles come in from the north, tiles
+sit in two rows, and the banks lie in a band between the rows, each under or
+over its own tile. The readout and APB leave to the south, and the field bus
+runs west to east over the rows. The figures below are estimates from cell
+counts, not from a run.
+
+Tile size
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - arithmetic
+     - result
+   * - cell area
+     - 27,000 x 0.105 um²
+     - 2,835 um²
+   * - growth in the flow (buffers, clock tree, hold)
+     - x 1.15
+     - 3,260 um²
+   * - core at 58%
+     - / 0.58
+     - 5,621 um²
+   * - 2:1 core on the placement grid
+     - 98 x 0.54 um by 392 rows of 0.27 um
+     - 52.92 x 105.84 um, 58.2%
+   * - die on the tile grid (x 0.432, y 2.16 um)
+     - 125 x 0.432 by 50 x 2.16
+     - 54.00 x 108.00 um
+
+The tile stands upright with its ports on the east edge in R0, on M4. The
+record and flush pins are in the half of the edge nearer the band in both
+rows, because the south row is placed MX and R180. The tile routes on M1 to
+M5 and brings VDD and VSS out as M5 straps. Every port is registered inside
+the tile, and every path across the boundary runs from a flop to a flop.
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - channels between tiles (three per row)
+     - 27 x 0.432
+     - 11.664 um each
+   * - die width
+     - 4 x 54.00 + 3 x 11.664
+     - 250.992 um
+   * - channel south of the band
+     - 5 x 2.16
+     - 10.80 um
+   * - bank band
+     - height of a brick bank
+     - 84.00 um
+   * - channel north of the band
+     - to the 2.16 um grid
+     - 11.04 um
+   * - die height
+     - 2 x 108 + 10.80 + 84 + 11.04
+     - 321.84 um
+   * - die area
+     - 250.992 x 321.84
+     - 80,780 um² (0.081 mm²)
+
+The core equals the die. North row T0 R0, T1 MY, T2 R0, T3 MY, so T0 and T1
+share the port channel between them, as do T2 and T3. South row T4 MX, T5
+R180, T6 MX, T7 R180.
+
+The band holds twelve macro columns: eight brick banks and four stacked pairs
+of previous banks, 167.2 um of macros in 250.992 um, which leaves 83.8 um of
+gaps in thirteen places. Under each tile column lie the brick banks of its
+north and south tiles, facing each other across a merge gap of 10.80 um that
+holds both merges, and the stacked previous banks of the same two bricks. The
+widest gap is the 11.664 um centre gap, which holds the readout, the
+sequencer, pass control and the APB logic. The feeder sits in the north
+channel. The top's own cells (18,000 x 0.105 x 1.15 = 2,174 um²) fill about
+11% of the 20,000 um² of channels, and the merge gaps are the densest part.
+
+Routing and the field bus
+-------------------------
+
+The tiles own M1 to M5. The top routes signals on M1 to M7 and keeps M8 and
+M9 for power. The particle link crosses the north row on M7 to the feeder, and
+the readout link crosses the south row on M7. The SRAMs block M1 to M4 only,
+so the top crosses the band on M5 between the power straps and on M6 and M7.
+
+The field bus runs on M6 (horizontal) over the tiles and uses M7 for its
+vertical jogs in the channels, where its stages sit. No buffer can sit over a
+tile. The three segments are therefore port to stage 1 (about 60 um over
+one tile, with 941 - 424 - 28 = 489 ps available), stage 1 to stage 2 (about
+131 um, with the middle channel free for buffers) and stage 2 to the port
+(about 60 um, 489 ps). With the kit's wire figures a 131 um run of M6 is
+about 1.6 kΩ and 23 fF, an RC delay near 20 ps, so the segments are set by
+their cells.
+
+Clock trees
+-----------
+
+Each tile builds its own tree from its ``clk`` pin. The top's tree drives the
+tile pins ahead of its own flops by each tile's insertion delay, taken from
+the tile's timing model, and treats the macros' clock pins as sinks with
+their own latency. Hold at the macro inputs is checked at FF and repaired in
+the channels. The top's timing sees each tile through its model, so the
+accumulator loop in all eight tiles and the tile boundary paths are also
+timed flat by the project's own script. The APB tree is small and stays in
+the south of the die.
+
+Power grid and IR drop
+----------------------
+
+The top's mesh is M8 and M9 straps of 1.6 um, a VDD and a VSS strap every
+12.0 um on each layer, joined through M7 and M6 straps to the tiles' M5
+straps, and through M5 straps of its own to each SRAM's M4 stripes. It is fed
+at pad-sized areas on the M9 straps at the processor's bump pitch, assumed to
+be 50 um for each rail with 16 um pads until the package confirms it.
+
+The static drop allowed is 3% per rail, split as 0.5% in the tile and 2.5%
+at the top, because the drops add and the top carries the larger current over
+the longer path. The bank band alone draws 8 x 5 + 8 x 2 = 56 mW in
+250.992 x 84 um, 2.66 W/mm², while a tile only carries its own current
+from M5 straps a few microns apart down to its rails. The earlier split of
+1% and 2% left the top too little (see *Orizaba-PMD design review*). At the
+typical corner where the drop is analysed (0.70 V) the limits are 3.5 mV in
+the tile and 17.5 mV at the top.
+
+In the top's analysis each tile draws its power, from its own run on the
+sustained workload, at its M5 supply pins, and each macro draws 5 mW or
+2 mW. Until that run exists each tile is budgeted at 10 mW, an estimate for a
+busy datapath of this size. The top's IR report must list eight nonzero tile
+loads.
+
+Budgets
+=======
+
+Nothing here has been measured yet. Each row names the check or run that
+will give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured by
+   * - core clock
+     - 941 ps at SS, 0.63 V, 100 C, hold at FF
+     - sign-off timing, tile and top
+   * - accumulator loop
+     - setup met at SS in all eight tiles, flat
+     - project flat timing script
+   * - port budgets
+     - particle 376 ps, readout 470 ps, field bus 424 ps, APB 4 ns
+     - sign-off timing, top
+   * - tile boundary
+     - 282 ps outside the tile for every port
+     - tile constraints, project flat timing script
+   * - cells
+     - tile 27,000, top 18,000 own (estimates), at most 1.5 times the planned
+       54,000 and 36,000
+     - synthesis, sign-off size
+   * - ``DEPOSIT_LANES``
+     - 8, or 4 if 8 fails (pending)
+     - first synthesis of the tile
+   * - throughput
+     - 250·D particles per 1,000 cycles at four particles a cell
+     - bench workload, sign-off goal
+   * - stalls
+     - none inside the measuring window at four particles a cell
+     - bench assertion
+   * - SLVT
+     - at most 32% of cells at each level
+     - project script
+   * - tile utilization and shape
+     - 58%, about 2:1, ports on one long edge
+     - project floorplan check
+   * - channels
+     - at most 12 um (11.664 planned)
+     - project floorplan check
+   * - routing layers
+     - tile M1 to M5, top M1 to M7, power M8 and M9
+     - sign-off routing, project floorplan check
+   * - static IR drop
+     - 0.5% tile, 2.5% top, per rail
+     - sign-off IR, tile and top
+   * - tile power in the top's IR
+     - 10 mW a tile until measured, eight loads listed
+     - sign-off power and IR, top
+   * - field bus
+     - two cycles, fixed
+     - bench
+   * - scan
+     - 32 core chains of about 1,000 flops, one APB chain, domains unmixed
+     - scan shift simulation, project floorplan check
+   * - reset
+     - no control output unknown after reset
+     - four-state simulation
