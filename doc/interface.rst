@@ -623,9 +623,16 @@ clock domain.
      - 4
      - scan chain outputs
 
+Slot 1 alone (``rec_valid`` of 2'b10) is legal and carries one record. The
+tile checks no cell index, so records in ghost planes must not reach it.
+``tile_idle`` is registered: it falls in the cycle after a record or
+``deposit_end`` arrives. ``stall`` stays low while the flush at the end of a
+pass waits for a shadow slot, because no product is held then.
+
 The queue holds eight records. The feeder starts with eight credits for
 each tile, spends one for each record that it sends and regains one for
 each ``rec_credit`` pulse. A tile flushes a cell when the next record's cell
 differs, and after ``deposit_end`` once its queue and pipeline are empty.
 Each flush is eight beats, corners 0 to 7, each the sum of the cell's
-deposits at that corner's node.
+deposits at that corner's node. The beats of one flush leave in corner
+order, and flushes leave in the order of their window changes.
