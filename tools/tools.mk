@@ -1,0 +1,22 @@
+# synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT,MORE_WORDS)
+synthesize = gatesyn tools/synth.tcl top=$(1) files=$(2) sdc=$(3) out=$(4) threads=$(THREADS) $(5) \
+	> $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+
+# reference of the RTL for equivalence: $(call reference,TOP,FILE_LIST,OUT,MORE_WORDS)
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --threads $(THREADS) \
+	--remove-port scan_out --findings $(3).findings -o $(3) -f $(2) $(4)
+
+# layout flow through global placement: $(call layout,CONFIG,TARGET)
+ROUTER = $(shell command -v laypnr)
+layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' $(abspath $(2))
+
+# equivalence of a layout netlist with the reference: $(call equivalence,JOB_FOLDER)
+equivalence = cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 \
+	|| { tail -5 run.log; exit 1; }
+equivalence_job = python3 tools/equivalence_job.py $(addprefix --lib ,$(SS_LIBS)) --threads $(THREADS)
+
+# simulation of one testbench run: $(call simulate,TOP,FILES,PLUSARGS,LOG)
+simulate = poppy sim --threads $(THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 \
+	&& tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -5 $(4); exit 1; }
