@@ -1,0 +1,3 @@
+source [file dirname [info script]]/checks.tcl
+check_supplies
+check_macros

@@ -1,0 +1,3 @@
+source [file dirname [info script]]/checks.tcl
+check_constraints_match $::env(CONSTRAINTS_SDC)
+check_timed
