@@ -1,0 +1,38 @@
+include = "signoff/pmd_tile.limits.toml"
+design = "designs/pmd_tile.json"
+
+[files]
+synth = "build/pmd_tile/synth/pmd_tile.v"
+def = "build/pmd_tile/flow/results/asap7/pmd_tile/base/6_final.def"
+gds = "build/pmd_tile/flow/results/asap7/pmd_tile/base/6_final.gds"
+
+# memories of the top's testbench, with overwriting models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmd_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmd_tile.shift.sdc"]
+
+# ports face registers of the top in the channels
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the four chains are added by the layout flow; the RTL drives scan_out low"
