@@ -1,0 +1,148 @@
+module pmd_merge (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         flush_valid,
+  output logic         flush_ready,
+  input  logic [7:0]   flush_node,
+  input  logic [127:0] flush_data,
+  output logic         merge_idle,
+
+  input  logic         sequencer_active,
+  input  logic         sequencer_read,
+  input  logic         sequencer_zero,
+  input  logic         sequencer_add,
+  input  logic         sequencer_copy,
+  input  logic [7:0]   sequencer_address,
+  input  logic [1:0]   sequencer_axis,
+  input  logic [127:0] partner_x_data,
+  input  logic [127:0] partner_y_data,
+  input  logic [127:0] partner_z_data,
+
+  input  logic         readout_active,
+  input  logic         readout_read,
+  input  logic         readout_zero,
+  input  logic [7:0]   readout_address,
+
+  output logic         bank_enable,
+  output logic         bank_write,
+  output logic [7:0]   bank_address,
+  output logic [127:0] bank_write_data,
+  input  logic [127:0] bank_read_data
+);
+
+  logic         deposit_mode;
+  logic         take_beat;
+  logic         take_add;
+  logic         take_copy;
+  logic         write_pending;
+  logic         write_sum;
+  logic         write_copy;
+  logic [7:0]   write_address;
+  logic [127:0] addend;
+  logic [127:0] partner_data;
+  logic [127:0] sum;
+
+  // requests that end in a write next cycle
+  assign deposit_mode = !sequencer_active && !readout_active;
+  assign flush_ready = deposit_mode && !write_pending && !rst;
+  assign take_beat = flush_valid && flush_ready;
+  assign take_add = sequencer_active && !readout_active && !write_pending && sequencer_add;
+  assign take_copy = sequencer_active && !readout_active && !write_pending && sequencer_copy;
+  assign merge_idle = !write_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+      write_sum <= 1'b0;
+      write_copy <= 1'b0;
+    end
+    else begin
+      write_pending <= take_beat || take_add || take_copy;
+      write_sum <= take_beat || take_add;
+      write_copy <= take_copy;
+    end
+  end
+
+  // addend and write address
+  always_comb begin
+    case (sequencer_axis)
+      2'd0: partner_data = partner_x_data;
+      2'd1: partner_data = partner_y_data;
+      default: partner_data = partner_z_data;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_beat || take_add || take_copy) begin
+      addend <= sequencer_active ? partner_data : flush_data;
+      write_address <= sequencer_active ? sequencer_address : flush_node;
+    end
+  end
+
+  // bank port
+  always_comb begin
+    if (write_pending) begin
+      bank_enable = 1'b1;
+      bank_write = 1'b1;
+      bank_address = write_address;
+    end
+    else if (readout_active) begin
+      bank_enable = readout_read || readout_zero;
+      bank_write = readout_zero;
+      bank_address = readout_address;
+    end
+    else if (sequencer_active) begin
+      bank_enable = sequencer_read || sequencer_zero || sequencer_add;
+      bank_write = sequencer_zero;
+      bank_address = sequencer_address;
+    end
+    else begin
+      bank_enable = take_beat;
+      bank_write = 1'b0;
+      bank_address = flush_node;
+    end
+  end
+
+  // Read data arrives late in the write cycle, so only the adds and the
+  // final select lie between the bank's read and write data. Each 32-bit add
+  // is split into bytes with both carries formed ahead, to keep the carry
+  // chain to three selects.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [7:0]      read_byte [4];
+    logic [7:0]      add_byte [4];
+    logic [8:0]      low_sum;
+    logic [3:1][8:0] sum_carry_clear;
+    logic [3:1][8:0] sum_carry_set;
+    logic [2:0]      carry;
+
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign read_byte[part] = bank_read_data[32*lane + 8*part +: 8];
+      assign add_byte[part] = addend[32*lane + 8*part +: 8];
+    end
+
+    assign low_sum = {1'b0, read_byte[0]} + {1'b0, add_byte[0]};
+    assign carry[0] = low_sum[8];
+    assign sum[32*lane +: 8] = low_sum[7:0];
+
+    for (genvar part = 1; part < 4; part++) begin : g_select
+      assign sum_carry_clear[part] = {1'b0, read_byte[part]} + {1'b0, add_byte[part]};
+      assign sum_carry_set[part] = {1'b0, read_byte[part]} + {1'b0, add_byte[part]} + 9'd1;
+      assign sum[32*lane + 8*part +: 8] = carry[part-1] ? sum_carry_set[part][7:0] : sum_carry_clear[part][7:0];
+      if (part < 3) begin : g_carry
+        assign carry[part] = carry[part-1] ? sum_carry_set[part][8] : sum_carry_clear[part][8];
+      end
+    end
+  end
+
+  assign bank_write_data = write_sum ? sum : (addend & {128{write_copy}});
+
+  // the passes leave the cycle after an add or copy free
+  always_ff @(posedge clk) begin
+    if (!rst && write_pending) begin
+      assert (!(readout_active && (readout_read || readout_zero)));
+      assert (!(sequencer_active && (sequencer_read || sequencer_zero || sequencer_add || sequencer_copy)));
+    end
+  end
+
+endmodule

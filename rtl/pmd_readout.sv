@@ -1,0 +1,565 @@
+module pmd_readout (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             readout_start,
+  input  logic [4:0]       readout_shift,
+  output logic             readout_done,
+  input  logic             fill_done,
+
+  output logic             readout_active,
+  output logic [7:0]       readout_read,
+  output logic [7:0]       readout_zero,
+  output logic [7:0][7:0]  readout_address,
+  input  logic [7:0][127:0] brick_read_data,
+
+  input  logic             previous_clear,
+  input  logic [7:0]       clear_address,
+  output logic [7:0]       previous_enable,
+  output logic [7:0]       previous_write,
+  output logic [7:0][7:0]  previous_address,
+  output logic [7:0][31:0] previous_write_data,
+  input  logic [7:0][31:0] previous_read_data,
+
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [127:0]     rd_data,
+  output logic             rd_last
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FILL,
+    STREAM,
+    RESIDUAL
+  } state_t;
+
+  localparam int FIFO_DEPTH = 4;
+  localparam logic [2:0] WORD_LIMIT = 3'd5;
+
+  state_t state;
+
+  // bank windows
+  // Every bank runs an 8-step window per owned node, bank b lagging bank 0
+  // by b steps, so one bank reads its own word in each step and the words
+  // leave in node-major, brick-minor order. Steps of a window:
+  //   0  read (x, y, z+1)      Jz neighbour
+  //   1  read (x, y+1, z)      Jy neighbour
+  //   2  read (x+1, y, z)      Jx neighbour, the x ghost at x = 6
+  //   3  read (x, y, z)        own word, and rho_prev from the previous bank
+  //   4  clear (x, y, z)
+  //   5  clear (7, y, z)       at x = 6, after its read in step 2
+  //   6  clear (x, 7, z)       at y = 6, after its read in step 1
+  //   7  clear (x, y, 3)       at z = 2, after its read in step 0
+  // A word is cleared in its own window, after every read of it as a
+  // neighbour, because those reads fall in earlier windows. The 18 ghost
+  // words that no residual reads are cleared in step 6 of windows with z = 0
+  // and y < 3: (x, 7, 3) at y = 0, (7, x, 3) at y = 1 and (7, 7, x) at y = 2
+  // with x < 4. Window (6, 6, 2) uses all eight steps.
+  logic [7:0]      stage_active;
+  logic [7:0][2:0] stage_phase;
+  logic [7:0][2:0] stage_x;
+  logic [7:0][2:0] stage_y;
+  logic [7:0][1:0] stage_z;
+  logic [2:0]      step_low;
+  logic            advance;
+  logic            windows_busy;
+  logic [7:0]      own_read;
+  logic            own_issue;
+  logic [2:0]      reserved;
+  logic [7:0]      own_address;
+
+  // advance is a register because it enables every bank request and the
+  // window state, so it is formed from next-cycle values
+  logic [7:0]      stage_active_next;
+  logic [2:0]      reserved_next;
+  logic            grid_sent;
+  logic            stream_next;
+
+  assign windows_busy = |stage_active;
+  assign stream_next = (state == STREAM) || (state == FILL && fill_done);
+  assign reserved_next = reserved + 3'(own_issue) - 3'(grid_sent);
+
+  always_comb begin
+    stage_active_next = stage_active;
+    if (fill_done && state == FILL) begin
+      stage_active_next = 8'd1;
+    end
+    else if (advance) begin
+      stage_active_next = {stage_active[6:0], stage_active[0]};
+      if (stage_phase[0] == 3'd7 && stage_x[0] == 3'd6 && stage_y[0] == 3'd6 && stage_z[0] == 2'd2) begin
+        stage_active_next[0] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance <= 1'b0;
+    end
+    else begin
+      advance <= stream_next && (|stage_active_next) && (reserved_next < WORD_LIMIT);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      own_read[b] = advance && stage_active[b] && stage_phase[b] == 3'd3;
+    end
+  end
+
+  assign own_issue = |own_read;
+
+  always_comb begin
+    own_address = 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      if (stage_phase[b] == 3'd3 && stage_active[b]) begin
+        own_address = {stage_z[b], stage_y[b], stage_x[b]};
+      end
+    end
+  end
+
+  // lead window and the lagging copies
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_active <= 8'd0;
+      step_low <= 3'd0;
+    end
+    else begin
+      stage_active <= stage_active_next;
+      if (fill_done && state == FILL) begin
+        step_low <= 3'd0;
+      end
+      else if (advance) begin
+        step_low <= step_low + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_done && state == FILL) begin
+      stage_phase[0] <= 3'd0;
+      stage_x[0] <= 3'd0;
+      stage_y[0] <= 3'd0;
+      stage_z[0] <= 2'd0;
+    end
+    else if (advance) begin
+      stage_phase[7:1] <= stage_phase[6:0];
+      stage_x[7:1] <= stage_x[6:0];
+      stage_y[7:1] <= stage_y[6:0];
+      stage_z[7:1] <= stage_z[6:0];
+      stage_phase[0] <= stage_phase[0] + 3'd1;
+      if (stage_phase[0] == 3'd7) begin
+        stage_x[0] <= (stage_x[0] == 3'd6) ? 3'd0 : stage_x[0] + 3'd1;
+        if (stage_x[0] == 3'd6) begin
+          stage_y[0] <= (stage_y[0] == 3'd6) ? 3'd0 : stage_y[0] + 3'd1;
+          if (stage_y[0] == 3'd6) begin
+            stage_z[0] <= stage_z[0] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // brick bank requests
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] x;
+      logic [2:0] y;
+      logic [1:0] z;
+      logic       zero;
+      x = stage_x[b];
+      y = stage_y[b];
+      z = stage_z[b];
+      case (stage_phase[b])
+        3'd0: begin
+          zero = 1'b0;
+          readout_address[b] = {z + 2'd1, y, x};
+        end
+        3'd1: begin
+          zero = 1'b0;
+          readout_address[b] = {z, y + 3'd1, x};
+        end
+        3'd2: begin
+          zero = 1'b0;
+          readout_address[b] = {z, y, x + 3'd1};
+        end
+        3'd3: begin
+          zero = 1'b0;
+          readout_address[b] = {z, y, x};
+        end
+        3'd4: begin
+          zero = 1'b1;
+          readout_address[b] = {z, y, x};
+        end
+        3'd5: begin
+          zero = (x == 3'd6);
+          readout_address[b] = {z, y, 3'd7};
+        end
+        3'd6: begin
+          if (y == 3'd6) begin
+            zero = 1'b1;
+            readout_address[b] = {z, 3'd7, x};
+          end
+          else if (y == 3'd0) begin
+            zero = (z == 2'd0);
+            readout_address[b] = {2'd3, 3'd7, x};
+          end
+          else if (y == 3'd1) begin
+            zero = (z == 2'd0);
+            readout_address[b] = {2'd3, x, 3'd7};
+          end
+          else begin
+            zero = (z == 2'd0) && (y == 3'd2) && (x < 3'd4);
+            readout_address[b] = {x[1:0], 3'd7, 3'd7};
+          end
+        end
+        default: begin
+          zero = (z == 2'd2);
+          readout_address[b] = {2'd3, y, x};
+        end
+      endcase
+      readout_read[b] = advance && stage_active[b] && stage_phase[b] < 3'd4;
+      readout_zero[b] = advance && stage_active[b] && zero;
+    end
+  end
+
+  // neighbour capture
+  // Data read in a step is taken in the next cycle, so each delay line moves
+  // once a step and the neighbours of a bank meet its own word in stage 0.
+  logic            step_taken;
+  logic            own_taken;
+  logic [2:0]      last_step;
+  logic [7:0]      taken_address;
+  logic [2:0][31:0] jz_line;
+  logic [1:0][31:0] jy_line;
+  logic [31:0]     jx_held;
+  logic [2:0]      jy_bank;
+  logic [2:0]      jx_bank;
+  logic [2:0]      own_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_taken <= 1'b0;
+      own_taken <= 1'b0;
+    end
+    else begin
+      step_taken <= advance;
+      own_taken <= own_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      last_step <= step_low;
+      taken_address <= own_address;
+    end
+  end
+
+  assign jy_bank = last_step - 3'd1;
+  assign jx_bank = last_step - 3'd2;
+  assign own_bank = last_step - 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (step_taken) begin
+      jz_line[0] <= brick_read_data[last_step][127:96];
+      jz_line[1] <= jz_line[0];
+      jz_line[2] <= jz_line[1];
+      jy_line[0] <= brick_read_data[jy_bank][95:64];
+      jy_line[1] <= jy_line[0];
+      jx_held <= brick_read_data[jx_bank][63:32];
+    end
+  end
+
+  // stage 0
+  logic         s0_valid;
+  logic [127:0] s0_word;
+  logic [31:0]  s0_previous;
+  logic [31:0]  s0_jx_next;
+  logic [31:0]  s0_jy_next;
+  logic [31:0]  s0_jz_next;
+  logic [2:0]   s0_brick;
+  logic [7:0]   s0_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+    end
+    else begin
+      s0_valid <= own_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_taken) begin
+      s0_word <= brick_read_data[own_bank];
+      s0_previous <= previous_read_data[own_bank];
+      s0_jx_next <= jx_held;
+      s0_jy_next <= jy_line[1];
+      s0_jz_next <= jz_line[2];
+      s0_brick <= own_bank;
+      s0_address <= taken_address;
+    end
+  end
+
+  // previous-charge banks
+  // The copy of rho is written two cycles after its read, from stage 0. The
+  // bank is next read eight steps later, so the write never meets a read.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic copy;
+      copy = s0_valid && s0_brick == 3'(b);
+      previous_enable[b] = previous_clear || own_read[b] || copy;
+      previous_write[b] = previous_clear || copy;
+      if (previous_clear) begin
+        previous_address[b] = clear_address;
+      end
+      else if (copy) begin
+        previous_address[b] = s0_address;
+      end
+      else begin
+        previous_address[b] = {stage_z[b], stage_y[b], stage_x[b]};
+      end
+      previous_write_data[b] = previous_clear ? 32'd0 : s0_word[31:0];
+    end
+  end
+
+  // residual pipeline
+  logic               b_valid;
+  logic signed [32:0] b_charge;
+  logic signed [32:0] b_jx;
+  logic signed [32:0] b_jy;
+  logic signed [32:0] b_jz;
+  logic [2:0]         b_brick;
+  logic               c_valid;
+  logic signed [32:0] c_charge;
+  logic signed [34:0] c_divergence;
+  logic [2:0]         c_brick;
+  logic               d_valid;
+  logic signed [32:0] d_charge;
+  logic signed [34:0] d_shifted;
+  logic [2:0]         d_brick;
+  logic               e_valid;
+  logic signed [35:0] e_wide;
+  logic [2:0]         e_brick;
+  logic               f_valid;
+  logic signed [31:0] f_residual;
+  logic [2:0]         f_brick;
+  logic               g_valid;
+  logic [31:0]        g_magnitude;
+  logic [2:0]         g_brick;
+  logic               pipe_busy;
+  logic [7:0][63:0]   brick_sum;
+  logic [7:0][31:0]   brick_max;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+      e_valid <= 1'b0;
+      f_valid <= 1'b0;
+      g_valid <= 1'b0;
+    end
+    else begin
+      b_valid <= s0_valid;
+      c_valid <= b_valid;
+      d_valid <= c_valid;
+      e_valid <= d_valid;
+      f_valid <= e_valid;
+      g_valid <= f_valid;
+    end
+  end
+
+  assign pipe_busy = b_valid || c_valid || d_valid || e_valid || f_valid || g_valid;
+
+  // differences
+  always_ff @(posedge clk) begin
+    b_charge <= 33'(signed'(s0_word[31:0])) - 33'(signed'(s0_previous));
+    b_jx <= 33'(signed'(s0_jx_next)) - 33'(signed'(s0_word[63:32]));
+    b_jy <= 33'(signed'(s0_jy_next)) - 33'(signed'(s0_word[95:64]));
+    b_jz <= 33'(signed'(s0_jz_next)) - 33'(signed'(s0_word[127:96]));
+    b_brick <= s0_brick;
+  end
+
+  // divergence
+  always_ff @(posedge clk) begin
+    c_charge <= b_charge;
+    c_divergence <= 35'(b_jx) + 35'(b_jy) + 35'(b_jz);
+    c_brick <= b_brick;
+  end
+
+  // shift
+  always_ff @(posedge clk) begin
+    d_charge <= c_charge;
+    d_shifted <= c_divergence >>> readout_shift;
+    d_brick <= c_brick;
+  end
+
+  // residual, wide
+  always_ff @(posedge clk) begin
+    e_wide <= 36'(d_charge) + 36'(d_shifted);
+    e_brick <= d_brick;
+  end
+
+  // saturation
+  always_ff @(posedge clk) begin
+    if (e_wide > 36'sd2147483647) begin
+      f_residual <= 32'sh7fffffff;
+    end
+    else if (e_wide < -36'sd2147483648) begin
+      f_residual <= 32'sh80000000;
+    end
+    else begin
+      f_residual <= e_wide[31:0];
+    end
+    f_brick <= e_brick;
+  end
+
+  // per-brick sum and maximum
+  always_ff @(posedge clk) begin
+    g_magnitude <= f_residual[31] ? 32'd0 - f_residual : f_residual;
+    g_brick <= f_brick;
+    if (fill_done && state == FILL) begin
+      brick_sum <= '0;
+      brick_max <= '0;
+    end
+    else begin
+      if (f_valid) begin
+        brick_sum[f_brick] <= brick_sum[f_brick] + 64'(f_residual);
+      end
+      if (g_valid && g_magnitude > brick_max[g_brick]) begin
+        brick_max[g_brick] <= g_magnitude;
+      end
+    end
+  end
+
+  // word queue
+  logic [FIFO_DEPTH-1:0][127:0] queue_word;
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_read;
+  logic [2:0]   queue_count;
+  logic         queue_pop;
+  logic         output_free;
+  logic         output_grid;
+  logic [3:0]   residual_index;
+  logic         residual_load;
+
+  assign output_free = !rd_valid || rd_ready;
+  assign queue_pop = output_free && queue_count != 3'd0;
+  assign residual_load = output_free && state == RESIDUAL && !residual_index[3];
+  assign grid_sent = rd_valid && rd_ready && output_grid;
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      queue_word[queue_write] <= s0_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+      reserved <= 3'd0;
+    end
+    else begin
+      if (s0_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 3'(s0_valid) - 3'(queue_pop);
+      reserved <= reserved_next;
+    end
+  end
+
+  // readout link
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
+      output_grid <= 1'b0;
+    end
+    else if (queue_pop) begin
+      rd_valid <= 1'b1;
+      rd_last <= 1'b0;
+      output_grid <= 1'b1;
+    end
+    else if (residual_load) begin
+      rd_valid <= 1'b1;
+      rd_last <= residual_index == 4'd7;
+      output_grid <= 1'b0;
+    end
+    else if (output_free) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
+      output_grid <= 1'b0;
+    end
+  end
+
+  // The next word is chosen without rd_ready, which only enables the load.
+  logic [127:0] next_word;
+
+  assign next_word = (queue_count != 3'd0) ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], brick_sum[residual_index[2:0]]};
+
+  always_ff @(posedge clk) begin
+    if (queue_pop || residual_load) begin
+      rd_data <= next_word;
+    end
+  end
+
+  // pass state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      residual_index <= 4'd0;
+      readout_done <= 1'b0;
+    end
+    else begin
+      readout_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          residual_index <= 4'd0;
+          if (readout_start) begin
+            state <= FILL;
+          end
+        end
+
+        FILL: begin
+          if (fill_done) begin
+            state <= STREAM;
+          end
+        end
+
+        STREAM: begin
+          if (!windows_busy && !step_taken && !own_taken && !s0_valid && !pipe_busy && queue_count == 3'd0) begin
+            state <= RESIDUAL;
+          end
+        end
+
+        default: begin
+          if (residual_load) begin
+            residual_index <= residual_index + 4'd1;
+          end
+          if (rd_valid && rd_ready && rd_last) begin
+            state <= IDLE;
+            readout_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign readout_active = (state == STREAM);
+
+  // the word queue never overflows while the reserved count is kept
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(s0_valid && !queue_pop && queue_count == 3'(FIFO_DEPTH)));
+      assert (!(previous_clear && (own_issue || s0_valid)));
+    end
+  end
+
+endmodule
