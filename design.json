@@ -55,18 +55,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=directed",
-      "+test=brick_sorted",
-      "+test=passes",
-      "+test=two_steps",
-      "+test=apb",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_sweep",
-      "+test=reset_random +seed=1"
+      "+test=workload +seed=1",
+      "+test=directed +seed=2",
+      "+test=brick_sorted +seed=3",
+      "+test=passes +seed=4",
+      "+test=two_steps +seed=5",
+      "+test=apb +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -428,8 +428,8 @@ Field bus
 
 The field bus is a fixed two-cycle pipeline: the values of ``fb_in_valid``
 and ``fb_in_data`` sampled at clock edge n appear on ``fb_out_valid`` and
-``fb_out_data`` after edge n + 2. It has no flow control and no reset, so it
-keeps its latency through a core reset. ``fb_out_data`` is undefined in
+``fb_out_data`` after edge n + 1, two cycles after they were driven. It has
+no flow control and no reset, so it keeps its latency through a core reset. ``fb_out_data`` is undefined in
 cycles where ``fb_out_valid`` is low. Bit i of ``fb_in_data`` appears on bit
 i of ``fb_out_data``. Bits 127:0 cross the north tile row and bits 255:128
 the south row.
