@@ -1,0 +1,72 @@
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+set plan [plan_floorplan]
+
+# Field bus stages. Stage 1 of a row is the register that each west input bit reaches first, stage 2
+# the register that drives each east output bit. Each stage is fenced in a strip down the middle of its
+# channel, so the tiles' pins on both sides of the channel keep their access.
+proc fence_stage { block name x0 x1 y0 y1 cells } {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set members [dict create]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set members [$inst getName] $inst
+    # the clock gate of the stage goes with its registers
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [[$driver getMaster] findMTerm GCLK] != "NULL" } {
+        dict set members [$driver getName] $driver
+      }
+    }
+  }
+  dict for {member inst} $members {
+    $region addInst $inst
+  }
+  utl::info FLW 930 "$name: [llength $cells] registers and [expr { [dict size $members] - [llength $cells] }]\
+    clock gates in [plan_um $x0] [plan_um $y0] [plan_um $x1] [plan_um $y1]"
+}
+
+proc field_bus_ports { names stem first last } {
+  for { set bit $first } { $bit <= $last } { incr bit } {
+    lappend names "$stem\[$bit\]"
+  }
+  return [get_ports $names]
+}
+
+proc registers_among { cells } {
+  set registers [dict create]
+  foreach register [all_registers -cells] {
+    dict set registers [get_full_name $register] 1
+  }
+  return [lmap cell $cells { expr { [dict exists $registers [get_full_name $cell]] ? $cell : [continue] } }]
+}
+
+set strip [expr { [dict get $plan channel] / 3 }]
+foreach {row valid_in valid_out first last} {north fb_in_valid fb_out_valid 0 127 south {} {} 128 255} {
+  lassign [dict get $plan rows $row] y0 y1
+  set inputs [field_bus_ports $valid_in fb_in_data $first $last]
+  set outputs [field_bus_ports $valid_out fb_out_data $first $last]
+  set stage_one [registers_among [get_fanout -from $inputs -endpoints_only -only_cells]]
+  set stage_two [registers_among [get_fanin -to $outputs -startpoints_only -only_cells]]
+  foreach {stage cells pair} [list 1 $stage_one 0 2 $stage_two 1] {
+    if { [llength $cells] != [llength $inputs] } {
+      utl::error FLW 931 "field bus $row stage $stage: [llength $cells] registers for [llength $inputs] bits"
+    }
+    lassign [dict get $plan port_channel $pair] x0 x1
+    set strip_x0 [expr { $x0 + $strip }]
+    fence_stage $block field_bus_${row}_$stage $strip_x0 [expr { $strip_x0 + $strip }] $y0 $y1 $cells
+  }
+}
+
+# The back gaps between brick banks face no pins and are too narrow for rows of any use, so nothing is
+# placed there.
+foreach {west east} {0 1 2 3} {
+  set west_box [[lindex [dict get $plan brick $west] 0] getBBox]
+  set east_box [[lindex [dict get $plan brick $east] 0] getBBox]
+  lassign [dict get $plan band] y0 y1
+  odb::dbBlockage_create $block [$west_box xMax] $y0 [$east_box xMin] $y1
+}

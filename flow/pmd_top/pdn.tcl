@@ -1,0 +1,49 @@
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid. Cell rails and M5 straps serve the channels. M6 and M7 straps carry the mesh down to the
+# tiles and banks, and M8 and M9 form the mesh that the bumps feed, with M9 as the block's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.204
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(TOP_MESH_PITCH) -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 \
+  -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# V6 and V8 arrays at the default cut pitch break the via spacing rules, so both are spread.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: their M5 straps join the top's M6 straps
+set tile_masters [lsort -unique [lmap inst [dict values [plan_instances {^u_tile(\d)$}]] {
+  [$inst getMaster] getName
+}]]
+define_pdn_grid -macro -name tiles -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# banks: M5 straps over the M4 stripes of each SRAM, joined to the top's M6 straps
+set bank_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ni $tile_masters } {
+    lappend bank_masters [$master getName]
+  }
+}
+define_pdn_grid -macro -name banks -cells [lsort -unique $bank_masters] -voltage_domains CORE \
+  -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.204
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
