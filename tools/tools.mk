@@ -20,3 +20,26 @@ equivalence_job = python3 tools/equivalence_job.py $(addprefix --lib ,$(SS_LIBS)
 # simulation of one testbench run: $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim --threads $(THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 \
 	&& tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -5 $(4); exit 1; }
+
+# tile layout after global placement: $(call layout_from_placement,CONFIG,RESULTS,TARGET)
+# The synthesized netlist and its SDC are taken as old, so the flow goes on from the stages
+# already built instead of redoing every stage.
+layout_from_placement = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+	-o $(abspath $(2))/1_2_yosys.v -o $(abspath $(2))/1_2_yosys.sdc $(abspath $(3))
+
+# one layout script in a session of its own: $(call layout_script,SCRIPT,LOG)
+layout_script = $(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# own checks in the simulator, two threads each
+CHECK_THREADS = 2
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+# scan shift of a netlist, with {top} and {files} filled in by the script
+shift_simulator = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify \
+	$(addprefix -v ,$(KIT_CELL_MODELS)) --top {top} {files}
+
+# four-state run from an unknown start: $(call simulate_x,TOP,FILES,LOG)
+simulate_x = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 \
+	&& tail -1 $(3) | grep -qx 'RESET X PASS' || { tail -20 $(3); exit 1; }
