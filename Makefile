@@ -28,7 +28,8 @@ TOP_BUILD ?= build/pmd_top
 TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/pmd_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 
-.PHONY: all bench synth-tile synth-top place-tile equivalence-tile early check-floorplan function ci signoff FORCE
+.PHONY: all bench synth-tile synth-top place-tile clock-tile route-tile views-tile picture-tile signoff-tile \
+	equivalence-tile early check-floorplan function ci signoff FORCE
 
 all: equivalence-tile check-floorplan synth-top
 
@@ -85,6 +86,81 @@ $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 
 place-tile: $(TILE_PLACED)
 
+# tile clock tree, from resizing and detailed placement on
+TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
+TILE_CLOCK_FILES = flow/pmd_tile/clock.mk flow/pmd_tile/scan_outputs.tcl flow/pmd_tile/pre_cts.tcl \
+	flow/pmd_tile/post_cts.tcl
+
+$(TILE_BUILD)/clock.sum: FORCE
+	$(call write_stamp,$(TILE_CLOCK_FILES),)
+
+$(TILE_CLOCKED): $(TILE_PLACED) $(TILE_BUILD)/clock.sum
+	rm -f $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* $(TILE_RESULTS)/[456]_*
+	$(call layout_from_placement,flow/pmd_tile/clock.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/clock.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/clock.log; exit 1; }
+
+clock-tile: $(TILE_CLOCKED)
+
+# tile routing, fill and final report
+TILE_ROUTED = $(TILE_RESULTS)/5_route.odb
+TILE_FINAL = $(TILE_RESULTS)/6_final.gds
+TILE_ROUTE_FILES = flow/pmd_tile/route.mk flow/pmd_tile/constraints_built.tcl
+
+$(TILE_BUILD)/route.sum: FORCE
+	$(call write_stamp,$(TILE_ROUTE_FILES),)
+
+$(TILE_ROUTED): $(TILE_CLOCKED) $(TILE_BUILD)/route.sum
+	rm -f $(TILE_RESULTS)/[56]_* $(TILE_RESULTS)/route.guide
+	$(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/route.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/route.log; exit 1; }
+
+$(TILE_BUILD)/final.sum: FORCE
+	$(call write_stamp,flow/pmd_tile/final_figures.tcl,)
+
+$(TILE_FINAL): $(TILE_ROUTED) $(TILE_BUILD)/final.sum
+	rm -f $(TILE_RESULTS)/6_*
+	$(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/final.log; exit 1; }
+	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/6_final_figures.rpt
+
+route-tile: $(TILE_FINAL)
+
+# hand-off views of the routed tile, one corner a session
+# The views' SDC drops the ports' driving cell, which the timing model would otherwise count into
+# every arc of the tile. scan_en is left free, so the models keep the shift arcs.
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_CORNERS = slow typical fast
+
+$(TILE_VIEWS)/pmd_tile.views.sdc: constraints/pmd_tile.func.sdc
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(TILE_VIEWS)/pmd_tile_%.lib: $(TILE_FINAL) $(TILE_VIEWS)/pmd_tile.views.sdc flow/pmd_tile/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS) VIEW_DB=$(TILE_RESULTS)/6_final.odb \
+		VIEW_SDC=$(TILE_VIEWS)/pmd_tile.views.sdc VIEW_PLATFORM=$(FLOW_HOME)/platforms/asap7 SCAN_EN_FREE=1 \
+		$(call layout_script,flow/pmd_tile/views.tcl,$(TILE_VIEWS)/pmd_tile_$*.log)
+
+$(TILE_VIEWS)/pmd_tile.lef: $(TILE_VIEWS)/pmd_tile_typical.lib
+	test -s $@
+
+$(TILE_VIEWS)/pmd_tile.v: $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.v $@
+
+views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/pmd_tile_$(corner).lib) $(TILE_VIEWS)/pmd_tile.lef \
+	$(TILE_VIEWS)/pmd_tile.v
+
+# picture of the routed tile
+TILE_PICTURE ?= $(TILE_BUILD)/tile.png
+
+$(TILE_PICTURE): $(TILE_FINAL) flow/pmd_tile/picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE=$@ PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/pmd_tile/picture.tcl > $(TILE_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(TILE_BUILD)/picture.log; exit 1; }
+
+picture-tile: $(TILE_PICTURE)
+
 # equivalence of the placed tile with its RTL
 $(TILE_BUILD)/equivalence/reference.v: $(TILE_BUILD)/synth/inputs.sum
 	mkdir -p $(dir $@)
@@ -105,6 +181,9 @@ check-floorplan: $(TILE_PLACED)
 	python3 scripts/check_floorplan.py --def $(TILE_PLACED) --config flow/pmd_tile/config.mk \
 		--figures $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/3_3_place_gp_figures.rpt
 
+# project checks
+include scripts/checks.mk
+
 # sign-off
 function:
 	signoff run signoff/pmd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_tile.function
@@ -114,12 +193,15 @@ early: $(TILE_PLACED) $(TOP_BUILD)/synth/pmd_top.v
 	signoff run signoff/pmd_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/pmd_tile.early
 	signoff run signoff/pmd_top.toml --early $(TOP_BUILD)/synth/pmd_top.v --out $(SIGNOFF_OUT)/pmd_top.early
 
+signoff-tile: route-tile views-tile
+	signoff run signoff/pmd_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmd_tile
+
 signoff:
 	signoff run signoff/pmd_tile.toml --out $(SIGNOFF_OUT)/pmd_tile
 	signoff run signoff/pmd_top.toml --out $(SIGNOFF_OUT)/pmd_top
 
 # CI runs every step, then fails if any failed
-CI_STEPS = function place-tile equivalence-tile early check-floorplan
+CI_STEPS = function place-tile equivalence-tile early check-floorplan checks
 
 ci:
 	@passed=0; failed=0; \

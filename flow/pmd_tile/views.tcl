@@ -1,0 +1,29 @@
+# libraries of the one corner
+set code [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
+foreach vt {RVT LVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob $::env(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_2*] {
+            read_liberty $lib
+        }
+    }
+}
+read_db $::env(VIEW_DB)
+
+# parasitics
+set name pmd_tile_$::env(VIEW_CORNER)
+extract_parasitics -ext_model_file $::env(VIEW_PLATFORM)/rcx_patterns.rules
+write_spef $::env(VIEW_DIR)/$name.spef
+read_spef $::env(VIEW_DIR)/$name.spef
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# timing model and abstract
+write_timing_model -library_name $name -cell_name pmd_tile $::env(VIEW_DIR)/$name.lib
+if {$::env(VIEW_CORNER) eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pmd_tile.lef
+}
