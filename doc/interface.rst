@@ -454,7 +454,8 @@ reset has ended.
      - ``CMD``
      - W
      - 0
-     - bits 1:0, command: 1 init, 2 deposit, 3 readout; reads as 0
+     - bits 1:0, command: 1 init, 2 deposit, 3 readout; bits 31:2 are
+       ignored; reads as 0
    * - 0x004
      - ``STATUS``
      - R
@@ -464,7 +465,8 @@ reset has ended.
      - ``CONFIG``
      - RW
      - 0
-     - bits 4:0 ``SHIFT``, the residual's divergence shift
+     - bits 4:0 ``SHIFT``, the residual's divergence shift; bits 31:5 are
+       ignored and read as 0
    * - 0x00C
      - ``DROPPED``
      - R
@@ -489,7 +491,8 @@ the core is in reset, as seen through a synchronizer. ``LAST_CMD`` is the
 code of the last accepted command. ``DROPPED`` and ``STALLS`` are copied from
 the core when a deposit pass finishes and hold until the next deposit pass
 finishes. Both count up to 2^32 - 1 and stop there. A deposit pass stopped by a core
-reset does not change them.
+reset does not change them, and neither may a deposit pass that ends within
+two pclk cycles before a core reset.
 
 Error responses
 ---------------
@@ -510,7 +513,7 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released
-synchronously in their own domains, two clock edges after the port rises.
+synchronously in their own domains, three clock edges after the port rises.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +626,8 @@ clock domain.
      - 4
      - scan chain outputs
 
-Slot 1 alone (``rec_valid`` of 2'b10) is legal and carries one record. The
+The feeder sends a single record in slot 0. Slot 1 alone (``rec_valid`` of
+2'b10) is also legal and carries one record. The
 tile checks no cell index, so records in ghost planes must not reach it.
 ``tile_idle`` is registered: it falls in the cycle after a record or
 ``deposit_end`` arrives. ``stall`` stays low while the flush at the end of a
