@@ -3,7 +3,6 @@ module pmd_apb_regs #(
 ) (
   input  logic        pclk,
   input  logic        preset,
-  input  logic        released,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -84,8 +83,8 @@ module pmd_apb_regs #(
   assign unused_write_data = pwdata[31:5];
 
   // decode
-  // the port stops taking transfers as soon as the reset port is asserted
-  assign access = psel && penable && released && !preset;
+  // preset is set as soon as the reset port is asserted, so the port stops taking transfers at once
+  assign access = psel && penable && !preset;
   assign word = paddr[11:2];
   assign word_aligned = paddr[1:0] == 2'b00;
 
@@ -113,7 +112,7 @@ module pmd_apb_regs #(
   end
 
   assign prdata = access && !pwrite && !error ? read_value : 32'd0;
-  assign pready = released && !preset;
+  assign pready = !preset;
   assign pslverr = access && error;
 
   // command handshake

@@ -1,7 +1,6 @@
 module pmd_feeder (
   input  logic              clk,
   input  logic              rst,
-  input  logic              released,
   input  logic              part_valid,
   output logic              part_ready,
   input  logic [111:0]      part_data0,
@@ -24,15 +23,16 @@ module pmd_feeder (
     logic [101:0] record1;
     logic [7:0]   target0;
     logic [7:0]   target1;
-    logic [7:0]   load;
-    logic [7:0]   first;
     logic [1:0]   drop;
     logic         last;
   } pair_t;
 
   pair_t           incoming;
+  pair_t [1:0]     entry;
   pair_t           head;
-  pair_t           behind;
+  logic [1:0]      entry_full;
+  logic            write_pointer;
+  logic            read_pointer;
   logic            ready;
   logic [1:0]      count;
   logic [1:0]      count_after_pop;
@@ -43,23 +43,27 @@ module pmd_feeder (
   logic [7:0]      enough;
   logic [7:0][3:0] credit;
   logic [7:0]      credit_returned;
+  logic [101:0]    issue_record0;
+  logic [101:0]    issue_record1;
+  logic [7:0]      issue_load;
+  logic [7:0]      issue_both;
+  logic [7:0]      issue_first;
   logic [1:0]      drops;
-  logic [16:0]     dropped_low_sum;
-  logic [15:0]     dropped_low;
-  logic [15:0]     dropped_high;
-  logic            dropped_carry;
+  logic [3:0][7:0] dropped_byte;
+  logic [3:0]      dropped_carry;
   logic            dropped_full;
   logic            end_pending;
+  logic            end_issue;
   logic            end_pulse;
   logic [13:0]     unused_reserved;
 
   assign unused_reserved = {part_data1[111:105], part_data0[111:105]};
 
-  // the link closes as soon as the reset port is asserted, ahead of the reset distribution
-  assign part_ready = ready && released;
+  // the reset copy is set as soon as the reset port is asserted, which closes the link at once
+  assign part_ready = ready && !rst;
   assign push = part_valid && part_ready;
 
-  // steering decode on the way in
+  // ghost planes and targets on the way in
   assign ghost[0] = part_data0[5:3] == 3'd7 || part_data0[8:6] == 3'd7 || part_data0[10:9] == 2'd3;
   assign ghost[1] = part_data1[5:3] == 3'd7 || part_data1[8:6] == 3'd7 || part_data1[10:9] == 2'd3;
 
@@ -70,24 +74,22 @@ module pmd_feeder (
       incoming.target0[t] = part_keep[0] && !ghost[0] && part_data0[2:0] == 3'(t);
       incoming.target1[t] = part_keep[1] && !ghost[1] && part_data1[2:0] == 3'(t);
     end
-    incoming.load = incoming.target0 | incoming.target1;
-    incoming.first = incoming.target0;
     incoming.drop = part_keep & ghost;
     incoming.last = part_last;
   end
 
-  // two-pair queue with the head in a fixed register
-  // entries are loaded from the port whenever they are free, so no data enable waits for part_valid
+  // two-pair queue
+  // a free entry loads from the port in every cycle, so no data enable waits for part_valid, and
+  // pop moves only the read pointer
+  assign entry_full[0] = count[1] || (count[0] && !read_pointer);
+  assign entry_full[1] = count[1] || (count[0] && read_pointer);
+  assign head = entry[read_pointer];
+
   always_ff @(posedge clk) begin
-    if (count == 2'd2) begin
-      if (pop) begin
-        head <= behind;
+    for (int e = 0; e < 2; e++) begin
+      if (!entry_full[e]) begin
+        entry[e] <= incoming;
       end
-    end else if (count == 2'd0 || pop) begin
-      head <= incoming;
-    end
-    if (count == 2'd1 && !pop) begin
-      behind <= incoming;
     end
   end
 
@@ -96,10 +98,14 @@ module pmd_feeder (
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       closed <= 1'b0;
       ready <= 1'b0;
     end else begin
       count <= count_after_pop + {1'b0, push};
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
       if (!link_open) begin
         closed <= 1'b0;
       end else if (push && part_last) begin
@@ -143,31 +149,49 @@ module pmd_feeder (
     end
   end
 
+  // issue stage, with the per-tile selects decoded from the head
+  always_ff @(posedge clk) begin
+    issue_record0 <= head.record0;
+    issue_record1 <= head.record1;
+    issue_first <= head.target0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_load <= 8'd0;
+      issue_both <= 8'd0;
+    end else begin
+      issue_load <= pop ? head.target0 | head.target1 : 8'd0;
+      issue_both <= pop ? head.target0 & head.target1 : 8'd0;
+    end
+  end
+
   // tile links, with a single record always in slot 0
-  // data follows the head whether or not it leaves, and rec_valid says when it counts; the data
-  // takes load and first, copies of the targets, so that its 204 flops a tile stay off the credit path
+  // every select and enable comes from its own flop of the issue stage, so only the wire to the
+  // tile and a two-way select lie before these registers
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_valid <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        rec_valid[t] <= pop ? {head.target0[t] && head.target1[t], head.target0[t] || head.target1[t]} : 2'b00;
+        rec_valid[t] <= {issue_both[t], issue_load[t]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
-      if (count != 2'd0 && head.load[t]) begin
-        rec_data0[t] <= head.first[t] ? head.record0 : head.record1;
-        rec_data1[t] <= head.record1;
+      if (issue_load[t]) begin
+        rec_data0[t] <= issue_first[t] ? issue_record0 : issue_record1;
+        rec_data1[t] <= issue_record1;
       end
     end
   end
 
   // ghost-plane drops, saturating
-  // the count runs a cycle behind the pops and carries into its upper half a cycle later,
-  // which settles long before the apb side reads it after the pass
+  // the count is kept in four bytes, each carrying into the next a cycle later, to keep the
+  // ripple short. It settles four cycles after the last drop, long before the apb side copies
+  // it after the pass, and the copy is taken from a register of its own
   always_ff @(posedge clk) begin
     if (rst) begin
       drops <= 2'd0;
@@ -176,38 +200,40 @@ module pmd_feeder (
     end
   end
 
-  assign dropped_low_sum = {1'b0, dropped_low} + {15'd0, drops};
-
   always_ff @(posedge clk) begin
     if (count_clear) begin
-      dropped_low <= 16'd0;
-      dropped_high <= 16'd0;
-      dropped_carry <= 1'b0;
+      dropped_byte <= '0;
+      dropped_carry <= '0;
       dropped_full <= 1'b0;
     end else begin
-      dropped_low <= dropped_low_sum[15:0];
-      dropped_carry <= dropped_low_sum[16];
-      dropped_high <= dropped_high + 16'(dropped_carry);
-      if (&dropped_high && (dropped_carry || dropped_low_sum[16])) begin
+      {dropped_carry[0], dropped_byte[0]} <= {1'b0, dropped_byte[0]} + {7'd0, drops};
+      for (int k = 1; k < 4; k++) begin
+        {dropped_carry[k], dropped_byte[k]} <= {1'b0, dropped_byte[k]} + {8'd0, dropped_carry[k-1]};
+      end
+      if (dropped_carry[3]) begin
         dropped_full <= 1'b1;
       end
     end
   end
 
-  assign dropped_count = dropped_full ? 32'hffff_ffff : {dropped_high, dropped_low};
+  always_ff @(posedge clk) begin
+    dropped_count <= dropped_full ? 32'hffff_ffff : dropped_byte;
+  end
 
   // end of pass, one cycle after the last records
   always_ff @(posedge clk) begin
     if (rst) begin
       end_pending <= 1'b0;
+      end_issue <= 1'b0;
       end_pulse <= 1'b0;
       records_sent <= 1'b0;
     end else begin
       end_pending <= pop && head.last;
-      end_pulse <= end_pending;
+      end_issue <= end_pending;
+      end_pulse <= end_issue;
       if (!link_open) begin
         records_sent <= 1'b0;
-      end else if (end_pending) begin
+      end else if (end_pulse) begin
         records_sent <= 1'b1;
       end
     end

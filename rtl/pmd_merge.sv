@@ -36,8 +36,8 @@ module pmd_merge (
   logic         take_add;
   logic         take_copy;
   logic         write_pending;
-  logic         write_sum;
-  logic         write_copy;
+  logic [3:0]   write_sum;
+  logic [3:0]   write_copy;
   logic [7:0]   write_address;
   logic [127:0] addend;
   logic [127:0] partner_data;
@@ -54,13 +54,13 @@ module pmd_merge (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pending <= 1'b0;
-      write_sum <= 1'b0;
-      write_copy <= 1'b0;
+      write_sum <= '0;
+      write_copy <= '0;
     end
     else begin
       write_pending <= take_beat || take_add || take_copy;
-      write_sum <= take_beat || take_add;
-      write_copy <= take_copy;
+      write_sum <= {4{take_beat || take_add}};
+      write_copy <= {4{take_copy}};
     end
   end
 
@@ -104,38 +104,32 @@ module pmd_merge (
     end
   end
 
-  // Read data arrives late in the write cycle, so only the adds and the
-  // final select lie between the bank's read and write data. Each 32-bit add
-  // is split into bytes with both carries formed ahead, to keep the carry
-  // chain to three selects.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [7:0]      read_byte [4];
-    logic [7:0]      add_byte [4];
-    logic [8:0]      low_sum;
-    logic [3:1][8:0] sum_carry_clear;
-    logic [3:1][8:0] sum_carry_set;
-    logic [2:0]      carry;
-
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      assign read_byte[part] = bank_read_data[32*lane + 8*part +: 8];
-      assign add_byte[part] = addend[32*lane + 8*part +: 8];
-    end
-
-    assign low_sum = {1'b0, read_byte[0]} + {1'b0, add_byte[0]};
-    assign carry[0] = low_sum[8];
-    assign sum[32*lane +: 8] = low_sum[7:0];
-
-    for (genvar part = 1; part < 4; part++) begin : g_select
-      assign sum_carry_clear[part] = {1'b0, read_byte[part]} + {1'b0, add_byte[part]};
-      assign sum_carry_set[part] = {1'b0, read_byte[part]} + {1'b0, add_byte[part]} + 9'd1;
-      assign sum[32*lane + 8*part +: 8] = carry[part-1] ? sum_carry_set[part][7:0] : sum_carry_clear[part][7:0];
-      if (part < 3) begin : g_carry
-        assign carry[part] = carry[part-1] ? sum_carry_set[part][8] : sum_carry_clear[part][8];
+  // Read data arrives late in the write cycle, so only the adds and the final select lie
+  // between the bank's read and write data. Each add is a parallel prefix (Kogge-Stone) form,
+  // written out because synthesis otherwise builds a ripple chain that just misses.
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    carry_generate = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 31; bit_index >= span; bit_index--) begin
+        carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - span]);
+        carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - span];
       end
     end
-  end
+    return propagate_bits ^ {carry_generate[30:0], 1'b0};
+  endfunction
 
-  assign bank_write_data = write_sum ? sum : (addend & {128{write_copy}});
+  // the write data select has a flop per lane, so that it is ready long before the sums
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign sum[32*lane +: 32] = prefix_add(bank_read_data[32*lane +: 32], addend[32*lane +: 32]);
+    assign bank_write_data[32*lane +: 32] = write_sum[lane] ? sum[32*lane +: 32] : (addend[32*lane +: 32] & {32{write_copy[lane]}});
+  end
 
   // the passes leave the cycle after an add or copy free
   always_ff @(posedge clk) begin

@@ -34,8 +34,10 @@ module pmd_readout (
     RESIDUAL
   } state_t;
 
+  // The queue, the skid entry and the output register hold the six words in flight, one more
+  // than the loop needs, because a sent word leaves the reserved count a cycle late.
   localparam int FIFO_DEPTH = 4;
-  localparam logic [2:0] WORD_LIMIT = 3'd5;
+  localparam logic [2:0] WORD_LIMIT = 3'd6;
 
   state_t state;
 
@@ -440,15 +442,27 @@ module pmd_readout (
   logic [1:0]   queue_read;
   logic [2:0]   queue_count;
   logic         queue_pop;
-  logic         output_free;
-  logic         output_grid;
   logic [3:0]   residual_index;
   logic         residual_load;
+  logic         output_valid;
+  logic         output_grid;
+  logic         output_load;
+  logic         skid_valid;
+  logic         skid_grid;
+  logic         skid_last;
+  logic [127:0] skid_word;
+  logic         next_valid;
+  logic         next_last;
+  logic [127:0] next_word;
+  logic         word_sent;
 
-  assign output_free = !rd_valid || rd_ready;
-  assign queue_pop = output_free && queue_count != 3'd0;
-  assign residual_load = output_free && state == RESIDUAL && !residual_index[3];
-  assign grid_sent = rd_valid && rd_ready && output_grid;
+  // The stage behind the port takes a word whenever its skid entry is empty, so rd_ready reaches
+  // only the output register, the skid flag and two flags of sent words.
+  assign queue_pop = !skid_valid && queue_count != 3'd0;
+  assign residual_load = !skid_valid && queue_count == 3'd0 && state == RESIDUAL && !residual_index[3];
+  assign next_valid = queue_pop || residual_load;
+  assign next_last = residual_load && residual_index == 4'd7;
+  assign next_word = queue_pop ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], brick_sum[residual_index[2:0]]};
 
   always_ff @(posedge clk) begin
     if (s0_valid) begin
@@ -475,40 +489,58 @@ module pmd_readout (
     end
   end
 
+  // skid entry, loaded whenever it is empty
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_word <= next_word;
+      skid_last <= next_last;
+      skid_grid <= queue_pop;
+    end
+  end
+
   // readout link
+  assign output_load = !output_valid || rd_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_valid <= 1'b0;
-      rd_last <= 1'b0;
-      output_grid <= 1'b0;
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      grid_sent <= 1'b0;
+      word_sent <= 1'b0;
     end
-    else if (queue_pop) begin
-      rd_valid <= 1'b1;
-      rd_last <= 1'b0;
-      output_grid <= 1'b1;
-    end
-    else if (residual_load) begin
-      rd_valid <= 1'b1;
-      rd_last <= residual_index == 4'd7;
-      output_grid <= 1'b0;
-    end
-    else if (output_free) begin
-      rd_valid <= 1'b0;
-      rd_last <= 1'b0;
-      output_grid <= 1'b0;
+    else begin
+      if (output_load) begin
+        output_valid <= skid_valid || next_valid;
+      end
+      if (skid_valid) begin
+        skid_valid <= !output_load;
+      end
+      else begin
+        skid_valid <= next_valid && !output_load;
+      end
+      grid_sent <= output_valid && rd_ready && output_grid;
+      word_sent <= output_valid && rd_ready && rd_last;
     end
   end
-
-  // The next word is chosen without rd_ready, which only enables the load.
-  logic [127:0] next_word;
-
-  assign next_word = (queue_count != 3'd0) ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], brick_sum[residual_index[2:0]]};
 
   always_ff @(posedge clk) begin
-    if (queue_pop || residual_load) begin
-      rd_data <= next_word;
+    if (rst) begin
+      rd_last <= 1'b0;
+    end
+    else if (output_load) begin
+      rd_last <= skid_valid ? skid_last : next_last;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      rd_data <= skid_valid ? skid_word : next_word;
+      output_grid <= skid_valid ? skid_grid : queue_pop;
+    end
+  end
+
+  // the reset copy is set as soon as the reset port is asserted, which closes the link at once
+  assign rd_valid = output_valid && !rst;
 
   // pass state
   always_ff @(posedge clk) begin
@@ -543,7 +575,7 @@ module pmd_readout (
           if (residual_load) begin
             residual_index <= residual_index + 4'd1;
           end
-          if (rd_valid && rd_ready && rd_last) begin
+          if (word_sent) begin
             state <= IDLE;
             readout_done <= 1'b1;
           end

@@ -38,8 +38,6 @@ module pmd_top #(
   logic              apb_reset_released;
   logic [7:0]        tile_reset;
   logic [7:0]        merge_reset;
-  logic              readout_valid;
-  logic              readout_ready;
   logic              link_open;
   logic              count_clear;
   logic              records_sent;
@@ -87,18 +85,29 @@ module pmd_top #(
   );
 
   // reset distribution, one kept copy per tile and unit
+  // each copy is set asynchronously by its synchronizer and released at the next edge, so the
+  // logic behind it is in reset from the moment the port is asserted, and like the synchronizers
+  // these flops have no scan twin and stay out of the chains
   for (genvar t = 0; t < 8; t++) begin : g_tile_reset
     (* keep *) logic copy;
-    always_ff @(posedge clk) begin
-      copy <= !core_reset_released;
+    always_ff @(posedge clk or negedge core_reset_released) begin
+      if (!core_reset_released) begin
+        copy <= 1'b1;
+      end else begin
+        copy <= 1'b0;
+      end
     end
     assign tile_reset[t] = copy;
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_merge_reset
     (* keep *) logic copy;
-    always_ff @(posedge clk) begin
-      copy <= !core_reset_released;
+    always_ff @(posedge clk or negedge core_reset_released) begin
+      if (!core_reset_released) begin
+        copy <= 1'b1;
+      end else begin
+        copy <= 1'b0;
+      end
     end
     assign merge_reset[b] = copy;
   end
@@ -109,20 +118,27 @@ module pmd_top #(
   (* keep *) logic readout_reset;
   (* keep *) logic apb_reset;
 
-  always_ff @(posedge clk) begin
-    feeder_reset <= !core_reset_released;
-    pass_reset <= !core_reset_released;
-    sequencer_reset <= !core_reset_released;
-    readout_reset <= !core_reset_released;
+  always_ff @(posedge clk or negedge core_reset_released) begin
+    if (!core_reset_released) begin
+      feeder_reset <= 1'b1;
+      pass_reset <= 1'b1;
+      sequencer_reset <= 1'b1;
+      readout_reset <= 1'b1;
+    end else begin
+      feeder_reset <= 1'b0;
+      pass_reset <= 1'b0;
+      sequencer_reset <= 1'b0;
+      readout_reset <= 1'b0;
+    end
   end
 
-  always_ff @(posedge pclk) begin
-    apb_reset <= !apb_reset_released;
+  always_ff @(posedge pclk or negedge apb_reset_released) begin
+    if (!apb_reset_released) begin
+      apb_reset <= 1'b1;
+    end else begin
+      apb_reset <= 1'b0;
+    end
   end
-
-  // the readout link closes as soon as the reset port is asserted, ahead of the distribution
-  assign rd_valid = readout_valid && core_reset_released;
-  assign readout_ready = rd_ready && core_reset_released;
 
   // apb
   pmd_apb_regs #(
@@ -130,7 +146,6 @@ module pmd_top #(
   ) u_apb_regs (
     .pclk(pclk),
     .preset(apb_reset),
-    .released(apb_reset_released),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -179,7 +194,6 @@ module pmd_top #(
   pmd_feeder u_feeder (
     .clk(clk),
     .rst(feeder_reset),
-    .released(core_reset_released),
     .part_valid(part_valid),
     .part_ready(part_ready),
     .part_data0(part_data0),
@@ -431,8 +445,8 @@ module pmd_top #(
     .previous_address    (previous_address),
     .previous_write_data (previous_write_data),
     .previous_read_data  (previous_read_data),
-    .rd_valid            (readout_valid),
-    .rd_ready            (readout_ready),
+    .rd_valid            (rd_valid),
+    .rd_ready            (rd_ready),
     .rd_data             (rd_data),
     .rd_last             (rd_last)
   );
