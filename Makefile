@@ -29,6 +29,7 @@ TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/pmd_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 
 .PHONY: all bench synth-tile synth-top place-tile clock-tile route-tile views-tile picture-tile signoff-tile \
+	place-top channels-top congestion-top bumps-top picture-top \
 	equivalence-tile early check-floorplan function ci signoff FORCE
 
 all: equivalence-tile check-floorplan synth-top
@@ -61,10 +62,15 @@ $(TILE_BUILD)/synth/pmd_tile.v: $(TILE_BUILD)/synth/inputs.sum
 
 synth-tile: $(TILE_BUILD)/synth/pmd_tile.v
 
-# top synthesis, with the tile as a black box
-TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn lanes=$(LANES) blackbox=pmd_tile
+# top synthesis, with the tile as a black box timed by its slow view
+# The top takes the routed tile's views as they stand and never rebuilds the tile, which would take
+# the better part of an hour. make views-tile writes them.
+TILE_BOX_VIEWS = $(TILE_VIEWS)/pmd_tile_slow.lib $(TILE_VIEWS)/pmd_tile.lef
+TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn lanes=$(LANES) blackbox=pmd_tile \
+	box_lib=$(TILE_VIEWS)/pmd_tile_slow.lib box_lef=$(TILE_VIEWS)/pmd_tile.lef
 $(TOP_BUILD)/synth/inputs.sum: FORCE
-	$(call write_stamp,$(TOP_RTL) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+	@for view in $(TILE_BOX_VIEWS); do test -s $$view || { echo "$$view is missing: make views-tile"; exit 1; }; done
+	$(call write_stamp,$(TOP_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
 
 $(TOP_BUILD)/synth/pmd_top.v: $(TOP_BUILD)/synth/inputs.sum
 	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.f
@@ -85,6 +91,56 @@ $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/3_3_place_gp_figures.rpt
 
 place-tile: $(TILE_PLACED)
+
+# top layout through global placement, on the routed tile's views
+TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/pmd_top/base
+TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/pmd_top/base
+TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.def
+
+$(TOP_BUILD)/flow.sum: FORCE
+	$(call write_stamp,flow/pmd_top/config.mk flow/pmd_top/*.tcl flow/common/*.tcl constraints/pmd_top.*.sdc \
+		$(TILE_BOX_VIEWS) tools/tools.mk,$(FLOW_HOME))
+
+$(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
+	rm -rf $(TOP_BUILD)/flow
+	mkdir -p $(TOP_BUILD)/flow
+	$(call layout,flow/pmd_top/config.mk,$(TOP_RESULTS)/3_3_place_gp.odb) > $(TOP_BUILD)/flow/flow.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/flow.log; exit 1; }
+	test -s $@
+	cat $(TOP_REPORTS)/3_3_place_gp_figures.rpt
+
+place-top: $(TOP_PLACED)
+
+# channels between the top's blocks
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+TOP_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_LEFS)/fakeram_256x128.lef $(KIT_LEFS)/fakeram7_256x32.lef $(TILE_VIEWS)/pmd_tile.lef
+
+channels-top: $(TOP_PLACED)
+	python3 scripts/top_channels.py --def $(TOP_PLACED) $(addprefix --lef ,$(TOP_LEFS)) --max 12
+
+# global routing of the placed top, for its overflow and congestion map
+congestion-top: $(TOP_PLACED)
+	TOP_ODB=$(TOP_RESULTS)/3_3_place_gp.odb TOP_CONGESTION=$(TOP_REPORTS)/3_3_congestion.rpt \
+		$(call layout_script,scripts/top_congestion.tcl,$(TOP_BUILD)/congestion.log)
+	grep -A12 'Final congestion' $(TOP_BUILD)/congestion.log
+
+# bump sources of the top's drop analysis, for the [power] table of its sign-off configuration
+bumps-top: $(TOP_PLACED)
+	python3 scripts/top_bumps.py --def $(TOP_PLACED) > $(TOP_BUILD)/bumps.toml
+	@echo "$(TOP_BUILD)/bumps.toml holds the sources for signoff/pmd_top.toml"
+
+# picture of the placed top
+TOP_PICTURE ?= $(TOP_BUILD)/top.png
+
+$(TOP_PICTURE): $(TOP_PLACED) scripts/top_image.tcl
+	mkdir -p $(dir $@)
+	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$(TOP_PLACED) TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/top_image.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+picture-top: $(TOP_PICTURE)
 
 # tile clock tree, from resizing and detailed placement on
 TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
@@ -189,9 +245,9 @@ function:
 	signoff run signoff/pmd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_tile.function
 	signoff run signoff/pmd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_top.function
 
-early: $(TILE_PLACED) $(TOP_BUILD)/synth/pmd_top.v
+early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/pmd_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/pmd_tile.early
-	signoff run signoff/pmd_top.toml --early $(TOP_BUILD)/synth/pmd_top.v --out $(SIGNOFF_OUT)/pmd_top.early
+	signoff run signoff/pmd_top.toml --early $(TOP_PLACED) --out $(SIGNOFF_OUT)/pmd_top.early
 
 signoff-tile: route-tile views-tile
 	signoff run signoff/pmd_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmd_tile
@@ -201,7 +257,7 @@ signoff:
 	signoff run signoff/pmd_top.toml --out $(SIGNOFF_OUT)/pmd_top
 
 # CI runs every step, then fails if any failed
-CI_STEPS = function place-tile equivalence-tile early check-floorplan checks
+CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks
 
 ci:
 	@passed=0; failed=0; \

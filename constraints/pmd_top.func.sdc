@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 if {![info exists ::env(SCAN_EN_FREE)]} {
     # scan_en is low in functional operation; the layout flow sets SCAN_EN_FREE so that shift paths get hold repair too
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # With scan_en free in the layout flow only its hold is wanted here. Its setup is timed in shift mode,
+    # and sign-off holds it at 0 in this mode.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -54,17 +58,23 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# scan, core chains at half the core period and the APB chain at the APB budget
-set_input_delay {*}$core -max 470 [get_ports {scan_en scan_in*}]
+# scan
+# In functional mode no chain shifts and nothing samples the scan ports, so they keep only 50 ps
+# outside, about one buffer and a short wire at SS, to stay timed. Their budgets are those of shift mode.
+set_input_delay {*}$core -max 50 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 470 [get_ports scan_out*]
+set_output_delay {*}$core -max 50 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]
+set_input_delay {*}$apb -max 50 [get_ports scan_apb_in]
 set_input_delay {*}$apb -min 0 [get_ports scan_apb_in]
-set_output_delay {*}$apb -max 4000 [get_ports scan_apb_out]
+set_output_delay {*}$apb -max 50 [get_ports scan_apb_out]
 set_output_delay {*}$apb -min 0 [get_ports scan_apb_out]
 
 # resets
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 0 [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and only reach the reset synchronizers and the
 # status synchronizers of the other domain; the bound keeps their wires within one core period
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n presetn}]

@@ -8,9 +8,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# scan_en is held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports {part_ready fb_out_valid fb_out_data* apb_prdata* apb_pready apb_pslverr scan_out* scan_apb_out}]
@@ -52,10 +49,12 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# scan, core chains at half the core period and the APB chain at the APB budget
-set_input_delay {*}$core -max 470 [get_ports {scan_en scan_in*}]
+# scan
+# The tester drives and samples the chains at the shift clock and keeps 4 ns of each period, as the
+# APB budget. scan_en is left free, so that its change between shift and capture is timed as well.
+set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 470 [get_ports scan_out*]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]
 set_input_delay {*}$apb -min 0 [get_ports scan_apb_in]
@@ -63,6 +62,10 @@ set_output_delay {*}$apb -max 4000 [get_ports scan_apb_out]
 set_output_delay {*}$apb -min 0 [get_ports scan_apb_out]
 
 # resets
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 0 [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and only reach the reset synchronizers and the
 # status synchronizers of the other domain; the bound keeps their wires within one core period
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n presetn}]

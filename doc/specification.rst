@@ -659,8 +659,9 @@ Floorplan and clocking
 The floorplan follows the data flow. Particles come in from the north, tiles
 sit in two rows, and the banks lie in a band between the rows, each under or
 over its own tile. The readout and APB leave to the south, and the field bus
-runs west to east over the rows. The figures below are estimates from cell
-counts, not from a run.
+runs west to east over the rows. The tables below derive the plan from cell
+counts. The figures measured since, each with the run that produced it, are
+given in `Measured floorplan`_.
 
 Tile size
 ---------
@@ -738,6 +739,77 @@ sequencer, pass control and the APB logic. The feeder sits in the north
 channel. The top's own cells (18,000 x 0.105 x 1.15 = 2,174 um²) fill about
 11% of the 20,000 um² of channels, and the merge gaps are the densest part.
 
+The field bus stages are fenced in a strip down the middle of their port
+channels. No other unit is fenced. Fencing the feeder's pair registers under
+the particle pins, or the merges in their merge gaps, shortened their paths
+but crowded the channel's routing tracks several times over, as recorded in
+*Placement of the top*.
+
+Measured floorplan
+------------------
+
+The tile is larger than planned, so the top grows with it. Every channel stays
+within 12 um. The channel widths are those of the project's channel check on
+the placed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - measured
+     - run
+   * - tile die
+     - 54.00 x 108.00 um
+     - 57.888 x 116.64 um
+     - routed tile, its abstract
+   * - tile utilization
+     - 58%
+     - 58.5% placed, 60.4% routed
+     - tile placement, and *First routed layouts of the tile* (second layout)
+   * - top die
+     - 250.992 x 321.84 um
+     - 266.544 x 343.44 um
+     - top placement P8
+   * - top core
+     - the die
+     - 266.544 x 339.12 um (one 2.16 um row step off the north and south
+       edges)
+     - P8
+   * - die area
+     - 80,780 um²
+     - 91,542 um²
+     - P8
+   * - channels between tiles
+     - 11.664 um
+     - 11.664 um
+     - P8
+   * - channels north and south of the band
+     - 11.04 and 10.80 um
+     - 11.04 and 10.776 um
+     - P8
+   * - band gaps, west to centre (previous pins, merge, back, merge, backs,
+       centre)
+     - 6.15, 10.80, 2.16, 10.80, 6.15, 11.664 um
+     - 10.02, 10.80, 2.16, 10.80, 10.104, 11.576 um
+     - P8
+   * - top cells, synthesis with the tile as a black box
+     - 18,000
+     - 39,859 (6,876 registers)
+     - P8
+   * - top cells placed, after scan, port buffers and repair (no taps)
+     -
+     - 61,157, 7,940.9 um²
+     - P8
+   * - utilization of the core less the blocks
+     - 11%
+     - 35.6%
+     - P8
+   * - utilization of the core, blocks included
+     -
+     - 84.1%
+     - P8
+
 Routing and the field bus
 -------------------------
 
@@ -761,7 +833,10 @@ Clock trees
 Each tile builds its own tree from its ``clk`` pin. The top's tree drives the
 tile pins ahead of its own flops by each tile's insertion delay, taken from
 the tile's timing model, and treats the macros' clock pins as sinks with
-their own latency. Hold at the macro inputs is checked at FF and repaired in
+their own latency. Before the tree exists the timer already takes each tile's
+clock pin early by that insertion (191 ps at SS, 137 at TT, 106 at FF in the
+routed tile's views), so the constraints add no latency of their own, and the
+top flow checks the figure after synthesis. Hold at the macro inputs is checked at FF and repaired in
 the channels. The top's timing sees each tile through its model, so the
 accumulator loop in all eight tiles and the tile boundary paths are also
 timed flat by the project's own script. The APB tree is small and stays in
@@ -771,8 +846,10 @@ Power grid and IR drop
 ----------------------
 
 The top's mesh is M8 and M9 straps of 1.6 um, a VDD and a VSS strap every
-12.0 um on each layer, joined through M7 and M6 straps to the tiles' M5
-straps, and through M5 straps of its own to each SRAM's M4 stripes. It is fed
+12.0 um on each layer, joined through M7 and M6 straps at the same pitch to
+the tiles' M5 straps, and through M5 straps of its own to each SRAM's M4
+stripes. M6 keeps to the mesh pitch because it is the only horizontal signal
+layer over the SRAMs, where the banks' read data crosses the band. It is fed
 at pad-sized areas on the M9 straps at the processor's bump pitch, assumed to
 be 50 um for each rail with 16 um pads until the package confirms it.
 

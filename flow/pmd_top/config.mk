@@ -15,6 +15,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
+export POST_SYNTH_TCL = $(TOP_FLOW_DIR)/post_synth.tcl
 
 # hardened tile and SRAM views
 export TILE_LEF ?= $(TOP_ROOT)/build/pmd_tile/views/pmd_tile.lef
@@ -34,6 +35,7 @@ export TOP_PIN_LAYER_H = M6
 export TOP_PIN_LAYER_V = M7
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 
 # macro placement, fences and blockages
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -48,9 +50,12 @@ export TOP_MESH_PITCH = 12.0
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 export PLACE_DENSITY = 0.45
+export SCAN_BAND_ROWS = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2

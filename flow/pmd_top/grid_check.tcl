@@ -1,4 +1,5 @@
-source $::env(TOP_ROOT)/flow/common/checks.tcl
+source $::env(TOP_FLOW_DIR)/checks.tcl
 
-# every supply pin on a net, and each net one connected grid
+# every supply pin on a net, each net one connected grid, blocks where planned
 check_supplies
+check_top_macros

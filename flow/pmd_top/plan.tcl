@@ -61,6 +61,12 @@ proc plan_pin_side { master } {
 }
 
 proc plan_site { } {
+  # after the floorplan the rows carry the site, and later stages drop PLACE_SITE
+  set rows [[ord::get_db_block] getRows]
+  if { [llength $rows] > 0 } {
+    set site [[lindex $rows 0] getSite]
+    return [list [$site getWidth] [$site getHeight]]
+  }
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if { $site != "NULL" } {
