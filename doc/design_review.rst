@@ -10,8 +10,10 @@ plan was then fixed. Rows 1 to 11 come from that review. Rows 12 to 15 are
 further cases held against the plan, and rows 16 to 20 were found while the
 specification was written.
 
-Coverage names the bench test or the run that must show each fix. None of
-them has run yet, so no row is closed.
+Coverage names the bench test or the run that shows each fix. Every bench
+test named here passes in the sign-off bench check at both levels. Rows
+covered by a sign-off check of the layout or by the scan shift simulation
+stay open until that check has run.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,8 @@ them has run yet, so no row is closed.
      - serious
      - The ghost sum clears each ghost word once it has read it, and the
        ghost fill moves to the start of the readout.
-     - ``passes`` (three deposits and one readout against one joined pass)
+     - ``passes`` (three deposits and one readout, then two deposits and
+       one readout, each against one joined pass)
    * - 13
      - A reset of one domain could replay a command or start one never
        asked for. A level request left high across a core reset looks new
@@ -135,7 +138,9 @@ them has run yet, so no row is closed.
      - ``BUSY`` is set in the APB domain with the accepted write and cleared
        only on completion or core reset. A start while busy gets
        ``PSLVERR``.
-     - ``apb``, and the ``STATUS`` read after every start in the bench
+     - ``apb`` (starts while a deposit and a readout run), ``core_reset``
+       (starts while the core is in reset), and the ``STATUS`` read directly
+       after every ``CMD`` write in the bench
    * - 15
      - The top's IR analysis had no load for the eight tiles, so the top
        mesh under the tiles would go unchecked.
@@ -181,7 +186,8 @@ them has run yet, so no row is closed.
      - The ghost sum starts only after every ``tile_idle`` and
        ``merge_idle`` has been high for 16 cycles in a row. The flush link
        has no register between the tile and the merge.
-     - ``passes`` (last pairs with one record and with none)
+     - ``passes`` (last pairs with one record for brick 5 at cell (6, 6, 2),
+       in slot 0 and in slot 1, and with none)
    * - 19
      - A deposit finishes with ``DROPPED`` at 5. The next deposit is stopped
        by a core reset after 3 drops. The acknowledge falls, the APB side
@@ -192,8 +198,8 @@ them has run yet, so no row is closed.
        is not seen in the same cycle. The reset's indication rises at once and
        the acknowledge falls three core edges later, so the order holds
        through the synchronizers.
-     - ``core_reset``, which must also read ``DROPPED`` and ``STALLS`` after
-       a deposit cut by a reset (not yet in the bench)
+     - ``core_reset`` (``DROPPED`` and ``STALLS`` read after a deposit cut
+       by a core reset after a dropped record)
    * - 20
      - The queue depth of eight was fixed before the credit loop was timed.
        Under the sender's order a tile's four credits of one frame must be

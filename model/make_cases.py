@@ -182,6 +182,11 @@ def directed(generator):
         assert abs(q * v) % 32768 == 16384
         records.append(at_corner_zero(index, (index % 5, 4, 0), q, vx=v, vy=-v, vz=v))
 
+    # a positive and a negative tie in every component of every tile
+    for brick in range(BRICKS):
+        records.append(at_corner_zero(brick, (4, 3, 2), 3, vx=16384, vy=16384, vz=16384))
+        records.append(at_corner_zero(brick, (5, 3, 2), 3, vx=-16384, vy=-16384, vz=-16384))
+
     # saturation of q times v
     records.append(at_corner_zero(1, (3, 3, 1), -32768, -32768, -32768, -32768))
 
@@ -253,9 +258,23 @@ def mixed_pairs(generator, count, last_keep):
     return pairs
 
 
+def corner_record(generator, brick):
+    # offsets near the far side give every corner a weight, so all three ghost planes are hit
+    return Record(brick=brick, cell_x=6, cell_y=6, cell_z=2,
+                  offset_x=generator.randrange(600, 1000), offset_y=generator.randrange(600, 1000),
+                  offset_z=generator.randrange(600, 1000),
+                  q=generator.randrange(-32768, 32768), vx=generator.randrange(-32768, 32768),
+                  vy=generator.randrange(-32768, 32768), vz=generator.randrange(-32768, 32768))
+
+
 def passes(generator):
     case = Case("passes")
     batches = [mixed_pairs(generator, 90, 1), mixed_pairs(generator, 90, 2), mixed_pairs(generator, 60, 0)]
+
+    # the last pairs of the first two passes hold one record, for brick 5 at cell (6, 6, 2)
+    batches[0][-1].data0 = corner_record(generator, 5).pack()
+    batches[1][-1].data1 = corner_record(generator, 5).pack()
+    assert all(weight > 0 for weight in corner_weights(600, 600, 600))
     for batch in batches:
         case.deposit(batch)
     case.readout(1)
@@ -265,6 +284,16 @@ def passes(generator):
     records = [record for batch in batches for pair in batch for record in pair.records()]
     joined.deposit_pass(full_pairs(records))
     assert joined.readout_pass(1) == case.readouts
+
+    # two deposits and one readout give the grid of one joined deposit
+    second = [mixed_pairs(generator, 40, 1), mixed_pairs(generator, 40, 3)]
+    second[0][-1].data0 = corner_record(generator, 5).pack()
+    for batch in second:
+        case.deposit(batch)
+    case.readout(2)
+    records = [record for batch in second for pair in batch for record in pair.records()]
+    joined.deposit_pass(full_pairs(records))
+    assert joined.readout_pass(2) == case.readouts[READOUT_WORDS:]
     return case
 
 
@@ -308,10 +337,20 @@ def small(generator):
     return case
 
 
+def one_cell(generator):
+    # every tile keeps depositing into one cell, so a pass cut by a core reset leaves each
+    # window holding a partial sum of the cell that the next pass starts with
+    case = Case("one_cell")
+    records = [random_record(generator, brick=brick, cell=(3, 3, 1)) for _ in range(24) for brick in range(BRICKS)]
+    case.deposit(full_pairs(records))
+    case.readout(2)
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     seed = 7
-    builders = (workload, directed, brick_sorted, passes, two_steps, small)
+    builders = (workload, directed, brick_sorted, passes, two_steps, small, one_cell)
     for index, build in enumerate(builders):
         case = build(random.Random(seed + index))
         case.write()

@@ -21,7 +21,8 @@ module pmd_tb;
   localparam logic [1:0] CMD_DEPOSIT = 2'd2;
   localparam logic [1:0] CMD_READOUT = 2'd3;
 
-  // inputs change this long after a clock edge and outputs are sampled at the edge
+  // Every process samples at a clock edge and drives, or changes state that another process
+  // samples, DRIVE later, so that no check depends on the order of processes within an edge.
   localparam real DRIVE = 0.1;
 
   localparam real PCLK_PERIOD = 10.0;
@@ -128,6 +129,8 @@ module pmd_tb;
   bit ready_before;
   real ready_rise_time;
   real core_release_time;
+  real clk_rise_time;
+  real pclk_rise_time;
 
   // throughput window
   bit measure;
@@ -178,6 +181,8 @@ module pmd_tb;
     low = clk_period - high;
     #(0.213);
     forever begin
+      cycle++;
+      clk_rise_time = $realtime;
       clk = 1'b1;
       #(high);
       clk = 1'b0;
@@ -194,6 +199,7 @@ module pmd_tb;
     phase = 1.0 + real'((seed * 7919) % 8000) / 1000.0 + 0.0031415;
     #(phase);
     forever begin
+      pclk_rise_time = $realtime;
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
@@ -204,7 +210,6 @@ module pmd_tb;
   // core domain monitors
 
   always @(posedge clk) begin
-    cycle++;
     if (!rst_n)
       core_reset_cycles++;
     else
@@ -268,6 +273,8 @@ module pmd_tb;
 
   always @(posedge clk) begin
     logic [127:0] expected;
+    bit closing;
+    closing = 1'b0;
     if (checks_on && rst_n && held_valid)
       if (!rd_valid || rd_data !== held_data || rd_last !== held_last)
         fail("readout word changed or withdrawn before it was taken");
@@ -279,15 +286,16 @@ module pmd_tb;
       if (rd_last !== (readout_index == READOUT_WORDS - 1))
         fail($sformatf("rd_last %b at readout word %0d", rd_last, readout_index));
       readout_index++;
-      if (readout_index == READOUT_WORDS) begin
-        readout_open = 1'b0;
-        readout_close_cycle = cycle;
-      end
+      closing = readout_index == READOUT_WORDS;
     end
     held_valid = rst_n && rd_valid && !rd_ready;
     held_data = rd_data;
     held_last = rd_last;
     #(DRIVE);
+    if (closing) begin
+      readout_open = 1'b0;
+      readout_close_cycle = cycle;
+    end
     rd_ready = $urandom_range(99) < ready_percent;
   end
 
@@ -462,8 +470,10 @@ module pmd_tb;
   task automatic send_pairs(input int first, input int count, output int sent);
     int index;
     bit offered;
+    bit closing;
     index = first;
     sent = 0;
+    closing = 1'b0;
     if (count == 0)
       return;
     @(posedge clk);
@@ -483,15 +493,17 @@ module pmd_tb;
         if (measure && first_record_cycle >= 0 && cycle >= first_record_cycle + 64
             && cycle < first_record_cycle + 64 + 2048)
           window_records += int'(part_keep[0]) + int'(part_keep[1]);
-        if (part_last) begin
-          deposit_open = 1'b0;
-          deposit_close_cycle = cycle;
-        end
+        closing = part_last;
         index++;
         sent++;
         offered = 1'b0;
       end
       #(DRIVE);
+      if (closing) begin
+        deposit_open = 1'b0;
+        deposit_close_cycle = cycle;
+        closing = 1'b0;
+      end
       if (sent == count)
         break;
       if (!offered) begin
@@ -603,19 +615,32 @@ module pmd_tb;
 
   // resets
 
+  function automatic bit near_edge(input real last_rise, input real period);
+    return $realtime - last_rise < 0.002 || last_rise + period - $realtime < 0.002;
+  endfunction
+
+  // A reset port that changes in the same time step as a rising clock edge races the flops in
+  // simulation, so the change is moved 50 ps later. This only lengthens a reset.
+  task automatic step_off_edges();
+    while (near_edge(clk_rise_time, clk_period) || near_edge(pclk_rise_time, PCLK_PERIOD))
+      #(0.05);
+  endtask
+
+  // Both resets are asserted from time 0, ahead of the first clock edge.
   task automatic power_up_reset();
-    rst_n = 1'b0;
-    presetn = 1'b0;
     #(30.0);
     checks_on = 1'b1;
-    #(reset_min_ns);
+    #(reset_min_ns - 30.0);
+    step_off_edges();
     rst_n = 1'b1;
     #(3.3);
+    step_off_edges();
     presetn = 1'b1;
     wait_cycles(8);
   endtask
 
   task automatic pulse_resets(input bit core, input bit apb, input real length);
+    step_off_edges();
     if (core) begin
       rst_n = 1'b0;
       deposit_open = 1'b0;
@@ -624,6 +649,7 @@ module pmd_tb;
     if (apb)
       presetn = 1'b0;
     #(length);
+    step_off_edges();
     if (core) begin
       rst_n = 1'b1;
       core_release_time = $realtime;
@@ -746,9 +772,19 @@ module pmd_tb;
     drive_noise();
   endtask
 
+  function automatic int first_ghost_pair();
+    for (int index = 0; index < info_memory[INFO_PAIRS]; index++)
+      for (int slot = 0; slot < 2; slot++)
+        if (pair_memory[index][224 + slot] && (pair_memory[index][112*slot + 3 +: 3] == 3'd7
+            || pair_memory[index][112*slot + 6 +: 3] == 3'd7 || pair_memory[index][112*slot + 9 +: 2] == 2'd3))
+          return index;
+    return 0;
+  endfunction
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [31:0] status;
+    logic [31:0] stalls;
     int sent;
     int stop;
     power_up_reset();
@@ -758,10 +794,17 @@ module pmd_tb;
     gap_percent = 20;
     ready_percent = 80;
 
-    // minimum reset in mid-deposit, pair offered through the release
+    // a whole deposit sets the counts that the cut one below must leave alone
+    deposit_pass(0, stop, 0);
+    apb_read(REG_STALLS, stalls, 1'b0);
+    $display("STALLS %0d after the first deposit", stalls);
+
+    // minimum reset in mid-deposit, after a dropped record, with a pair offered through the release
     apb_write(REG_CONFIG, 32'h3, 1'b0);
     start_command(CMD_DEPOSIT);
     stop = $urandom_range(60, 15);
+    if (stop < first_ghost_pair() + 8)
+      stop = first_ghost_pair() + 8;
     send_pairs(0, stop, sent);
     drive_pair(stop);
     fork
@@ -770,6 +813,8 @@ module pmd_tb;
     join
     expect_register(REG_CONFIG, 32'h3, "CONFIG after a core reset");
     wait_idle(2000);
+    expect_register(REG_DROPPED, info_memory[INFO_DROPPED], "DROPPED after a deposit cut by a core reset");
+    expect_register(REG_STALLS, stalls, "STALLS after a deposit cut by a core reset");
 
     // long reset in mid-readout, with start commands refused while it lasts
     init_pass();
@@ -814,6 +859,16 @@ module pmd_tb;
       wait_idle(2000);
     end
 
+    // a deposit cut in the middle of one cell, then a pass that starts in that cell
+    init_pass();
+    load_case("one_cell");
+    start_command(CMD_DEPOSIT);
+    send_pairs(0, info_memory[INFO_PAIRS] / 2, sent);
+    pulse_resets(1'b1, 1'b0, reset_min_ns);
+    wait_idle(2000);
+    init_pass();
+    run_case("one_cell");
+
     // the block works after all of it
     init_pass();
     ready_percent = 50;
@@ -849,11 +904,13 @@ module pmd_tb;
         apb_pwrite = 1'b0;
         apb_paddr = REG_STATUS;
         #(0.5);
+        step_off_edges();
         presetn = 1'b0;
         @(posedge pclk);
         #(DRIVE);
         apb_penable = 1'b1;
         #(reset_min_ns - PCLK_PERIOD + 1.7);
+        step_off_edges();
         presetn = 1'b1;
         apb_penable = 1'b0;
         apb_access(1'b0, REG_LANES, 32'h0, data, error, aborted);
@@ -993,15 +1050,18 @@ module pmd_tb;
   task automatic test_reset_random();
     int sent;
     int stop;
-    // from whatever state the flops start in, both resets at their minimum length
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    #(real'($urandom_range(30000, 5000)) / 1000.0);
+    // from the random start state, both resets held from time 0 for their minimum length and
+    // released in either order
     fork
-      pulse_resets(1'b1, 1'b0, reset_min_ns);
       begin
-        #(real'($urandom_range(3000)) / 1000.0);
-        pulse_resets(1'b0, 1'b1, reset_min_ns);
+        #(reset_min_ns + real'($urandom_range(3000)) / 1000.0);
+        step_off_edges();
+        rst_n = 1'b1;
+      end
+      begin
+        #(reset_min_ns + real'($urandom_range(3000)) / 1000.0);
+        step_off_edges();
+        presetn = 1'b1;
       end
       begin
         #(20.0);
@@ -1073,6 +1133,13 @@ module pmd_tb;
   // main
 
   initial begin
+    // Both resets fall 1 ps after time 0, ahead of the first clock edge, so that flops with an
+    // asynchronous clear see an edge whatever value the ports start with.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(0.001);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     errors = 0;
     checks_on = 1'b0;
     deposit_open = 1'b0;
@@ -1086,6 +1153,8 @@ module pmd_tb;
     ready_rises = 0;
     ready_before = 1'b0;
     core_release_time = 0.0;
+    clk_rise_time = -100.0;
+    pclk_rise_time = -100.0;
     measure = 1'b0;
     first_record_cycle = -1;
     window_records = 0;
@@ -1097,8 +1166,6 @@ module pmd_tb;
     ready_percent = 100;
     gap_percent = 0;
     field_bus_percent = 50;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     rd_ready = 1'b0;
     fb_in_valid = 1'b0;
     fb_in_data = '0;
