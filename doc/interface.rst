@@ -513,7 +513,9 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released
-synchronously in their own domains, three clock edges after the port rises.
+synchronously in their own domains: the logic behind each port leaves reset
+at the second clock edge after the port rises, or at the third when the port
+rises close to an edge.
 
 .. list-table::
    :header-rows: 1

@@ -324,8 +324,8 @@ counts accesses for one brick bank (B) and one previous-charge bank (P).
      - 80%
    * - ghost sum
      - B: 436 (x 128, y 112, z 196)
-     - about 445
-     - about 98%
+     - 448
+     - 97%
    * - ghost fill, start of readout
      - B: 91 reads, 91 writes
      - 273 (3 a node)
@@ -348,9 +348,43 @@ each ghost node every bank reads its own ghost word, writes zero to it, reads
 the owned word of its partner's matching ghost (brick ``b ^ 1``, ``b ^ 2`` or
 ``b ^ 4``) and writes the sum. The partners exchange the same positions, so
 every bank does these four accesses for each of the 32, 28 and 49 ghost nodes
-of the three axes. Sources and targets of one axis never overlap, and a short
-drain separates the axes. Clearing each ghost word as it is read keeps a
-second deposit pass before the readout from adding it again.
+of the three axes. Clearing each ghost word as it is read keeps a second
+deposit pass before the readout from adding it again.
+
+A ghost word travels to the partner's merge 32 bits a cycle. The source merge
+holds the word that it has read and sends rho, Jx, Jy and Jz in the four
+cycles that follow, and the target merge loads each field into its addend as
+it arrives. The last field arrives in the cycle of the target's read, so the
+add and the write then follow as for a flush beat. Each node takes a period
+of four cycles, in which the target of the previous node is read and written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the period
+     - bank access
+   * - 0
+     - read the ghost word of node n
+   * - 1
+     - read the owned word that node n - 1 adds into
+   * - 2
+     - write the sum for node n - 1
+   * - 3
+     - write zero to the ghost word of node n
+
+Sources and targets of one axis never overlap, so the overlap needs no
+forwarding. Each axis closes with one more period that only reads and writes
+its last target, and the next axis starts after that write. The ghost sum
+therefore takes (33 + 29 + 50) x 4 = 448 cycles, against 436 when each merge
+took its partners' whole words.
+
+The narrow path relieves the bank band, where M6 is the only horizontal layer
+over the macros. Partner ``b ^ 2`` lies across the band's centre. With whole
+words 8 x 128 = 1,024 read data wires crossed the centre for the ghost sum,
+and at 32 bits 8 x 32 = 256 do. The readout still gathers every bank's read
+data in the centre gap (8 x 128 brick and 8 x 32 previous-charge wires). The
+ghost fill at the start of a readout uses the same path and the same period
+of four cycles.
 
 Readout
 -------
@@ -479,18 +513,21 @@ clocks at 100 MHz with ``scan_en`` high).
 Reset distribution
 ------------------
 
-Each reset port feeds a reset synchronizer in its own domain, built from
-flops with an asynchronous clear (which are not scannable and stay out of the
-chains). The synchronizer asserts at once and releases after two edges. Its
-output drives a register at the top and one register per unit or tile,
-replicated as the loads require, and every control flop uses that copy as a
-synchronous reset. Datapath flops have no reset.
+Each reset port feeds one reset synchronizer for every unit and tile of its
+domain (twenty in the core domain and one in the APB domain), built from
+flops with an asynchronous clear, which are not scannable and stay out of the
+chains. Each synchronizer is placed near its loads, asserts as soon as the
+port is asserted and releases at the second edge after the port rises, or at
+the third when the port rises close to an edge, so units may leave reset one
+cycle apart. That is harmless, because no unit acts before a command has
+crossed the handshake. Every control flop uses its unit's synchronizer output
+as a synchronous reset. Datapath flops have no reset.
 
 The handshake outputs of the top's ports (``part_ready``, ``rd_valid`` and
-``apb_pready``) are gated by the synchronizer's output, so they fall as soon
-as the reset port is asserted, and by the last register of the distribution,
-so they cannot rise before the logic behind them has left reset. No port
-accepts a transfer while the logic behind it is in reset.
+``apb_pready``) are gated by the synchronizer of the unit behind them, so they
+fall as soon as the reset port is asserted and cannot rise before that unit
+has left reset. No port accepts a transfer while the logic behind it is in
+reset.
 
 Minimum reset lengths
 ---------------------
@@ -502,17 +539,17 @@ Minimum reset lengths
      - what it must clear
      - needed
    * - ``rst_n``
-     - synchronizer, top register, unit or tile register, lane copy in the
-       tile, then the synchronous reset itself
-     - 4 core edges
+     - the unit's synchronizer, the lane copy in the tile, then the
+       synchronous reset itself
+     - 3 core edges
    * - ``rst_n``
      - the APB side must see the core reset through its two-flop
        synchronizer and cancel an outstanding request (two edges to capture
        the level cleanly, one to act, one period of unknown phase)
      - 4 pclk periods, 40 ns
    * - ``presetn``
-     - synchronizer, distribution register, then the synchronous reset
-     - 3 pclk edges, up to 30 ns
+     - synchronizer, then the synchronous reset
+     - 2 pclk edges, up to 20 ns
    * - ``presetn``
      - the request falls at that third edge, and the core's synchronizers
        must see it low and see the APB reset
@@ -525,7 +562,7 @@ Minimum reset lengths
 Both minimums in *Orizaba-PMD interface* (Resets), 40 ns and 16 core cycles,
 cover these needs. In ``func`` 40 ns is the binding figure (42 core cycles).
 The 16 core cycles bind when the core clock is slow, as in ``shift``, and
-leave room for a deeper distribution after placement. Pipelines need no
+leave room for deeper pipelines after placement. Pipelines need no
 flush, because their valid flags are reset and their data flops are not. The
 field bus is not reset, and the banks are not cleared.
 
@@ -582,8 +619,9 @@ Commands use a four-phase request and acknowledge across the two clocks.
 
 ``BUSY`` reads as set from step 1 to step 5 and while the synchronized
 acknowledge is high, and as clear while the core reset is seen. A core
-reset raises its indication at once but drops the acknowledge only through
-the distribution, three core edges later, so the APB side never sees the
+reset clears the APB side's synchronizer at once, and the APB side sees it
+after one pclk edge. The acknowledge drops at the next core edge and needs
+two pclk edges through its synchronizer, so the APB side never sees the
 acknowledge fall before it sees the reset, and an aborted deposit never
 overwrites the counts. The core holds its counts from the end of a deposit
 until it accepts the next one, which cannot happen before step 5.

@@ -39,6 +39,9 @@ module pmd_grid_sequencer (
   logic [2:0] v;
   logic [1:0] phase;
   logic       drain_count;
+  logic       node_valid;
+  logic       previous_valid;
+  logic [7:0] previous_target;
   logic [2:0] u_last;
   logic [2:0] v_last;
   logic       last_phase;
@@ -73,7 +76,7 @@ module pmd_grid_sequencer (
 
   assign u_last = (state == SUM && axis == AXIS_X) ? 3'd7 : 3'd6;
   assign v_last = (axis == AXIS_Z) ? 3'd6 : ((state == SUM) ? 3'd3 : 3'd2);
-  assign last_phase = (state == SUM) ? (phase == 2'd3) : (phase == 2'd2);
+  assign last_phase = (phase == 2'd3);
   assign last_node = (u == u_last) && (v == v_last);
 
   // pass state
@@ -87,6 +90,8 @@ module pmd_grid_sequencer (
       v <= 3'd0;
       phase <= 2'd0;
       drain_count <= 1'b0;
+      node_valid <= 1'b1;
+      previous_valid <= 1'b0;
     end
     else begin
       case (state)
@@ -97,6 +102,8 @@ module pmd_grid_sequencer (
           v <= 3'd0;
           phase <= 2'd0;
           drain_count <= 1'b0;
+          node_valid <= 1'b1;
+          previous_valid <= 1'b0;
           if (init_start) begin
             state <= INIT;
           end
@@ -116,22 +123,32 @@ module pmd_grid_sequencer (
           end
         end
 
+        // A node's target is written in the period after its source read, while the fields
+        // of its ghost word cross to the partner, so each axis ends with a period that only
+        // writes the last target.
         SUM, FILL: begin
-          phase <= last_phase ? 2'd0 : phase + 2'd1;
+          phase <= phase + 2'd1;
           if (last_phase) begin
-            if (u != u_last) begin
-              u <= u + 3'd1;
+            previous_valid <= node_valid;
+            if (node_valid) begin
+              if (u != u_last) begin
+                u <= u + 3'd1;
+              end
+              else begin
+                u <= 3'd0;
+                v <= last_node ? 3'd0 : v + 3'd1;
+              end
+              if (last_node) begin
+                node_valid <= 1'b0;
+              end
             end
             else begin
-              u <= 3'd0;
-              v <= last_node ? 3'd0 : v + 3'd1;
-            end
-          end
-          if (last_phase && last_node) begin
-            axis <= axis + 2'd1;
-            if (axis == AXIS_Z) begin
-              state <= DRAIN;
-              finished <= state;
+              node_valid <= 1'b1;
+              axis <= axis + 2'd1;
+              if (axis == AXIS_Z) begin
+                state <= DRAIN;
+                finished <= state;
+              end
             end
           end
         end
@@ -143,6 +160,12 @@ module pmd_grid_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_phase) begin
+      previous_target <= target_address;
     end
   end
 
@@ -161,10 +184,10 @@ module pmd_grid_sequencer (
     end
     else begin
       sequencer_active <= (state != IDLE);
-      sequencer_read <= (state == SUM || state == FILL) && phase == 2'd0;
-      sequencer_zero <= (state == INIT) || (state == SUM && phase == 2'd3);
-      sequencer_add <= (state == SUM) && phase == 2'd1;
-      sequencer_copy <= (state == FILL) && phase == 2'd1;
+      sequencer_read <= (state == SUM || state == FILL) && node_valid && phase == 2'd0;
+      sequencer_zero <= (state == INIT) || (state == SUM && node_valid && phase == 2'd3);
+      sequencer_add <= (state == SUM) && previous_valid && phase == 2'd1;
+      sequencer_copy <= (state == FILL) && previous_valid && phase == 2'd1;
       previous_clear <= (state == INIT);
       init_done <= (state == DRAIN) && drain_count && finished == INIT;
       ghost_sum_done <= (state == DRAIN) && drain_count && finished == SUM;
@@ -177,11 +200,11 @@ module pmd_grid_sequencer (
     if (state == INIT) begin
       sequencer_address <= init_address;
     end
-    else if (phase == 2'd0 || phase == 2'd3) begin
-      sequencer_address <= source_address;
+    else if (phase == 2'd1) begin
+      sequencer_address <= previous_target;
     end
     else begin
-      sequencer_address <= target_address;
+      sequencer_address <= source_address;
     end
   end
 

@@ -15,9 +15,10 @@ module pmd_merge (
   input  logic         sequencer_copy,
   input  logic [7:0]   sequencer_address,
   input  logic [1:0]   sequencer_axis,
-  input  logic [127:0] partner_x_data,
-  input  logic [127:0] partner_y_data,
-  input  logic [127:0] partner_z_data,
+  output logic [31:0]  ghost_field,
+  input  logic [31:0]  partner_x_field,
+  input  logic [31:0]  partner_y_field,
+  input  logic [31:0]  partner_z_field,
 
   input  logic         readout_active,
   input  logic         readout_read,
@@ -40,7 +41,10 @@ module pmd_merge (
   logic [3:0]   write_copy;
   logic [7:0]   write_address;
   logic [127:0] addend;
-  logic [127:0] partner_data;
+  logic [31:0]  partner_field;
+  logic         source_capture;
+  logic [3:0]   field_load;
+  logic [95:0]  ghost_rest;
   logic [127:0] sum;
 
   // requests that end in a write next cycle
@@ -64,18 +68,56 @@ module pmd_merge (
     end
   end
 
-  // addend and write address
-  always_comb begin
-    case (sequencer_axis)
-      2'd0: partner_data = partner_x_data;
-      2'd1: partner_data = partner_y_data;
-      default: partner_data = partner_z_data;
-    endcase
+  // ghost word to the partners, a field a cycle
+  // The word read at the source is held here and leaves as four 32-bit fields, rho first,
+  // so that only 32 wires run to each partner merge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_capture <= 1'b0;
+      field_load <= '0;
+    end
+    else begin
+      source_capture <= sequencer_active && !readout_active && sequencer_read;
+      field_load <= {field_load[2:0], source_capture};
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (take_beat || take_add || take_copy) begin
-      addend <= sequencer_active ? partner_data : flush_data;
+    if (source_capture) begin
+      ghost_field <= bank_read_data[31:0];
+      ghost_rest <= bank_read_data[127:32];
+    end
+    else begin
+      ghost_field <= ghost_rest[31:0];
+      ghost_rest <= {32'd0, ghost_rest[95:32]};
+    end
+  end
+
+  // partner fields into the addend, then the write address
+  always_comb begin
+    case (sequencer_axis)
+      2'd0: partner_field = partner_x_field;
+      2'd1: partner_field = partner_y_field;
+      default: partner_field = partner_z_field;
+    endcase
+  end
+
+  // The addend follows the flush data in every cycle outside the ghost passes, so the beat
+  // handshake reaches no enable of the 136 flops here. A beat is taken only when no write is
+  // pending, and the write that follows uses the value loaded with the take.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_addend
+    always_ff @(posedge clk) begin
+      if (field_load[lane]) begin
+        addend[32*lane +: 32] <= partner_field;
+      end
+      else if (!sequencer_active) begin
+        addend[32*lane +: 32] <= flush_data[32*lane +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!write_pending) begin
       write_address <= sequencer_active ? sequencer_address : flush_node;
     end
   end
@@ -136,6 +178,13 @@ module pmd_merge (
     if (!rst && write_pending) begin
       assert (!(readout_active && (readout_read || readout_zero)));
       assert (!(sequencer_active && (sequencer_read || sequencer_zero || sequencer_add || sequencer_copy)));
+    end
+  end
+
+  // the last field of a ghost word lands with the add or copy that writes it
+  always_ff @(posedge clk) begin
+    if (!rst && (take_add || take_copy)) begin
+      assert (field_load[3]);
     end
   end
 

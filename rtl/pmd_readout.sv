@@ -350,8 +350,14 @@ module pmd_readout (
   logic               g_valid;
   logic [31:0]        g_magnitude;
   logic [2:0]         g_brick;
+  logic               h_valid;
+  logic               h_carry;
+  logic               h_negative;
+  logic [2:0]         h_brick;
+  logic [32:0]        low_sum;
   logic               pipe_busy;
-  logic [7:0][63:0]   brick_sum;
+  logic [7:0][31:0]   sum_low;
+  logic [7:0][31:0]   sum_high;
   logic [7:0][31:0]   brick_max;
 
   always_ff @(posedge clk) begin
@@ -362,6 +368,7 @@ module pmd_readout (
       e_valid <= 1'b0;
       f_valid <= 1'b0;
       g_valid <= 1'b0;
+      h_valid <= 1'b0;
     end
     else begin
       b_valid <= s0_valid;
@@ -370,10 +377,11 @@ module pmd_readout (
       e_valid <= d_valid;
       f_valid <= e_valid;
       g_valid <= f_valid;
+      h_valid <= f_valid;
     end
   end
 
-  assign pipe_busy = b_valid || c_valid || d_valid || e_valid || f_valid || g_valid;
+  assign pipe_busy = b_valid || c_valid || d_valid || e_valid || f_valid || g_valid || h_valid;
 
   // differences
   always_ff @(posedge clk) begin
@@ -419,16 +427,28 @@ module pmd_readout (
   end
 
   // per-brick sum and maximum
+  // The 64-bit sum is added in two halves a cycle apart, with the low half's carry registered.
+  // The high half takes each carry and sign on its own, so residuals of one brick may follow
+  // each other in any spacing.
+  assign low_sum = {1'b0, sum_low[f_brick]} + {1'b0, f_residual};
+
   always_ff @(posedge clk) begin
     g_magnitude <= f_residual[31] ? 32'd0 - f_residual : f_residual;
     g_brick <= f_brick;
+    h_carry <= low_sum[32];
+    h_negative <= f_residual[31];
+    h_brick <= f_brick;
     if (fill_done && state == FILL) begin
-      brick_sum <= '0;
+      sum_low <= '0;
+      sum_high <= '0;
       brick_max <= '0;
     end
     else begin
       if (f_valid) begin
-        brick_sum[f_brick] <= brick_sum[f_brick] + 64'(f_residual);
+        sum_low[f_brick] <= low_sum[31:0];
+      end
+      if (h_valid) begin
+        sum_high[h_brick] <= sum_high[h_brick] + {32{h_negative}} + 32'(h_carry);
       end
       if (g_valid && g_magnitude > brick_max[g_brick]) begin
         brick_max[g_brick] <= g_magnitude;
@@ -462,7 +482,7 @@ module pmd_readout (
   assign residual_load = !skid_valid && queue_count == 3'd0 && state == RESIDUAL && !residual_index[3];
   assign next_valid = queue_pop || residual_load;
   assign next_last = residual_load && residual_index == 4'd7;
-  assign next_word = queue_pop ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], brick_sum[residual_index[2:0]]};
+  assign next_word = queue_pop ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], sum_high[residual_index[2:0]], sum_low[residual_index[2:0]]};
 
   always_ff @(posedge clk) begin
     if (s0_valid) begin

@@ -34,8 +34,6 @@ module pmd_top #(
   output logic         scan_apb_out
 );
 
-  logic              core_reset_released;
-  logic              apb_reset_released;
   logic [7:0]        tile_reset;
   logic [7:0]        merge_reset;
   logic              link_open;
@@ -69,76 +67,83 @@ module pmd_top #(
   logic              deposit_pass;
   logic              unused_scan_apb_in;
 
-  // reset synchronizers, kept out of the scan chains for their asynchronous clear
-  pmd_sync u_core_reset_sync (
+  // reset distribution
+  // Every tile and unit has a reset synchronizer of its own, placed near its loads and cleared
+  // directly by the reset port. A copy behind a shared synchronizer would be set by that
+  // synchronizer's edge, which a copy that starts released in simulation never sees.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
+    logic released;
+    pmd_sync u_reset_sync (
+      .clk(clk),
+      .clear_n(rst_n),
+      .d(1'b1),
+      .q(released)
+    );
+    assign tile_reset[t] = !released;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_merge_reset
+    logic released;
+    pmd_sync u_reset_sync (
+      .clk(clk),
+      .clear_n(rst_n),
+      .d(1'b1),
+      .q(released)
+    );
+    assign merge_reset[b] = !released;
+  end
+
+  logic feeder_reset;
+  logic pass_reset;
+  logic sequencer_reset;
+  logic readout_reset;
+  logic apb_reset;
+  logic feeder_released;
+  logic pass_released;
+  logic sequencer_released;
+  logic readout_released;
+  logic apb_released;
+
+  pmd_sync u_feeder_reset_sync (
     .clk(clk),
     .clear_n(rst_n),
     .d(1'b1),
-    .q(core_reset_released)
+    .q(feeder_released)
+  );
+
+  pmd_sync u_pass_reset_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(pass_released)
+  );
+
+  pmd_sync u_sequencer_reset_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(sequencer_released)
+  );
+
+  pmd_sync u_readout_reset_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(readout_released)
   );
 
   pmd_sync u_apb_reset_sync (
     .clk(pclk),
     .clear_n(presetn),
     .d(1'b1),
-    .q(apb_reset_released)
+    .q(apb_released)
   );
 
-  // reset distribution, one kept copy per tile and unit
-  // each copy is set asynchronously by its synchronizer and released at the next edge, so the
-  // logic behind it is in reset from the moment the port is asserted, and like the synchronizers
-  // these flops have no scan twin and stay out of the chains
-  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
-    (* keep *) logic copy;
-    always_ff @(posedge clk or negedge core_reset_released) begin
-      if (!core_reset_released) begin
-        copy <= 1'b1;
-      end else begin
-        copy <= 1'b0;
-      end
-    end
-    assign tile_reset[t] = copy;
-  end
-
-  for (genvar b = 0; b < 8; b++) begin : g_merge_reset
-    (* keep *) logic copy;
-    always_ff @(posedge clk or negedge core_reset_released) begin
-      if (!core_reset_released) begin
-        copy <= 1'b1;
-      end else begin
-        copy <= 1'b0;
-      end
-    end
-    assign merge_reset[b] = copy;
-  end
-
-  (* keep *) logic feeder_reset;
-  (* keep *) logic pass_reset;
-  (* keep *) logic sequencer_reset;
-  (* keep *) logic readout_reset;
-  (* keep *) logic apb_reset;
-
-  always_ff @(posedge clk or negedge core_reset_released) begin
-    if (!core_reset_released) begin
-      feeder_reset <= 1'b1;
-      pass_reset <= 1'b1;
-      sequencer_reset <= 1'b1;
-      readout_reset <= 1'b1;
-    end else begin
-      feeder_reset <= 1'b0;
-      pass_reset <= 1'b0;
-      sequencer_reset <= 1'b0;
-      readout_reset <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge pclk or negedge apb_reset_released) begin
-    if (!apb_reset_released) begin
-      apb_reset <= 1'b1;
-    end else begin
-      apb_reset <= 1'b0;
-    end
-  end
+  assign feeder_reset = !feeder_released;
+  assign pass_reset = !pass_released;
+  assign sequencer_reset = !sequencer_released;
+  assign readout_reset = !readout_released;
+  assign apb_reset = !apb_released;
 
   // apb
   pmd_apb_regs #(
@@ -389,6 +394,7 @@ module pmd_top #(
   logic [7:0][7:0] previous_address;
   logic [7:0][31:0] previous_write_data;
   logic [7:0][31:0] previous_read_data;
+  logic [7:0][31:0] ghost_field;
 
   // grid sequencer commands
   logic sequencer_active;
@@ -466,9 +472,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[1]),
-    .partner_y_data    (brick_read_data[2]),
-    .partner_z_data    (brick_read_data[4]),
+    .ghost_field       (ghost_field[0]),
+    .partner_x_field   (ghost_field[1]),
+    .partner_y_field   (ghost_field[2]),
+    .partner_z_field   (ghost_field[4]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[0]),
     .readout_zero      (readout_zero[0]),
@@ -495,9 +502,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[0]),
-    .partner_y_data    (brick_read_data[3]),
-    .partner_z_data    (brick_read_data[5]),
+    .ghost_field       (ghost_field[1]),
+    .partner_x_field   (ghost_field[0]),
+    .partner_y_field   (ghost_field[3]),
+    .partner_z_field   (ghost_field[5]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[1]),
     .readout_zero      (readout_zero[1]),
@@ -524,9 +532,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[3]),
-    .partner_y_data    (brick_read_data[0]),
-    .partner_z_data    (brick_read_data[6]),
+    .ghost_field       (ghost_field[2]),
+    .partner_x_field   (ghost_field[3]),
+    .partner_y_field   (ghost_field[0]),
+    .partner_z_field   (ghost_field[6]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[2]),
     .readout_zero      (readout_zero[2]),
@@ -553,9 +562,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[2]),
-    .partner_y_data    (brick_read_data[1]),
-    .partner_z_data    (brick_read_data[7]),
+    .ghost_field       (ghost_field[3]),
+    .partner_x_field   (ghost_field[2]),
+    .partner_y_field   (ghost_field[1]),
+    .partner_z_field   (ghost_field[7]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[3]),
     .readout_zero      (readout_zero[3]),
@@ -582,9 +592,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[5]),
-    .partner_y_data    (brick_read_data[6]),
-    .partner_z_data    (brick_read_data[0]),
+    .ghost_field       (ghost_field[4]),
+    .partner_x_field   (ghost_field[5]),
+    .partner_y_field   (ghost_field[6]),
+    .partner_z_field   (ghost_field[0]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[4]),
     .readout_zero      (readout_zero[4]),
@@ -611,9 +622,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[4]),
-    .partner_y_data    (brick_read_data[7]),
-    .partner_z_data    (brick_read_data[1]),
+    .ghost_field       (ghost_field[5]),
+    .partner_x_field   (ghost_field[4]),
+    .partner_y_field   (ghost_field[7]),
+    .partner_z_field   (ghost_field[1]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[5]),
     .readout_zero      (readout_zero[5]),
@@ -640,9 +652,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[7]),
-    .partner_y_data    (brick_read_data[4]),
-    .partner_z_data    (brick_read_data[2]),
+    .ghost_field       (ghost_field[6]),
+    .partner_x_field   (ghost_field[7]),
+    .partner_y_field   (ghost_field[4]),
+    .partner_z_field   (ghost_field[2]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[6]),
     .readout_zero      (readout_zero[6]),
@@ -669,9 +682,10 @@ module pmd_top #(
     .sequencer_copy    (sequencer_copy),
     .sequencer_address (sequencer_address),
     .sequencer_axis    (sequencer_axis),
-    .partner_x_data    (brick_read_data[6]),
-    .partner_y_data    (brick_read_data[5]),
-    .partner_z_data    (brick_read_data[3]),
+    .ghost_field       (ghost_field[7]),
+    .partner_x_field   (ghost_field[6]),
+    .partner_y_field   (ghost_field[5]),
+    .partner_z_field   (ghost_field[3]),
     .readout_active    (readout_active),
     .readout_read      (readout_read[7]),
     .readout_zero      (readout_zero[7]),
