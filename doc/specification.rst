@@ -328,8 +328,8 @@ counts accesses for one brick bank (B) and one previous-charge bank (P).
      - 97%
    * - ghost fill, start of readout
      - B: 91 reads, 91 writes
-     - 273 (3 a node)
-     - 67%
+     - 376 (4 a node, over the 32-bit partner path)
+     - 48%
    * - readout stream
      - B: 588 reads, 256 clears
      - 1,176 (8 a node)
