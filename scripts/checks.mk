@@ -46,3 +46,78 @@ $(CHECKS_BUILD)/reset_x/passed: $(CHECKS_BUILD)/reset_x/inputs.sum
 
 reset-x: $(CHECKS_BUILD)/reset_x/passed
 	@tail -2 $(CHECKS_BUILD)/reset_x/reset_x.log
+
+# flat timing of the top with every tile flattened in, setup at SS and hold at FF
+# FLAT_STAGE=placed times the placed top on placement estimates before it is routed.
+FLAT_BUILD ?= build/o_flat
+FLAT_STAGE ?= routed
+FLAT_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
+FLAT_TILE_SPEF = $(TILE_VIEWS)/pmd_tile_$(1).spef
+FLAT_TOP_NETLIST = $(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.v,$(TOP_RESULTS)/6_final.v)
+FLAT_TOP_SPEF = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_BUILD)/placed/pmd_top_estimate.spef,$(TOP_RESULTS)/6_final.spef)
+FLAT_SDC ?= constraints/pmd_top.func.sdc
+FLAT_OUT = $(FLAT_BUILD)/$(FLAT_STAGE)
+
+.PHONY: flat-timing
+
+flat_session = FLAT_STEP=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(2) \
+	FLAT_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLAT_SDC=$(FLAT_SDC) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(3)) \
+	FLAT_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(3).lib FLAT_TOP_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_REPORT=$(FLAT_OUT)/$(4).rpt FLAT_PATHS=$(FLAT_OUT)/$(4)_paths.rpt \
+	$(call layout_script,scripts/flat_timing.tcl,$(FLAT_OUT)/$(4).log)
+
+flat-timing: THREADS = 2
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@for file in $(FLAT_TILE_NETLIST) $(call FLAT_TILE_SPEF,slow) $(call FLAT_TILE_SPEF,fast) $(FLAT_TOP_NETLIST) \
+		$(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)); do \
+		test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
+	@sha256sum $(FLAT_TILE_NETLIST) $(call FLAT_TILE_SPEF,slow) $(call FLAT_TILE_SPEF,fast) $(FLAT_TOP_NETLIST) \
+		$(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)) $(FLAT_SDC) \
+		> $(FLAT_OUT)/inputs.sha256
+	$(if $(filter placed,$(FLAT_STAGE)),$(call flat_session,estimate,SS,slow,estimate))
+	@status=0; \
+	( $(call flat_session,time,SS,slow,setup_ss) ) || status=1; \
+	( $(call flat_session,time,FF,fast,hold_ff) ) || status=1; \
+	cat $(FLAT_OUT)/setup_ss.rpt $(FLAT_OUT)/hold_ff.rpt; \
+	exit $$status
+
+# clock insertion and skew of the tile alone, of the top's own registers and of the tiles flattened
+# into the top, at each corner
+CLOCK_BUILD ?= build/o_flat/clock
+CLOCK_CORNERS = SS:slow TT:typical FF:fast
+
+.PHONY: clock-figures
+
+clock-figures: THREADS = 2
+clock-figures:
+	@mkdir -p $(CLOCK_BUILD)
+	@for file in $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef); do \
+		test -s $$file || { echo "clock figures: $$file is missing"; exit 1; }; done
+	@sha256sum $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef) \
+		> $(CLOCK_BUILD)/inputs.sha256
+	$(foreach pair,$(CLOCK_CORNERS),CLOCK_CORNER=$(word 1,$(subst :, ,$(pair))) \
+		CLOCK_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+		CLOCK_TILE_NETLIST=$(TILE_RESULTS)/6_final.v CLOCK_TILE_SDC=constraints/pmd_tile.func.sdc \
+		CLOCK_TILE_SPEF=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef \
+		CLOCK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CLOCK_TOP_SDC=constraints/pmd_top.func.sdc \
+		CLOCK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_REPORT=$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
+		$(call layout_script,scripts/clock_figures.tcl,$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
+	@{ printf '%-12s %-4s %9s %10s %9s %9s %9s\n' level corner registers "mean (ps)" earliest latest skew; \
+		cat $(foreach pair,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt); } \
+		> $(CLOCK_BUILD)/clock_figures.txt
+	@cat $(CLOCK_BUILD)/clock_figures.txt
+
+# static drop of both levels against the specification's split and the 3% a rail over both
+IR_TILE_REPORT ?= $(SIGNOFF_OUT)/pmd_tile/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/pmd_top/report.json
+
+.PHONY: ir-split
+
+ir-split:
+	python3 scripts/ir_split.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT) \
+		--tile-limits signoff/pmd_tile.limits.toml --top-limits signoff/pmd_top.limits.toml --rail 3.0
