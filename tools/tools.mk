@@ -43,3 +43,8 @@ shift_simulator = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nosp
 # four-state run from an unknown start: $(call simulate_x,TOP,FILES,LOG)
 simulate_x = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 \
 	&& tail -1 $(3) | grep -qx 'RESET X PASS' || { tail -20 $(3); exit 1; }
+
+# top layout after global placement: $(call top_layout_from_placement,CONFIG,RESULTS,TARGET)
+# The router's repair also buffers nets against crosstalk, which no limit asks for. At a top those
+# buffers fill the routing tracks, so top_parts.tcl turns that part off when resizing starts.
+top_layout_from_placement = $(call layout_from_placement,$(1),$(2),$(3)) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
