@@ -29,7 +29,7 @@ TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/pmd_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 
 .PHONY: all bench synth-tile synth-top place-tile clock-tile route-tile views-tile picture-tile signoff-tile \
-	place-top channels-top congestion-top bumps-top picture-top \
+	place-top channels-top congestion-top bumps-top picture-top clock-top route-top signoff-top \
 	equivalence-tile early check-floorplan function ci signoff FORCE
 
 all: equivalence-tile check-floorplan synth-top
@@ -97,8 +97,11 @@ TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/pmd_top/base
 TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/pmd_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.def
 
+TOP_PLACE_SCRIPTS = $(addprefix flow/pmd_top/,plan.tcl outline.tcl pins.tcl macros.tcl channels.tcl pdn.tcl grid_check.tcl \
+	post_synth.tcl post_place.tcl scan_stitch.tcl checks.tcl final_rc.tcl)
+
 $(TOP_BUILD)/flow.sum: FORCE
-	$(call write_stamp,flow/pmd_top/config.mk flow/pmd_top/*.tcl flow/common/*.tcl constraints/pmd_top.*.sdc \
+	$(call write_stamp,flow/pmd_top/config.mk $(TOP_PLACE_SCRIPTS) flow/common/*.tcl constraints/pmd_top.*.sdc \
 		$(TILE_BOX_VIEWS) tools/tools.mk,$(FLOW_HOME))
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
@@ -140,7 +143,64 @@ $(TOP_PICTURE): $(TOP_PLACED) scripts/top_image.tcl
 		openroad -no_splash -exit scripts/top_image.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
-picture-top: $(TOP_PICTURE)
+# top clock tree, from resizing and detailed placement on
+TOP_CLOCKED = $(TOP_RESULTS)/4_cts.odb
+TOP_CLOCK_FILES = flow/pmd_top/clock.mk flow/pmd_top/pre_cts.tcl flow/pmd_top/post_cts.tcl tools/top_parts.tcl
+
+$(TOP_BUILD)/clock.sum: FORCE
+	$(call write_stamp,$(TOP_CLOCK_FILES) $(TILE_VIEWS)/pmd_tile_fast.lib,)
+
+$(TOP_CLOCKED): $(TOP_PLACED) $(TOP_BUILD)/clock.sum
+	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_* \
+		$(TOP_RESULTS)/route.guide
+	$(call top_layout_from_placement,flow/pmd_top/clock.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/clock.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/clock.log; exit 1; }
+
+clock-top: $(TOP_CLOCKED)
+
+# top routing, fill, final report and GDS with the tile's
+TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.gds
+TOP_ROUTE_FILES = flow/pmd_top/route.mk flow/pmd_top/constraints_built.tcl flow/pmd_top/final_rc.tcl
+
+$(TOP_BUILD)/route.sum: FORCE
+	$(call write_stamp,$(TOP_ROUTE_FILES) $(TILE_FINAL),)
+
+$(TOP_ROUTED): $(TOP_CLOCKED) $(TOP_BUILD)/route.sum
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide
+	$(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/route.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/route.log; exit 1; }
+
+$(TOP_BUILD)/final.sum: FORCE
+	$(call write_stamp,flow/pmd_top/final_figures.tcl,)
+
+$(TOP_FINAL): $(TOP_ROUTED) $(TOP_BUILD)/final.sum
+	rm -f $(TOP_RESULTS)/6_*
+	$(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/final.log 2>&1 \
+		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/final.log; exit 1; }
+	cat $(TOP_REPORTS)/6_final_figures.rpt
+
+route-top: $(TOP_FINAL)
+
+# pictures of the routed top, a large one and a small one of about 300 pixels across for the README
+TOP_ROUTED_PICTURE = $(TOP_BUILD)/top_routed.png
+TOP_SMALL_PICTURE = doc/images/pmd_top.png
+top_picture = PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(1) PICTURE_RESOLUTION=$(2) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pmd_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL) flow/pmd_top/picture.tcl
+	$(call top_picture,$@,0.25)
+
+$(TOP_SMALL_PICTURE): $(TOP_FINAL) flow/pmd_top/picture.tcl
+	mkdir -p $(dir $@)
+	$(call top_picture,$@,$$(awk '/^die_um/ { printf "%.3f", $$2 / 300 }' $(TOP_REPORTS)/6_final_figures.rpt))
+
+picture-top: $(TOP_PICTURE) $(TOP_ROUTED_PICTURE) $(TOP_SMALL_PICTURE)
+
+# top sign-off, on the routed top and the routed tile's views
+signoff-top: route-top
+	signoff run signoff/pmd_top.toml --out $(SIGNOFF_OUT)/pmd_top
 
 # tile clock tree, from resizing and detailed placement on
 TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
@@ -242,8 +302,8 @@ include scripts/checks.mk
 
 # sign-off
 function:
-	signoff run signoff/pmd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_tile.function
-	signoff run signoff/pmd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_top.function
+	signoff run signoff/pmd_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pmd_tile.function
+	signoff run signoff/pmd_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pmd_top.function
 
 early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/pmd_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/pmd_tile.early

@@ -1,8 +1,10 @@
 include = "signoff/pmd_top.limits.toml"
 design = "design.json"
+# the top reads flat, and the router and decks run several times a block's time
+patience = 2
 
 [files]
-synth = "build/pmd_top/synth/pmd_top.v"
+synth = "build/pmd_top/flow/results/asap7/pmd_top/base/1_2_yosys.v"
 def = "build/pmd_top/flow/results/asap7/pmd_top/base/6_final.def"
 gds = "build/pmd_top/flow/results/asap7/pmd_top/base/6_final.gds"
 
