@@ -12,26 +12,12 @@ module pmd_field_bus (
   logic [127:0] west_south;
   logic [127:0] east_north;
   logic [127:0] east_south;
-  logic         west_north_clk;
-  logic         west_south_clk;
   logic         east_north_clk;
   logic         east_south_clk;
 
-  // one gate per row and stage, placed with its flops
-  pmd_clock_gate u_west_north_gate (
-    .clk(clk),
-    .enable(in_valid),
-    .scan_en(scan_en),
-    .gated_clk(west_north_clk)
-  );
-
-  pmd_clock_gate u_west_south_gate (
-    .clk(clk),
-    .enable(in_valid),
-    .scan_en(scan_en),
-    .gated_clk(west_south_clk)
-  );
-
+  // The west stage takes every cycle, because a gate enabled straight from fb_in_valid would
+  // leave the port's 424 ps budget less than a cycle at a gate clocked ahead of the flops.
+  // The east stage is gated by the registered valid, one gate per row, placed with its flops.
   pmd_clock_gate u_east_north_gate (
     .clk(clk),
     .enable(west_valid),
@@ -53,11 +39,8 @@ module pmd_field_bus (
   end
 
   // west stage
-  always_ff @(posedge west_north_clk) begin
+  always_ff @(posedge clk) begin
     west_north <= in_data[127:0];
-  end
-
-  always_ff @(posedge west_south_clk) begin
     west_south <= in_data[255:128];
   end
 
