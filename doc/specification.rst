@@ -265,11 +265,11 @@ Lane count
 ----------
 
 ``DEPOSIT_LANES`` must divide 32 and lie between 4 and 8, so it is 4 or 8.
-The planned value is 8, which gives two particles a cycle for the block. It is
-chosen at the first synthesis of the tile, which has not run yet, and stays 8
-unless the lanes or the accumulator loop miss 941 ps at SS or the tile
-exceeds its planned size. At 4 the block takes one particle a cycle and the tile loses
-four multipliers. The ``LANES`` register reports the value built.
+The first synthesis of the tile set it to 8 (*Runs*, first synthesis of the
+tile and the top): the tile came to 23,516 cells at 8 lanes and 20,855 at 4,
+so 8 comes nearest the estimate of 27,000 cells, and only 8 gives two
+particles a cycle for the block. The lanes and the accumulator loop meet
+941 ps at SS at that size. The ``LANES`` register reports the value built.
 
 Top
 ===
@@ -935,7 +935,7 @@ will give the figure.
        54,000 and 36,000
      - synthesis, sign-off size
    * - ``DEPOSIT_LANES``
-     - 8, or 4 if 8 fails (pending)
+     - 8, set at the first synthesis
      - first synthesis of the tile
    * - throughput
      - 250·D particles per 1,000 cycles at four particles a cell
