@@ -34,15 +34,15 @@ Inputs
      - 69002b3d2175, 857756aa08e7, 059fb6448b36
    * - top netlist
      - ``pmd_top`` ``6_final.v``
-     - routed top, final files of 23 Dec 00:18
-     - placement of d3693d7 (run P8 of *Placement of the top*); the top's clock tree and
-       routing scripts were not yet committed
-     - 0338d0dca270
+     - routed top, final files of 23 Dec 01:01
+     - RTL of 6ff4e7e, synthesized at 00:40, with the top's layout scripts as changed after
+       that commit and not yet committed
+     - de7bde5f65e9
    * - top parasitics
      - ``pmd_top`` ``6_final.spef``, read at both corners
      - the same
      - the same
-     - 081caea24007
+     - 1efa451cd4ae
    * - constraints
      - ``constraints/pmd_top.func.sdc``
      -
@@ -55,7 +55,7 @@ figures are estimates.
 Results
 =======
 
-The flat run fails setup at SS at one endpoint of the top and passes everything else.
+The flat run meets setup at SS and hold at FF in every group.
 
 .. list-table::
    :header-rows: 1
@@ -64,30 +64,35 @@ The flat run fails setup at SS at one endpoint of the top and passes everything 
      - setup at SS (ps)
      - hold at FF (ps)
    * - whole chip
-     - -36.0
-     - +8.0
+     - +15.9
+     - +8.2
    * - endpoints in each tile (the same in all eight)
      - +15.9
      - +9.2
    * - the top's own endpoints
-     - -36.0
-     - +8.0
+     - +22.0
+     - +8.2
    * - into a tile, worst of the eight
-     - +43.9
-     - +53.7
+     - +59.8
+     - +57.7
    * - out of a tile, worst of the eight
-     - +111.6
-     - +57.9
+     - +126.1
+     - +45.0
    * - accumulator loop, each of the eight
      - +38.5
      - +43.6
 
 ::
 
-    fail  chip: -36.0 ps, 1 endpoints
-    fail  top: -36.0 ps, 1 endpoints
-    FLAT TIMING FAIL at SS (setup), 2 failures
+    chip                         15.9   u_tile4/u_weight.weight[19]$_DFFE_PP_/QN -> u_tile4/u_window.g_lane[5].u_lane.product[28]$_DFFE_PP_/D
+    top                          22.0   u_readout.rd_data[119]$_DFFE_PP_/QN -> rd_data[119]
+    FLAT TIMING PASS at SS (setup)
     FLAT TIMING PASS at FF (hold)
+
+The worst setup path of the chip lies inside the tiles, from the weight register to the product
+register of a lane, and reads the same in all eight. The top's worst is the readout's output
+register to its port. The worst hold path is the top's, the scan link between two ``ghost_rest``
+registers of ``u_merge0``.
 
 Accumulator loop
 ================
@@ -138,83 +143,54 @@ window registers and that the worst path starts and ends in one accumulator.
 
 The loop reads the same in every instance and in a session of the tile alone (+38.5 ps),
 because launch and capture share the whole clock path up to the lane's leaf buffer, and the
-reconvergence credit removes its derate::
-
-    449.67  449.67   clock network delay (propagated)
-     94.57  544.24 v u_tile0/u_window.g_lane[4].u_lane.window[3][0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     48.64  618.03 ^ u_tile0/u_window.g_lane[4].u_lane._2525_/Y (AND4x1_ASAP7_75t_L)
-      0.03 1284.92 ^ u_tile0/u_window.g_lane[4].u_lane.window[3][31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-     54.40 1352.57   clock reconvergence pessimism
-                38.52   slack (MET)
-
-The field bus gate
-==================
-
-The one failing endpoint is the enable of the field bus clock gate
-``u_field_bus.u_west_south_gate.u_icg``, reached from ``fb_in_valid``. The port's 424 ps budget
-counts from the late clock arrival of the reference register (449 ps), while the gate sits near
-the root of the tree and is clocked at 235 ps. The routed input then passes ten buffers on its
-way to the gate::
-
-    424.00  872.63 v input external delay
-     33.44 1134.11 v rebuffer174360/Y (BUFx6f_ASAP7_75t_L)
-                   1134.61   data arrival time
-    235.10 1176.10   clock network delay (propagated)
-                    -36.02   slack (VIOLATED)
-
-An earlier routing of the same placement, whose final files of 00:15 were replaced before their
-hashes were kept, met this path with +25.8 ps. The field bus may not gain a stage, so the fix
-lies in the gate's clock arrival or its distance from the west pins, both in the top's layout.
+reconvergence credit removes its derate.
 
 Before and after
 ================
 
-The placed top was timed first, on wire estimates from placement and with ideal clocks, since
-it had no clock tree yet (``make flat-timing FLAT_STAGE=placed``).
+The routed top of 00:18 failed setup at one endpoint, the enable of the field bus clock gate
+``u_field_bus.u_west_south_gate.u_icg``, reached from ``fb_in_valid`` (-36.0 ps). The gate sat
+near the root of the tree and was clocked at 235 ps, while the port's 424 ps budget counts from
+the late arrival of the reference register (449 ps). The field bus may not gain a stage, so the
+west stage now takes every cycle without a clock gate (6ff4e7e), and ``fb_in_valid`` reaches
+only registers. The top was synthesized and routed again from that RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (ps)
-     - placed, estimate
-     - routed, 00:15
      - routed, 00:18
+     - routed, 01:01
    * - setup, whole chip
-     - -50.1
-     - +15.9
      - -36.0
+     - +15.9
    * - setup, in each tile
-     - -23.3
      - +15.9
      - +15.9
    * - setup, top's own
-     - -50.1
-     - +25.8
      - -36.0
+     - +22.0
    * - setup, into a tile
-     - -23.3
-     - +40.7
      - +43.9
+     - +59.8
+   * - setup, out of a tile
+     - +111.6
+     - +126.1
    * - setup, accumulator loop
-     - +52.0
      - +38.5
      - +38.5
    * - hold, whole chip
-     - +6.7
-     - +6.9
      - +8.0
+     - +8.2
    * - hold, in each tile
-     - +16.6
      - +9.2
      - +9.2
    * - hold, accumulator loop
-     - +47.1
      - +43.6
      - +43.6
 
-At placement the worst paths were those of ``u_grid_sequencer.sequencer_active``, as in
-*Placement of the top*, and one of them ended in ``u_tile3`` through its ``flush_ready`` input.
-Both routed layouts meet them. The loop lost 13.5 ps to the propagated clock and its derates.
+The tile's own figures did not move, because the tile's netlist and parasitics are the same in
+both runs.
 
 Clock figures
 =============
@@ -233,24 +209,61 @@ are left out. The tile figures come from the tile alone, the others from the fla
      - insertion by tile instance (ps)
    * - SS
      - 192.4, 7.6
-     - 410.5, 58.9
-     - 410.8, 15.6
-     - 407.2 to 415.2
+     - 427.1, 69.1
+     - 414.4, 12.0
+     - 411.9 to 416.3
    * - TT
      - 137.5, 7.3
-     - 294.9, 43.1
-     - 294.9, 12.6
-     - 292.7 to 298.0
+     - 307.1, 43.1
+     - 301.0, 11.2
+     - 298.8 to 302.7
    * - FF
      - 107.1, 7.9
-     - 229.4, 35.7
-     - 229.8, 12.0
-     - 228.2 to 232.3
+     - 238.1, 31.7
+     - 236.5, 11.3
+     - 234.6 to 238.0
 
-The top's tree meets the tiles' registers within 0.4 ps of its own mean at every corner.
+The tiles' registers are clocked 12.7 ps ahead of the mean of the top's own registers at SS,
+6.1 ps at TT and 1.6 ps at FF. In the routed top of 00:18 the two means lay within 0.4 ps at
+every corner. The top's own skew grew from 58.9 to 69.1 ps at SS.
+
+Static drop split
+=================
+
+The split was read from the tile's whole sign-off of 00:40 and the top's whole sign-off of
+01:09, which ran on the same routed top. ``make ir-split`` did not give a verdict. It stops with
+a ``TypeError``, because the figures of a check in ``report.json`` are objects that hold a value,
+not plain numbers. With that read corrected in a scratch copy, it also fails on the tiles' loads,
+since the top's ``power/instances.tsv`` gives power in columns named ``internal_w`` to
+``total_w`` and lists 0 W for every tile instance. The figures below come from the ir items of
+the two reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (%)
+     - top (%)
+     - sum (%)
+   * - VDD
+     - 0.200
+     - 2.417
+     - 2.617
+   * - VSS
+     - 0.195
+     - 2.428
+     - 2.623
+
+Each level is within its share (0.5% for the tile, 2.5% for the top), and each rail is within
+3% over both. The top's worst points lie on ``u_tile7`` (VDD, 16.9 mV) and ``u_tile0`` (VSS,
+17.0 mV). The top loads each tile with the specification's 10 mW (``power.macro_mw``), while
+the tile's own workload gives 9.80 mW. Whether that load reached every tile instance was not
+checked, because the power table shows none.
 
 Checks seen to fail
 ===================
+
+These inputs were given to the checks on earlier results, and each check failed as shown.
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +288,6 @@ Not checked
 
 The shift mode was not timed flat, and TT was used for the clock figures only. The tile's three
 SPEF files come from one extraction rule set, and the top's one SPEF serves both corners.
-Couplings are grounded. 152 drivers have no parasitics. The script holds each to a net without
-a load, and each is an unused ``CON`` output of an adder. The 4 to 6 ps of hold that flat timing has cost inside other blocks did not appear: the
-worst hold in a tile was +9.2 ps flat and +8.9 ps alone in the same tool.
-
-The split of the static drop was not checked. The tile's sign-off has no drop figure while its
-workload fails, and the top has no sign-off report yet. The top's per-instance power, which
-sign-off writes to ``power/instances.tsv`` beside its report, was therefore not read, and no
-tile's load in it was checked.
+Couplings are grounded. 168 drivers have no parasitics. The script holds each to a net without
+a load (tie cells aside). The 4 to 6 ps of hold that flat timing has cost inside other blocks did
+not appear: the worst hold in a tile was +9.2 ps flat and +8.9 ps alone in the same tool.

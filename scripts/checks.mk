@@ -121,3 +121,26 @@ IR_TOP_REPORT ?= $(SIGNOFF_OUT)/pmd_top/report.json
 ir-split:
 	python3 scripts/ir_split.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT) \
 		--tile-limits signoff/pmd_tile.limits.toml --top-limits signoff/pmd_top.limits.toml --rail 3.0
+
+# scan shift through the top's chains with the routed tile inside
+# SCAN_TOP_NETLIST=$(TOP_RESULTS)/3_3_place_gp.v shifts the placed top before it is routed.
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_TILE = $(TILE_RESULTS)/6_final.v
+SCAN_TOP_CHAINS = 33
+
+.PHONY: scan-shift-top
+
+$(CHECKS_BUILD)/scan_shift_top/inputs.sum: FORCE
+	@for file in $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE); do \
+		test -s $$file || { echo "scan shift: $$file is missing"; exit 1; }; done
+	$(call write_stamp,$(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE) $(MEMORY_MODELS) scripts/scan_shift.py tools/tools.mk,$(FLOW_HOME) chains=$(SCAN_TOP_CHAINS))
+
+$(CHECKS_BUILD)/scan_shift_top/passed: $(CHECKS_BUILD)/scan_shift_top/inputs.sum
+	rm -f $@
+	python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE) --top pmd_top --chains $(SCAN_TOP_CHAINS) \
+		--clock clk --clock pclk $(addprefix --model ,$(MEMORY_MODELS)) --simulator '$(shift_simulator)' \
+		--out $(@D)/pmd_top > $(@D)/scan_shift.log 2>&1 || { cat $(@D)/scan_shift.log; exit 1; }
+	touch $@
+
+scan-shift-top: $(CHECKS_BUILD)/scan_shift_top/passed
+	@cat $(CHECKS_BUILD)/scan_shift_top/scan_shift.log

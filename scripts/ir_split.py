@@ -25,43 +25,42 @@ def limit(path):
         raise SystemExit(f"ir split: no ir_drop_pct limit in {path}: {error}")
 
 
+def value(figure):
+    """A figure is a number in the run's list and an object with a value in a check's list."""
+    return float(figure["value"] if isinstance(figure, dict) else figure)
+
+
 def drops(report, path):
-    """Drop of each rail in percent, and where it was read."""
-    figures = dict(report.get("figures", {}))
-    figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    """Drop of each rail in percent, from the items drop/RAIL of the ir check."""
+    check = report.get("checks", {}).get("ir")
+    if not check:
+        raise LookupError(f"{path}: no ir check in the report")
     found = {}
-    for name, value in figures.items():
-        match = re.fullmatch(r"ir_drop_(\w+)_pct", name)
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
         if match and match.group(1) in RAILS:
-            found[match.group(1)] = (float(value), name)
-    if len(found) == len(RAILS):
-        return found
-    # The level's figure is its worst rail, so it bounds each rail from above.
-    if "ir_drop_pct" in figures:
-        return {rail: (float(figures["ir_drop_pct"]), "ir_drop_pct") for rail in RAILS}
-    status = report.get("checks", {}).get("ir", {}).get("status", "not run")
-    raise LookupError(f"{path}: no ir_drop_pct figure (ir check {status})")
+            number = re.match(r"\s*([0-9.eE+-]+)\s*%", item.get("text", ""))
+            if not number:
+                raise LookupError(f"{path}: can't read the drop in '{item.get('text')}'")
+            found[match.group(1)] = (float(number.group(1)), item["name"])
+    missing = [rail for rail in RAILS if rail not in found]
+    if missing:
+        raise LookupError(f"{path}: no drop item for {', '.join(missing)} (ir check {check.get('status')})")
+    return found
 
 
 def tile_loads(top_path):
-    """Power of each tile instance from the per-instance table beside the top's report."""
-    table = Path(top_path).parent / "power" / "instances.tsv"
-    if not table.exists():
-        return None, f"{table} is missing, so the tiles' loads are not checked"
-    with table.open() as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows:
-        raise LookupError(f"{table} holds no rows")
-    columns = list(rows[0])
-    power = [column for column in columns if "power" in column.lower() or column.lower().endswith("_mw")]
-    if not power:
-        raise LookupError(f"{table} has no power column among {columns}")
+    """Power that the top's drop analysis put on each tile instance, from the analysis scripts."""
     loads = {}
-    for row in rows:
-        name = row[columns[0]]
-        if name in TILES:
-            loads[name] = max(float(row[column] or 0) for column in power)
-    return loads, f"{table}, columns {', '.join(power)}"
+    for rail in RAILS:
+        script = Path(top_path).parent / "ir" / f"{rail}.tcl"
+        if not script.exists():
+            raise LookupError(f"{script} is missing")
+        for tile in TILES:
+            match = re.search(r'"%s" "([0-9.eE+-]+)"' % tile, script.read_text())
+            watts = float(match.group(1)) if match else 0.0
+            loads[tile] = min(loads.get(tile, watts), watts)
+    return {tile: watts * 1000.0 for tile, watts in loads.items()}, "the drop analysis of both rails, in mW"
 
 
 def main():
@@ -103,9 +102,6 @@ def main():
             print(f"{level}: one figure for both rails (ir_drop_pct, the worst rail), taken for each")
 
     if Path(arguments.top).exists():
-        macro = load(arguments.top).get("figures", {}).get("macro_power_mw")
-        if macro is not None:
-            print(f"top: macro_power_mw {macro}, a total over every macro")
         try:
             loads, source = tile_loads(arguments.top)
             if loads is None:
