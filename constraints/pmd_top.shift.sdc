@@ -83,3 +83,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
 # as above, from the core to the APB side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan_en into the APB chain
+# scan_en is timed from clk, so its paths to the APB flops cross to pclk. Under the 941 ps bound of the
+# command and status crossings they missed by 5.4 ns. The tester holds scan_en for a whole shift
+# period, so these paths get one period, which includes the tester's 4 ns as for any clk register.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks pclk]

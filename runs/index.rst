@@ -68,3 +68,33 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - \-
      - 91,539 die
      - *Placement of the top*
+   * - top synthesis, current RTL
+     - top
+     - synthesis
+     - estimate met
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,608 cells
+     - *First routed layouts of the top*
+   * - top placement of R3
+     - top
+     - global placement
+     - -52.5
+     - -74
+     - \-
+     - \-
+     - \-
+     - 91,542 die
+     - *First routed layouts of the top*
+   * - third routed top (R3)
+     - top
+     - GDS, sign-off
+     - +22.1
+     - 0
+     - +8.2
+     - 441 tracks
+     - 0
+     - 91,542 die
+     - *First routed layouts of the top*

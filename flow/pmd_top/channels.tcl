@@ -70,3 +70,12 @@ foreach {west east} {0 1 2 3} {
   lassign [dict get $plan band] y0 y1
   odb::dbBlockage_create $block [$west_box xMax] $y0 [$east_box xMin] $y1
 }
+
+# The gaps within the stacks of previous banks are kept for the banks' pins. The blockages are soft,
+# because the gaps hold rows whose end cells stand fixed.
+foreach column {0 1 2 3} {
+  set upper_box [[lindex [dict get $plan prev $column] 0] getBBox]
+  set lower_box [[lindex [dict get $plan prev [expr { $column + 4 }]] 0] getBBox]
+  set gap [odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
+  $gap setSoft
+}

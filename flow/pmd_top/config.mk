@@ -31,6 +31,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export TOP_CHANNEL = 11.664
 export TOP_MERGE_GAP = 10.8
 export TOP_BACK_GAP = 2.16
+export TOP_STACK_GAP = 2.16
 export TOP_PIN_LAYER_H = M6
 export TOP_PIN_LAYER_V = M7
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
@@ -47,6 +48,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/grid_check.tcl
 export TOP_MESH_PITCH = 12.0
+export TOP_UPPER_PITCH = 6.0
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/constraints.tcl

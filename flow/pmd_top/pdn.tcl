@@ -16,18 +16,22 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # so its straps keep to the mesh pitch. At 4.32 um they took 18% of its tracks, and global routing
 # overflowed by 3,201 tracks there, against 753 at the mesh pitch.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_MESH_PITCH) -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(TOP_MESH_PITCH) -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 \
+
+# The upper straps are twice as dense as M6, and M8 and M9, which carry no signals, take two thirds
+# of their layers (M8 at its largest width). With M7 to M9 at 12 um and M8 and M9 at 1.6 um, VDD
+# dropped 4.1% from bumps 50 um apart, most of it at the die edges and in the bank band.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 \
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0 \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# V6 and V8 arrays at the default cut pitch break the via spacing rules, so both are spread.
+# V6, V7 and V8 arrays at the default cut pitch break the via spacing rules, so all three are spread.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M5 straps join the top's M6 straps

@@ -110,7 +110,12 @@ proc plan_floorplan { } {
   set channel [plan_snap_down [plan_dbu $::env(TOP_CHANNEL)] $x_grid]
   set merge_gap [plan_snap_down [plan_dbu $::env(TOP_MERGE_GAP)] $bank_grid]
   set back_gap [plan_snap_up [plan_dbu $::env(TOP_BACK_GAP)] $bank_grid]
-  set band_h [expr { max($brick_h, 2 * $prev_h) }]
+
+  # The previous banks of a stack stand one y grid step apart. Abutted, the upper bank's VSS stripe and
+  # rd_out[0] pin came within 0.048 um of the lower bank's VDD stripe and obstruction, and the router
+  # left an M4 spacing marker at each stack.
+  set stack_gap [plan_snap_up [plan_dbu $::env(TOP_STACK_GAP)] $y_grid]
+  set band_h [expr { max($brick_h, 2 * $prev_h + $stack_gap) }]
 
   # Rows and band, south to north. A strip of one y grid step along the north and south edges keeps
   # the channels' outer cell rails off the die edge, where their vias to the straps would not fit.
@@ -121,7 +126,8 @@ proc plan_floorplan { } {
   if { $band_y <= $south_y + $tile_h } {
     utl::error FLW 904 "channel of $::env(TOP_CHANNEL) um is below one row grid step"
   }
-  set north_y [plan_snap_down [expr { $band_y + $band_h + $channel }] $y_grid]
+  # the north channel counts from the bricks, which the stacks overtop by their gap
+  set north_y [plan_snap_down [expr { $band_y + $brick_h + $channel }] $y_grid]
   if { $north_y <= $band_y + $band_h } {
     utl::error FLW 905 "no room for the channel north of the bank band"
   }
