@@ -62,14 +62,11 @@ $(TILE_BUILD)/synth/pmd_tile.v: $(TILE_BUILD)/synth/inputs.sum
 
 synth-tile: $(TILE_BUILD)/synth/pmd_tile.v
 
-# top synthesis, with the tile as a black box timed by its slow view
-# The top takes the routed tile's views as they stand and never rebuilds the tile, which would take
-# the better part of an hour. make views-tile writes them.
+# top synthesis, with the tile as a black box timed by the routed tile's slow view
 TILE_BOX_VIEWS = $(TILE_VIEWS)/pmd_tile_slow.lib $(TILE_VIEWS)/pmd_tile.lef
 TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn lanes=$(LANES) blackbox=pmd_tile \
 	box_lib=$(TILE_VIEWS)/pmd_tile_slow.lib box_lef=$(TILE_VIEWS)/pmd_tile.lef
-$(TOP_BUILD)/synth/inputs.sum: FORCE
-	@for view in $(TILE_BOX_VIEWS); do test -s $$view || { echo "$$view is missing: make views-tile"; exit 1; }; done
+$(TOP_BUILD)/synth/inputs.sum: FORCE | views-tile
 	$(call write_stamp,$(TOP_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
 
 $(TOP_BUILD)/synth/pmd_top.v: $(TOP_BUILD)/synth/inputs.sum
@@ -302,8 +299,10 @@ include scripts/checks.mk
 
 # sign-off
 function:
-	signoff run signoff/pmd_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pmd_tile.function
-	signoff run signoff/pmd_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pmd_top.function
+	signoff run signoff/pmd_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/pmd_tile.function
+	signoff run signoff/pmd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/pmd_top.function
 
 early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/pmd_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/pmd_tile.early
