@@ -3,7 +3,8 @@
 
 A channel is the free space between two blocks that face each other (their spans overlap on the
 other axis), where some part of that space is not shut in on both sides by blocks in between. Its
-width is the distance between the two facing edges. Abutting blocks form no channel.
+width is the narrow side of that free space: the distance between the two facing edges, or the
+length of the longest open piece along them where that is shorter. Abutting blocks form no channel.
 
 The check fails when any channel is wider than the limit. It fails as well when the DEF or a LEF
 cannot be read, or when a component's master is in none of the LEFs given, so the cell libraries go
@@ -131,8 +132,12 @@ def channels(blocks):
                 # blocks, and is measured with them.
                 open_spans = [piece for piece in uncovered(low, high, covers) if not (piece[2] and piece[3])]
                 if open_spans:
-                    length = sum(piece[1] - piece[0] for piece in open_spans)
-                    found.append((gap_high - gap_low, "x" if axis == 0 else "y", first[0], second[0], length))
+                    # The free space that the two blocks face is a rectangle, and its narrow side is
+                    # its width: a strip shorter along the blocks than the gap across them (a bank
+                    # that stands out above its neighbours, say) is part of the channel beside it.
+                    length = max(piece[1] - piece[0] for piece in open_spans)
+                    width = min(gap_high - gap_low, length)
+                    found.append((width, "x" if axis == 0 else "y", first[0], second[0], gap_high - gap_low))
     return found
 
 
@@ -151,7 +156,7 @@ def main():
         return 2
     found = sorted(channels(blocks), reverse=True)
     print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {len(blocks)} blocks, {len(found)} channels")
-    print(f"{'width_um':>9} {'axis':>4} {'span_um':>8}  between")
+    print(f"{'width_um':>9} {'axis':>4} {'gap_um':>8}  between")
     failures = 0
     for width, axis, first, second, length in found:
         mark = " over" if width > arguments.max + 1e-6 else ""
