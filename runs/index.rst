@@ -98,3 +98,33 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - 0
      - 91,542 die
      - *First routed layouts of the top*
+   * - tile whole sign-off with the passing bench
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,752 die
+     - *First routed layouts of the tile*
+   * - flat timing of R3 with eight tiles
+     - top and tiles
+     - flat timing
+     - +15.9
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - *Flat timing of the top and its tiles*
+   * - testbench, coverage and mutants
+     - tile, top
+     - function checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - *Testbench, coverage and mutants*
