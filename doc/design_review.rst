@@ -148,7 +148,10 @@ stay open until that check has run.
      - Each tile's power on the sustained workload is drawn at its M5 supply
        pins in the top's analysis, budgeted at 10 mW until measured. The
        top's report must list eight nonzero tile loads.
-     - sign-off IR at the top, first full pass
+     - sign-off IR at the top (run R3): the drop analysis carried 10 mW on
+       each of the eight tiles, and VDD read 2.42% and VSS 2.43% against
+       2.5%; the own IR split check reads those loads. The tile's own
+       workload run then measured 9.8 mW a tile.
    * - 16
      - Synchronizers cleared by their own domain's reset lose the other
        side's state. A deposit is written at pclk edge P0, ``presetn`` falls
