@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
 LANES ?= 8
-SIGNOFF_OUT ?= build/e1/signoff
+SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 
@@ -311,9 +311,17 @@ early: $(TILE_PLACED) $(TOP_PLACED)
 signoff-tile: route-tile views-tile
 	signoff run signoff/pmd_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmd_tile
 
+# every level from the committed files to GDS, the tile before the top, whose levels check reads
+# the tile's run, then the own checks; each step runs, and the target fails if any failed
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top
+
 signoff:
-	signoff run signoff/pmd_tile.toml --out $(SIGNOFF_OUT)/pmd_tile
-	signoff run signoff/pmd_top.toml --out $(SIGNOFF_OUT)/pmd_top
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks
