@@ -93,6 +93,11 @@ place-tile: $(TILE_PLACED)
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/pmd_top/base
 TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/pmd_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.def
+# the flow works in TOP_BUILD, so that a trial runs beside the main build
+TOP_FLOW_ENV = WORK_HOME=$(abspath $(TOP_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth/pmd_top.v
+# Later stages start from the placed top as it stands. The flow would otherwise redo it from synthesis
+# whenever the tile's views are rewritten, which the stamps above already judge by content.
+TOP_PLACED_AS_IS = -o $(abspath $(TOP_RESULTS))/3_3_place_gp.odb -o $(abspath $(TOP_RESULTS))/2_floorplan.sdc
 
 TOP_PLACE_SCRIPTS = $(addprefix flow/pmd_top/,plan.tcl outline.tcl pins.tcl macros.tcl channels.tcl pdn.tcl grid_check.tcl \
 	post_synth.tcl post_place.tcl scan_stitch.tcl checks.tcl final_rc.tcl)
@@ -104,7 +109,7 @@ $(TOP_BUILD)/flow.sum: FORCE
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
 	rm -rf $(TOP_BUILD)/flow
 	mkdir -p $(TOP_BUILD)/flow
-	$(call layout,flow/pmd_top/config.mk,$(TOP_RESULTS)/3_3_place_gp.odb) > $(TOP_BUILD)/flow/flow.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call layout,flow/pmd_top/config.mk,$(TOP_RESULTS)/3_3_place_gp.odb) > $(TOP_BUILD)/flow/flow.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/flow.log; exit 1; }
 	test -s $@
 	cat $(TOP_REPORTS)/3_3_place_gp_figures.rpt
@@ -134,7 +139,7 @@ bumps-top: $(TOP_PLACED)
 # picture of the placed top
 TOP_PICTURE ?= $(TOP_BUILD)/top.png
 
-$(TOP_PICTURE): $(TOP_PLACED) scripts/top_image.tcl
+$(TOP_PICTURE): $(TOP_PLACED) $(TOP_BUILD)/picture.sum
 	mkdir -p $(dir $@)
 	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$(TOP_PLACED) TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/top_image.tcl > $(TOP_BUILD)/picture.log 2>&1 \
@@ -150,7 +155,7 @@ $(TOP_BUILD)/clock.sum: FORCE
 $(TOP_CLOCKED): $(TOP_PLACED) $(TOP_BUILD)/clock.sum
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_* \
 		$(TOP_RESULTS)/route.guide
-	$(call top_layout_from_placement,flow/pmd_top/clock.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/clock.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/clock.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/clock.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/clock.log; exit 1; }
 
 clock-top: $(TOP_CLOCKED)
@@ -165,16 +170,17 @@ $(TOP_BUILD)/route.sum: FORCE
 
 $(TOP_ROUTED): $(TOP_CLOCKED) $(TOP_BUILD)/route.sum
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide
-	$(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/route.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/route.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/route.log; exit 1; }
 
 $(TOP_BUILD)/final.sum: FORCE
-	$(call write_stamp,flow/pmd_top/final_figures.tcl,)
+	$(call write_stamp,flow/pmd_top/final_figures.tcl scripts/gds_fixed_date.py,)
 
 $(TOP_FINAL): $(TOP_ROUTED) $(TOP_BUILD)/final.sum
 	rm -f $(TOP_RESULTS)/6_*
-	$(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) > $(TOP_BUILD)/flow/final.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/final.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/final.log; exit 1; }
+	python3 scripts/gds_fixed_date.py $@
 	cat $(TOP_REPORTS)/6_final_figures.rpt
 
 route-top: $(TOP_FINAL)
@@ -186,10 +192,13 @@ top_picture = PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def 
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pmd_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
-$(TOP_ROUTED_PICTURE): $(TOP_FINAL) flow/pmd_top/picture.tcl
+$(TOP_BUILD)/picture.sum: FORCE
+	$(call write_stamp,flow/pmd_top/picture.tcl scripts/top_image.tcl,)
+
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL) $(TOP_BUILD)/picture.sum
 	$(call top_picture,$@,0.25)
 
-$(TOP_SMALL_PICTURE): $(TOP_FINAL) flow/pmd_top/picture.tcl
+$(TOP_SMALL_PICTURE): $(TOP_FINAL) $(TOP_BUILD)/picture.sum
 	mkdir -p $(dir $@)
 	$(call top_picture,$@,$$(awk '/^die_um/ { printf "%.3f", $$2 / 300 }' $(TOP_REPORTS)/6_final_figures.rpt))
 
@@ -197,7 +206,7 @@ picture-top: $(TOP_PICTURE) $(TOP_ROUTED_PICTURE) $(TOP_SMALL_PICTURE)
 
 # top sign-off, on the routed top and the routed tile's views
 signoff-top: route-top
-	signoff run signoff/pmd_top.toml --out $(SIGNOFF_OUT)/pmd_top
+	signoff run signoff/pmd_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_top
 
 # tile clock tree, from resizing and detailed placement on
 TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
@@ -228,12 +237,13 @@ $(TILE_ROUTED): $(TILE_CLOCKED) $(TILE_BUILD)/route.sum
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/route.log; exit 1; }
 
 $(TILE_BUILD)/final.sum: FORCE
-	$(call write_stamp,flow/pmd_tile/final_figures.tcl,)
+	$(call write_stamp,flow/pmd_tile/final_figures.tcl scripts/gds_fixed_date.py,)
 
 $(TILE_FINAL): $(TILE_ROUTED) $(TILE_BUILD)/final.sum
 	rm -f $(TILE_RESULTS)/6_*
 	$(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/final.log; exit 1; }
+	python3 scripts/gds_fixed_date.py $@
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/6_final_figures.rpt
 
 route-tile: $(TILE_FINAL)
@@ -244,11 +254,13 @@ route-tile: $(TILE_FINAL)
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_CORNERS = slow typical fast
 
-$(TILE_VIEWS)/pmd_tile.views.sdc: constraints/pmd_tile.func.sdc
-	mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' $< > $@
+$(TILE_VIEWS)/inputs.sum: FORCE
+	$(call write_stamp,constraints/pmd_tile.func.sdc flow/pmd_tile/views.tcl,)
 
-$(TILE_VIEWS)/pmd_tile_%.lib: $(TILE_FINAL) $(TILE_VIEWS)/pmd_tile.views.sdc flow/pmd_tile/views.tcl
+$(TILE_VIEWS)/pmd_tile.views.sdc: $(TILE_VIEWS)/inputs.sum
+	sed '/^set_driving_cell/d' constraints/pmd_tile.func.sdc > $@
+
+$(TILE_VIEWS)/pmd_tile_%.lib: $(TILE_FINAL) $(TILE_VIEWS)/pmd_tile.views.sdc
 	VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS) VIEW_DB=$(TILE_RESULTS)/6_final.odb \
 		VIEW_SDC=$(TILE_VIEWS)/pmd_tile.views.sdc VIEW_PLATFORM=$(FLOW_HOME)/platforms/asap7 SCAN_EN_FREE=1 \
 		$(call layout_script,flow/pmd_tile/views.tcl,$(TILE_VIEWS)/pmd_tile_$*.log)
@@ -265,7 +277,10 @@ views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/pmd_tile_$(corner).li
 # picture of the routed tile
 TILE_PICTURE ?= $(TILE_BUILD)/tile.png
 
-$(TILE_PICTURE): $(TILE_FINAL) flow/pmd_tile/picture.tcl
+$(TILE_BUILD)/picture.sum: FORCE
+	$(call write_stamp,flow/pmd_tile/picture.tcl,)
+
+$(TILE_PICTURE): $(TILE_FINAL) $(TILE_BUILD)/picture.sum
 	mkdir -p $(dir $@)
 	PICTURE=$@ PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 		QT_QPA_PLATFORM=offscreen \
@@ -279,7 +294,10 @@ $(TILE_BUILD)/equivalence/reference.v: $(TILE_BUILD)/synth/inputs.sum
 	mkdir -p $(dir $@)
 	$(call reference,pmd_tile,$(TILE_BUILD)/synth/files.f,$@,-G DEPOSIT_LANES=$(LANES))
 
-$(TILE_BUILD)/equivalence/passed: $(TILE_BUILD)/equivalence/reference.v $(TILE_PLACED) tools/equivalence_job.py
+$(TILE_BUILD)/equivalence/inputs.sum: FORCE
+	$(call write_stamp,tools/equivalence_job.py,)
+
+$(TILE_BUILD)/equivalence/passed: $(TILE_BUILD)/equivalence/reference.v $(TILE_PLACED) $(TILE_BUILD)/equivalence/inputs.sum
 	rm -f $@
 	$(equivalence_job) --top pmd_tile --reference $< --netlist $(TILE_RESULTS)/3_3_place_gp.v \
 		--hints $(TILE_BUILD)/synth/stages --clock clk --constant scan_en=0 --drop-port scan_out \
@@ -309,7 +327,7 @@ early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/pmd_top.toml --early $(TOP_PLACED) --out $(SIGNOFF_OUT)/pmd_top.early
 
 signoff-tile: route-tile views-tile
-	signoff run signoff/pmd_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmd_tile
+	signoff run signoff/pmd_tile.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_tile
 
 # every level from the committed files to GDS, the tile before the top, whose levels check reads
 # the tile's run, then the own checks; each step runs, and the target fails if any failed

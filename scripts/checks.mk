@@ -1,4 +1,4 @@
-CHECKS_BUILD ?= build/i_checks
+CHECKS_BUILD ?= build/checks
 TILE_NETLIST = $(TILE_RESULTS)/3_3_place_gp.v
 TOP_NETLIST = $(TOP_BUILD)/synth/pmd_top.v
 TILE_SCAN_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/pmd_tile/config.mk)
