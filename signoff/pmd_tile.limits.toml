@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 58% utilization of the frozen netlist, about 2:1, one die grid step of margin
+[[goal]]
+figure = "die_area_um2"
+max = 6800

@@ -73,3 +73,8 @@ load_ff = 4
 figure = "deposit_rate"
 value = "bench_particles_per_kcycle / (250 * bench_deposit_lanes)"
 min = 1.0
+
+# outline at RTL freeze: eight tiles, the bank band and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 92200
