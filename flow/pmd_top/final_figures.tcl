@@ -17,8 +17,8 @@ foreach corner $::env(CORNERS) {
   puts $report [format "clock_mean_arrival_ps_%s %.1f" $corner [mean_clock_arrival clk $corner]]
 }
 
-# area
 set block [ord::get_db_block]
+# area
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -51,3 +51,35 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format end
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end
 }
+
+# scan_en tree: buffers from the port to the deepest scan enable, and the slowest delay from the port
+set report [open $::env(REPORTS_DIR)/6_final_figures.rpt a]
+set depth 0
+set level [list [[$block findBTerm scan_en] getNet]]
+while { [llength $level] > 0 } {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if { [llength $next] > 0 } {
+    incr depth
+  }
+  set level $next
+}
+# the functional constraints time only its hold, so its setup is brought back for the figure
+unset_path_exceptions -setup -from [get_ports scan_en]
+set port_arrival [get_property [get_ports scan_en] arrival_max_rise]
+set latest 0.0
+foreach pin [get_pins -hierarchical */SE] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival ne "" && $arrival - $port_arrival > $latest } {
+    set latest [expr { $arrival - $port_arrival }]
+  }
+}
+puts $report "scan_en_tree_depth $depth"
+puts $report [format "scan_en_tree_delay_ps %.1f" $latest]
+close $report

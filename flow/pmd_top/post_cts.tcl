@@ -35,9 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAMs on the register tree
-# Each SRAM clock pin joins the nearest leaf that clk reaches through buffers alone, so that no
-# clock gate stands ahead of an SRAM.
+# SRAM clock leaves
+# Each SRAM clock pin gets a leaf buffer of its own, beside the pin and driven from the net that drives
+# the nearest leaf of the register tree, so that it sits at the level of that leaf's flops. Joined to a
+# leaf directly, a pin up to 31 um away slowed the leaf's edges to 97 ps at TT.
+set micron [$block getDbUnitsPerMicron]
+set index 0
 foreach {iterm net} $::memory_clock_pins {
   set pin [$iterm getBBox]
   set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
@@ -55,10 +58,26 @@ foreach {iterm net} $::memory_clock_pins {
   if { $best eq "" } {
     utl::error FLW 941 "no leaf of [$net getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 942 "[[$iterm getInst] getName] on [$best getName],\
-    [format %.1f [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]] um away"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_leaf_$index]
+  set sram_net [odb::dbNet_create $block clk_sram_leaf_net_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+
+  # beside the pin, outside the SRAM
+  set sram [[$iterm getInst] getBBox]
+  set side [expr { $pin_x - [$sram xMin] < [$sram xMax] - $pin_x ? "west" : "east" }]
+  set x [expr { $side eq "west" ? [$sram xMin] - [[$buffer getMaster] getWidth] - $micron : [$sram xMax] + $micron }]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 "[[$iterm getInst] getName] on clk_sram_leaf_$index beside its pin, fed from\
+    [$parent getName] as is [$best getName], [format %.1f [expr { $best_distance / double($micron) }]] um away"
+  incr index
 }
+detailed_placement
 
 # port delays from the register nearest the mean clock arrival
 set ::clock_tree_built 1
@@ -68,6 +87,82 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# Port registers near the mean arrival
+# Port budgets count from the mean clock arrival, and a register on a port path may stand at most 5%
+# of the period from it. Each one more than 25 ps off moves to the nearest free leaf within 25 um whose
+# flops are clocked within 10 ps of the mean.
+# both corners are loaded, so the late arrival is the slow corner's
+proc clock_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set leaf_arrival [dict create]
+foreach leaf $leaves {
+  set leaf_net [lindex $leaf 0]
+  set sum 0.0
+  set count 0
+  foreach iterm [$leaf_net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential] } {
+      set sum [expr { $sum + [clock_arrival [get_pins [[$iterm getInst] getName]/CLK]] }]
+      incr count
+    }
+  }
+  dict set leaf_arrival [$leaf_net getName] [expr { $sum / $count }]
+}
+
+set data_inputs [get_ports {part_valid part_data0* part_data1* part_keep* part_last rd_ready fb_in_valid fb_in_data* scan_in*}]
+set data_outputs [get_ports {part_ready rd_valid rd_data* rd_last fb_out_valid fb_out_data* scan_out*}]
+set port_cells [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || $iterm eq "" } {
+    continue
+  }
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" } {
+    dict set port_cells [$inst getName] $inst
+  }
+}
+set arrivals [dict create]
+dict for {name inst} $port_cells {
+  dict set arrivals $name [clock_arrival [get_pins $name/CLK]]
+}
+set mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
+set moved 0
+set kept {}
+dict for {name inst} $port_cells {
+  set arrival [dict get $arrivals $name]
+  if { abs($arrival - $mean) <= 25 } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] cell_x cell_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_net x y
+    set distance [expr { abs($x - $cell_x) + abs($y - $cell_y) }]
+    if { $distance <= 25 * $micron && abs([dict get $leaf_arrival [$leaf_net getName]] - $mean) <= 10
+         && ($best eq "" || $distance < $best_distance) && [buffered_root $leaf_net] eq $clock_net } {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" || [buffered_root [$clock_pin getNet]] ne $clock_net } {
+    lappend kept [format "%s %.1f" $name $arrival]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+}
+utl::info FLW 943 "[dict size $port_cells] port registers, mean arrival [format %.1f $mean] ps,\
+  $moved moved to leaves near the mean, [llength $kept] left off it: [lrange $kept 0 9]"
+estimate_parasitics -placement
+report_clock_skew
 
 # setup and hold at both corners
 repair_timing_helper

@@ -109,6 +109,16 @@ set trunks [buffer_tree_level $block $scan_enable $branches [expr { 200 * $micro
 utl::info FLW 945 "scan_en: $load_count loads, [llength $leaves] leaves, [llength $branches] branches,\
   [llength $trunks] trunks"
 
+# Repair in later stages strung the branches into chains again (18 buffers deep, 1.7 ns), so the
+# tree's nets and buffers are kept out of its reach.
+$scan_enable setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if { [string match scan_en_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
 # The sequencer's active flag reaches the enables of all eight merges and, through each merge, the
 # flush_ready of its tile, over 200 um of band. As a chain of twelve buffers it missed by 220 ps
 # into u_tile5/flush_ready, so its inverted copy gets a tree of two levels.

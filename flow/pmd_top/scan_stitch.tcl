@@ -94,24 +94,37 @@ proc scan_link { flops previous } {
   return $previous
 }
 
-# Each core chain runs from its port through its share of top flops into the tile's own chain, which
-# ends at the matching scan_out.
+# Each core chain runs from its port through the tile's own chain, then through its share of top
+# flops to the matching scan_out. The tile pins keep the drivers that the RTL gives them, and only the
+# top's scan_out ports are rewired.
 dict for {chain flops} $tile_chains {
   set tile [expr { $chain / 4 }]
   set link [expr { $chain % 4 }]
-  set tile_pin [[$block findInst u_tile$tile] findITerm scan_in\[$link\]]
-  set port_net [$tile_pin getNet]
-  if { ![scan_from_port $port_net scan_in\[$chain\]] } {
+  set tile_inst [$block findInst u_tile$tile]
+  set tile_in [$tile_inst findITerm scan_in\[$link\]]
+  if { ![scan_from_port [$tile_in getNet] scan_in\[$chain\]] } {
     error "scan: u_tile$tile/scan_in\[$link\] is not driven from scan_in\[$chain\]"
   }
-  $tile_pin disconnect
-  set last [scan_link $flops $port_net]
-  if { $last eq $port_net } {
-    $tile_pin connect $port_net
-  } else {
-    $tile_pin connect $last
+  set tile_net [[$tile_inst findITerm scan_out\[$link\]] getNet]
+  set port [$block findBTerm scan_out\[$chain\]]
+  set sink $port
+  if { [$port getNet] ne $tile_net } {
+    set driver [[$port getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+         || [[[$driver getInst] findITerm A] getNet] ne $tile_net } {
+      error "scan: scan_out\[$chain\] is not driven from u_tile$tile/scan_out\[$link\]"
+    }
+    set sink [[$driver getInst] findITerm A]
   }
-  puts "scan: chain $chain holds [llength $flops] top flops ahead of u_tile$tile"
+  if { [llength [$tile_net getITerms]] + [llength [$tile_net getBTerms]] != 2 } {
+    error "scan: u_tile$tile/scan_out\[$link\] has loads other than scan_out\[$chain\]"
+  }
+  set last [scan_link $flops $tile_net]
+  if { $last ne $tile_net } {
+    $sink disconnect
+    $sink connect $last
+  }
+  puts "scan: chain $chain holds u_tile$tile and [llength $flops] top flops after it"
 }
 
 # APB chain, never ending on a synchronizer's first stage
