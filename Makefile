@@ -353,3 +353,4 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+include scripts/handoff.mk

@@ -49,7 +49,7 @@ reset-x: $(CHECKS_BUILD)/reset_x/passed
 
 # flat timing of the top with every tile flattened in, setup at SS and hold at FF
 # FLAT_STAGE=placed times the placed top on placement estimates before it is routed.
-FLAT_BUILD ?= build/o_flat
+FLAT_BUILD ?= build/checks/flat
 FLAT_STAGE ?= routed
 FLAT_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF = $(TILE_VIEWS)/pmd_tile_$(1).spef
@@ -86,7 +86,7 @@ flat-timing:
 
 # clock insertion and skew of the tile alone, of the top's own registers and of the tiles flattened
 # into the top, at each corner
-CLOCK_BUILD ?= build/o_flat/clock
+CLOCK_BUILD ?= build/checks/clock
 CLOCK_CORNERS = SS:slow TT:typical FF:fast
 
 .PHONY: clock-figures

@@ -18,12 +18,12 @@ set failures 0
 
 # Each register's clock arrival is taken midway between its early and late rising edge, which
 # differ by the 5% derates. Memories and clock gates are no registers here.
-proc figures {name pins} {
+proc figures {name pins {memories 0}} {
     global report corner failures
     set arrivals {}
     foreach pin $pins {
         set cell [get_property [get_property $pin instance] ref_name]
-        if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+        if {[string match fakeram* $cell] != $memories || [string match ICG* $cell]} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq "" || $late > 1e9} continue
@@ -70,6 +70,8 @@ foreach pin [all_registers -clock_pins -rise_clock clk] {
     }
 }
 figures "top own" $own
+set memory_pins [lmap cell [get_cells * -filter "ref_name =~ fakeram*"] { get_pins [get_full_name $cell]/clk }]
+figures "top SRAMs" $memory_pins 1
 figures "tiles flat" [concat {*}[dict values $inside]]
 foreach tile $tiles {
     figures $tile [expr {[dict exists $inside $tile] ? [dict get $inside $tile] : {}}]
