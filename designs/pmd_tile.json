@@ -35,6 +35,7 @@
       "rtl/pmd_sram_prev.sv",
       "rtl/pmd_merge.sv",
       "rtl/pmd_grid_sequencer.sv",
+      "rtl/pmd_read_gather.sv",
       "rtl/pmd_readout.sv",
       "rtl/pmd_top.sv",
       "tb/pmd_tb.sv"

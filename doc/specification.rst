@@ -10,7 +10,7 @@ SRAM brick banks, adds the ghost planes into the neighbouring bricks, checks
 continuity against the previous step's charge, held in eight more banks, and
 streams the grid out. A 256-bit field bus from the mesh solver to the
 particle pusher crosses the block. The design is implemented in ASAP7 at
-1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with about 234,000 placed cells.
+1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with about 253,000 cells.
 
 Ports, formats, arithmetic, registers and the visible effect of each reset
 are given in *Orizaba-PMD interface* and are not repeated here. Every figure
@@ -34,7 +34,7 @@ Structure
    * - top
      - ``pmd_top``
      - one
-     - 18,000 own, 234,000 with the tiles
+     - 36,600 own (see `Top size`_), 252,600 with the tiles
 
 Tile ``t`` owns brick ``t`` and feeds merge ``t``, which owns brick bank
 ``t``. Every unit is one module in one file. SRAMs, clock gates and
@@ -74,6 +74,9 @@ synchronizers are used only through ``pmd_sram_brick``, ``pmd_sram_prev``,
    * - ``pmd_grid_sequencer``
      - top
      - init, ghost sum, and the ghost fill at the start of a readout
+   * - ``pmd_read_gather``
+     - top
+     - read data of one half of the bank band, combined into one word (two)
    * - ``pmd_readout``
      - top
      - residuals, per-brick sum and maximum, readout link, previous-charge
@@ -381,8 +384,8 @@ took its partners' whole words.
 The narrow path relieves the bank band, where M6 is the only horizontal layer
 over the macros. Partner ``b ^ 2`` lies across the band's centre. With whole
 words 8 x 128 = 1,024 read data wires crossed the centre for the ghost sum,
-and at 32 bits 8 x 32 = 256 do. The readout still gathers every bank's read
-data in the centre gap (8 x 128 brick and 8 x 32 previous-charge wires). The
+and at 32 bits 8 x 32 = 256 do. The readout takes the banks' read data
+through two gathers, 2 x 256 wires (see `Readout`_). The
 ghost fill at the start of a readout uses the same path and the same period
 of four cycles.
 
@@ -422,9 +425,39 @@ own word in each cycle and the words leave node-major and brick-minor.
 
 A word is cleared in its own window, after every read of it as a neighbour,
 because those reads fall in earlier windows. The window of (6, 6, 2) uses all
-eight steps. The previous-charge bank writes rho two cycles after its read and
-is next read eight steps later. A low ``rd_ready`` holds the schedule, and the
-eight residual words follow the last grid word.
+eight steps. The previous-charge bank writes rho three cycles after its read and
+is next read eight steps later, at least eight cycles after the first read. A low
+``rd_ready`` holds the schedule, and the eight residual words follow the last
+grid word.
+
+In each step exactly four banks read: the bank in step 3 its own word and its
+rho_prev, and the banks in steps 2, 1 and 0 the Jx, Jy and Jz slices that the
+residual needs. That is 128 + 32 + 3 x 32 = 256 bits. Each half of the band
+has its own ``pmd_read_gather``, ``u_gather_west`` for bricks 0, 1, 4 and 5
+and ``u_gather_east`` for bricks 2, 3, 6 and 7. It registers one 256-bit word
+(own word, Jz, Jy and Jx slices, rho_prev) into which only the bank in the
+matching step puts data, from per-bank selects that the readout registers
+with the read. The readout ORs the two words, so 512 wires reach the centre
+gap instead of the 1,280 bank outputs that made the first routed top (R3 in
+*First routed layouts of the top*) overflow by 441 tracks at the band centre.
+A gather must be placed beside its half's banks, in the gap between the inner
+brick bank and the stack of previous banks next to the centre gap, because
+the placer left to itself puts it next to the readout.
+
+The gather register puts one cycle between a bank read and the readout. The
+neighbour delay lines and stage 0 take their data two cycles after the read.
+The word queue takes the own word in that cycle too, beside stage 0, so the
+gather adds no cycle to the grid words and the six reserved words keep the
+link at one word a cycle. The residual pipeline, the previous-charge copy and
+the residual words are one cycle later.
+
+Any four consecutive banks hold two of each half (west, west, east, east in
+bank order), so the half that reads the own word needs 128 + 32 + 32 = 192
+bits in that step, and the same half reads it for two steps in a row. Two
+128-bit buses, one a half, would therefore need a backlog of two steps in each
+half and a readout that realigns the late slices, under a schedule that
+``rd_ready`` can stop in any step. Each gather carries the fixed 256-bit word
+instead, in which every slot has one place.
 
 End of a deposit pass
 ---------------------
@@ -674,22 +707,52 @@ clock domains.
    * - chains
      - clock
      - order
-     - flops (estimate)
+     - flops (R3)
    * - ``scan_in[4t + k]`` to ``scan_out[4t + k]``, t = 0 to 7, k = 0 to 3
      - clk
-     - a 32nd of the top's core flops, then chain k of tile t
-     - about 1,080
+     - chain k of tile t, then a 32nd of the top's core flops
+     - 1,232 (one chain 1,233)
    * - ``scan_apb_in`` to ``scan_apb_out``
      - pclk
      - every APB-domain flop
-     - about 100
+     - 78
 
-A tile at D = 8 has about 3,800 flops (2,048 in window and shadow, 816 in the
-queue, 272 in the flush buffer, the rest in the weight and lane pipeline),
-about 950 a chain. The top has about 4,000 core flops, about 125 a chain.
-The target is at most about 1,000 a chain, so the count after stitching is
-checked and recorded. Hold on the links from top flops into tile chains is checked in
-``shift`` at the fast corner.
+The length of a core chain is derived, not fixed. The 32 chains share every
+core-domain scan flop of the eight tiles and the top, within one flop of each
+other, so a chain holds that count divided by 32. The routed tile (*First
+routed layouts of the tile*) has 3,947 scan flops in chains of 987, 987, 987
+and 986. In R3 (*First routed layouts of the top*) the top has 7,849
+core-domain scan flops, 245 or 246 a chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - core scan flops (R3)
+   * - ``pmd_readout``
+     - 2,532
+   * - ``pmd_feeder``
+     - 2,442
+   * - ``pmd_merge``, eight
+     - 2,224
+   * - ``pmd_field_bus``
+     - 514
+   * - ``pmd_pass_control`` with its request synchronizer
+     - 83
+   * - ``pmd_grid_sequencer``
+     - 54
+
+This gives (8 x 3,947 + 7,849) / 32 = 39,425 / 32, that is 31 chains of 1,232
+flops and one of 1,233. One load of the longest chain takes 1,233 shift
+cycles, 12.33 us at 100 MHz. The APB chain holds the 76 flops of
+``pmd_apb_regs`` and the two of its acknowledge synchronizer. No scan port is
+added when the flop count changes. Every chain moves by a 32nd of the change
+instead, so the readout's gather stage, about 500 flops, adds about 16 flops
+to each chain. The final count is the one that the project's scan shift
+simulation traces on the routed top, and it is recorded with that run.
+The tile pins keep the drivers that the RTL gives them, and only ``scan_out``
+is rewired by stitching. Hold on the links from each tile chain into the top
+flops is checked in ``shift`` at the fast corner.
 
 Floorplan and clocking
 ======================
@@ -731,6 +794,92 @@ record and flush pins are in the half of the edge nearer the band in both
 rows, because the south row is placed MX and R180. The tile routes on M1 to
 M5 and brings VDD and VSS out as M5 straps. Every port is registered inside
 the tile, and every path across the boundary runs from a flop to a flop.
+
+Top size
+--------
+
+The top's own logic was first put at 18,000 cells. Synthesis with the tiles
+as black boxes gives 36,608 cells in R3 (*First routed layouts of the top*):
+36,584 standard cells, the 16 SRAMs and the eight tiles. The figures by unit
+are each module's own cells in the hierarchical cell report of that
+synthesis, times its instances, and they add up to the total. The merges, the
+readout and the feeder hold 88% of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells (R3 synthesis)
+     - area (um²)
+   * - ``pmd_merge``
+     - 8
+     - 15,600 (1,950 each)
+     - 2,000.1
+   * - ``pmd_readout``
+     - 1
+     - 10,065
+     - 1,535.5
+   * - ``pmd_feeder``
+     - 1
+     - 6,545
+     - 1,153.5
+   * - ``pmd_top`` itself, between the units
+     - 1
+     - 2,693
+     - 145.2
+   * - ``pmd_field_bus``
+     - 1
+     - 771
+     - 161.1
+   * - ``pmd_apb_regs``
+     - 1
+     - 270
+     - 37.7
+   * - ``pmd_pass_control``
+     - 1
+     - 239
+     - 38.3
+   * - ``pmd_grid_sequencer``
+     - 1
+     - 236
+     - 32.7
+   * - ``pmd_sram_prev``, logic beside the macro
+     - 8
+     - 88
+     - 9.5
+   * - ``pmd_sync``
+     - 25
+     - 75
+     - 19.7
+   * - ``pmd_clock_gate``
+     - 2
+     - 2
+     - 0.5
+   * - standard cells
+     -
+     - 36,584
+     - 5,133.9
+   * - SRAM macros
+     - 16
+     - 16
+     - 13,759.4
+   * - ``pmd_tile``, black box
+     - 8
+     - 8
+     - 31,107.2
+   * - total
+     -
+     - 36,608
+     - 50,000.5
+
+Of the 2,693 cells in the top module itself, 2,240 are inverters on flop
+outputs that leave a unit (1,649 on the feeder's outputs to the tiles, 271 on
+the readout's and 257 on the field bus's). The other 453 mostly join the
+readout, the sequencer and the APB registers to the merges, the banks and the
+ports. Areas are those of synthesis, before scan flops, buffers and repair.
+The routed top of R3 has 52,830 cells of 7,101.9 um², fill and taps left out.
+The readout's row will grow with its gather stage.
 
 Top outline
 -----------
@@ -774,8 +923,10 @@ north and south tiles, facing each other across a merge gap of 10.80 um that
 holds both merges, and the stacked previous banks of the same two bricks. The
 widest gap is the 11.664 um centre gap, which holds the readout, the
 sequencer, pass control and the APB logic. The feeder sits in the north
-channel. The top's own cells (18,000 x 0.105 x 1.15 = 2,174 um²) fill about
-11% of the 20,000 um² of channels, and the merge gaps are the densest part.
+channel. The top's own standard cells take 5,134 um² in synthesis and
+7,102 um² routed in R3 (x 1.38 with scan flops, buffers, the clock tree and
+repair), about 35% of the 20,000 um² of channels, and the merge gaps are the
+densest part.
 
 The field bus stages are fenced in a strip down the middle of their port
 channels. No other unit is fenced. Fencing the feeder's pair registers under
@@ -832,15 +983,15 @@ the placed DEF.
      - 10.02, 10.80, 2.16, 10.80, 10.104, 11.576 um
      - P8
    * - top cells, synthesis with the tile as a black box
-     - 18,000
-     - 39,859 (6,876 registers)
-     - P8
+     - 36,600 (first 18,000)
+     - 36,608 (7,973 registers)
+     - R3
    * - top cells placed, after scan, port buffers and repair (no taps)
      -
      - 61,157, 7,940.9 um²
      - P8
    * - utilization of the core less the blocks
-     - 11%
+     - 35% (first 11%)
      - 35.6%
      - P8
    * - utilization of the core, blocks included
@@ -931,8 +1082,8 @@ will give the figure.
      - 282 ps outside the tile for every port
      - tile constraints, project flat timing script
    * - cells
-     - tile 27,000, top 18,000 own (estimates), at most 1.5 times the planned
-       54,000 and 36,000
+     - tile 27,000, top 36,600 own (estimates), at most 1.5 times 54,000
+       (tile) and 36,000 (top) in synthesis
      - synthesis, sign-off size
    * - ``DEPOSIT_LANES``
      - 8, set at the first synthesis
@@ -965,7 +1116,8 @@ will give the figure.
      - two cycles, fixed
      - bench
    * - scan
-     - 32 core chains of about 1,000 flops, one APB chain, domains unmixed
+     - 32 core chains within one flop of each other, core scan flops / 32 each
+       (1,233 at most in R3), one APB chain, domains unmixed
      - scan shift simulation, project floorplan check
    * - reset
      - no control output unknown after reset

@@ -11,7 +11,9 @@ module pmd_readout (
   output logic [7:0]       readout_read,
   output logic [7:0]       readout_zero,
   output logic [7:0][7:0]  readout_address,
-  input  logic [7:0][127:0] brick_read_data,
+  output logic [7:0][3:0]  gather_select,
+  input  logic [255:0]     gather_west,
+  input  logic [255:0]     gather_east,
 
   input  logic             previous_clear,
   input  logic [7:0]       clear_address,
@@ -19,7 +21,6 @@ module pmd_readout (
   output logic [7:0]       previous_write,
   output logic [7:0][7:0]  previous_address,
   output logic [7:0][31:0] previous_write_data,
-  input  logic [7:0][31:0] previous_read_data,
 
   output logic             rd_valid,
   input  logic             rd_ready,
@@ -226,50 +227,73 @@ module pmd_readout (
     end
   end
 
+  // read data gather
+  // The banks' read data is combined by one pmd_read_gather beside each half of
+  // the band and arrives here a cycle after the read. Each gather word holds the
+  // own word, the Jz, Jy and Jx slices and rho_prev, with only the bank in the
+  // matching phase contributing, so the two halves are ORed.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      gather_select[b][3] <= own_read[b];
+      gather_select[b][2] <= advance && stage_active[b] && stage_phase[b] == 3'd2;
+      gather_select[b][1] <= advance && stage_active[b] && stage_phase[b] == 3'd1;
+      gather_select[b][0] <= advance && stage_active[b] && stage_phase[b] == 3'd0;
+    end
+  end
+
+  logic [255:0] gathered;
+  logic [127:0] gathered_word;
+
+  assign gathered = gather_west | gather_east;
+  assign gathered_word = gathered[255:128];
+
   // neighbour capture
-  // Data read in a step is taken in the next cycle, so each delay line moves
+  // Data read in a step is taken two cycles later, so each delay line moves
   // once a step and the neighbours of a bank meet its own word in stage 0.
+  logic            read_taken;
+  logic            own_read_taken;
   logic            step_taken;
   logic            own_taken;
-  logic [2:0]      last_step;
   logic [7:0]      taken_address;
+  logic [2:0]      taken_brick;
+  logic [7:0]      held_address;
+  logic [2:0]      held_brick;
   logic [2:0][31:0] jz_line;
   logic [1:0][31:0] jy_line;
   logic [31:0]     jx_held;
-  logic [2:0]      jy_bank;
-  logic [2:0]      jx_bank;
-  logic [2:0]      own_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_taken <= 1'b0;
+      own_read_taken <= 1'b0;
       step_taken <= 1'b0;
       own_taken <= 1'b0;
     end
     else begin
-      step_taken <= advance;
-      own_taken <= own_issue;
+      read_taken <= advance;
+      own_read_taken <= own_issue;
+      step_taken <= read_taken;
+      own_taken <= own_read_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      last_step <= step_low;
       taken_address <= own_address;
+      taken_brick <= step_low - 3'd3;
     end
+    held_address <= taken_address;
+    held_brick <= taken_brick;
   end
-
-  assign jy_bank = last_step - 3'd1;
-  assign jx_bank = last_step - 3'd2;
-  assign own_bank = last_step - 3'd3;
 
   always_ff @(posedge clk) begin
     if (step_taken) begin
-      jz_line[0] <= brick_read_data[last_step][127:96];
+      jz_line[0] <= gathered[127:96];
       jz_line[1] <= jz_line[0];
       jz_line[2] <= jz_line[1];
-      jy_line[0] <= brick_read_data[jy_bank][95:64];
+      jy_line[0] <= gathered[95:64];
       jy_line[1] <= jy_line[0];
-      jx_held <= brick_read_data[jx_bank][63:32];
+      jx_held <= gathered[63:32];
     end
   end
 
@@ -294,18 +318,18 @@ module pmd_readout (
 
   always_ff @(posedge clk) begin
     if (own_taken) begin
-      s0_word <= brick_read_data[own_bank];
-      s0_previous <= previous_read_data[own_bank];
+      s0_word <= gathered_word;
+      s0_previous <= gathered[31:0];
       s0_jx_next <= jx_held;
       s0_jy_next <= jy_line[1];
       s0_jz_next <= jz_line[2];
-      s0_brick <= own_bank;
-      s0_address <= taken_address;
+      s0_brick <= held_brick;
+      s0_address <= held_address;
     end
   end
 
   // previous-charge banks
-  // The copy of rho is written two cycles after its read, from stage 0. The
+  // The copy of rho is written three cycles after its read, from stage 0. The
   // bank is next read eight steps later, so the write never meets a read.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -484,9 +508,11 @@ module pmd_readout (
   assign next_last = residual_load && residual_index == 4'd7;
   assign next_word = queue_pop ? queue_word[queue_read] : {29'd0, residual_index[2:0], brick_max[residual_index[2:0]], sum_high[residual_index[2:0]], sum_low[residual_index[2:0]]};
 
+  // the queue takes the own word beside stage 0, a cycle ahead of it, which
+  // keeps the reserved loop at six words
   always_ff @(posedge clk) begin
-    if (s0_valid) begin
-      queue_word[queue_write] <= s0_word;
+    if (own_taken) begin
+      queue_word[queue_write] <= gathered_word;
     end
   end
 
@@ -498,13 +524,13 @@ module pmd_readout (
       reserved <= 3'd0;
     end
     else begin
-      if (s0_valid) begin
+      if (own_taken) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
-      queue_count <= queue_count + 3'(s0_valid) - 3'(queue_pop);
+      queue_count <= queue_count + 3'(own_taken) - 3'(queue_pop);
       reserved <= reserved_next;
     end
   end
@@ -586,7 +612,7 @@ module pmd_readout (
         end
 
         STREAM: begin
-          if (!windows_busy && !step_taken && !own_taken && !s0_valid && !pipe_busy && queue_count == 3'd0) begin
+          if (!windows_busy && !read_taken && !step_taken && !own_taken && !s0_valid && !pipe_busy && queue_count == 3'd0) begin
             state <= RESIDUAL;
           end
         end
@@ -609,8 +635,9 @@ module pmd_readout (
   // the word queue never overflows while the reserved count is kept
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(s0_valid && !queue_pop && queue_count == 3'(FIFO_DEPTH)));
+      assert (!(own_taken && !queue_pop && queue_count == 3'(FIFO_DEPTH)));
       assert (!(previous_clear && (own_issue || s0_valid)));
+      assert (!(s0_valid && own_read[s0_brick]));
     end
   end
 

@@ -412,6 +412,9 @@ module pmd_top #(
   logic [7:0] readout_read;
   logic [7:0] readout_zero;
   logic [7:0][7:0] readout_address;
+  logic [7:0][3:0] gather_select;
+  logic [255:0] gather_west;
+  logic [255:0] gather_east;
 
   pmd_grid_sequencer u_grid_sequencer (
     .clk               (clk),
@@ -443,18 +446,36 @@ module pmd_top #(
     .readout_read        (readout_read),
     .readout_zero        (readout_zero),
     .readout_address     (readout_address),
-    .brick_read_data     (brick_read_data),
+    .gather_select       (gather_select),
+    .gather_west         (gather_west),
+    .gather_east         (gather_east),
     .previous_clear      (previous_clear),
     .clear_address       (sequencer_address),
     .previous_enable     (previous_enable),
     .previous_write      (previous_write),
     .previous_address    (previous_address),
     .previous_write_data (previous_write_data),
-    .previous_read_data  (previous_read_data),
     .rd_valid            (rd_valid),
     .rd_ready            (rd_ready),
     .rd_data             (rd_data),
     .rd_last             (rd_last)
+  );
+
+  // read data gather, one beside each half of the bank band
+  pmd_read_gather u_gather_west (
+    .clk                (clk),
+    .slot_select        ({gather_select[5], gather_select[4], gather_select[1], gather_select[0]}),
+    .brick_read_data    ({brick_read_data[5], brick_read_data[4], brick_read_data[1], brick_read_data[0]}),
+    .previous_read_data ({previous_read_data[5], previous_read_data[4], previous_read_data[1], previous_read_data[0]}),
+    .gathered           (gather_west)
+  );
+
+  pmd_read_gather u_gather_east (
+    .clk                (clk),
+    .slot_select        ({gather_select[7], gather_select[6], gather_select[3], gather_select[2]}),
+    .brick_read_data    ({brick_read_data[7], brick_read_data[6], brick_read_data[3], brick_read_data[2]}),
+    .previous_read_data ({previous_read_data[7], previous_read_data[6], previous_read_data[3], previous_read_data[2]}),
+    .gathered           (gather_east)
   );
 
   pmd_merge u_merge0 (

@@ -79,3 +79,33 @@ foreach column {0 1 2 3} {
   set gap [odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
   $gap setSoft
 }
+
+# Each read data gather stands in the gap between its half's inner brick and the stack of previous
+# banks beside the centre gap. Left free, the placer drew both to the readout, so that every bank's
+# read data still ran to the centre.
+foreach {name brick prev} {u_gather_west 5 1 u_gather_east 6 2} {
+  set brick_box [[lindex [dict get $plan brick $brick] 0] getBBox]
+  set prev_box [[lindex [dict get $plan prev $prev] 0] getBBox]
+  lassign [dict get $plan band] y0 y1
+  if { [$brick_box xMax] <= [$prev_box xMin] } {
+    set x0 [$brick_box xMax]
+    set x1 [$prev_box xMin]
+  } else {
+    set x0 [$prev_box xMax]
+    set x1 [$brick_box xMin]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match "${name}.*" [$inst getName]] } {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 938 "no cells of $name"
+  }
+  utl::info FLW 939 "$name: $count cells in [plan_um $x0] [plan_um $y0] [plan_um $x1] [plan_um $y1]"
+}
