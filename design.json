@@ -67,7 +67,8 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=pass_time +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

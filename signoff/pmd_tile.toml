@@ -15,6 +15,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# the tile's own ports: idle flag, credits and flush beats against the model
+[[extra_bench]]
+top = "pmd_tile_tb"
+files = ["tb/pmd_tile_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=steady +seed=2", "+test=reset +seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pmd_tile.func.sdc"]

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module pmd_tb;
 
   localparam int READOUT_WORDS = 1184;
@@ -304,6 +306,7 @@ module pmd_tb;
   int apb_reset_edges;
   int apb_release_edges;
   real apb_edge_time;
+  longint apb_edge_cycle;
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -348,6 +351,7 @@ module pmd_tb;
     while (!aborted) begin
       @(posedge pclk);
       apb_edge_time = $realtime;
+      apb_edge_cycle = cycle;
       if (!presetn) begin
         aborted = 1'b1;
       end else if (apb_pready) begin
@@ -1102,6 +1106,43 @@ module pmd_tb;
     run_case("small");
   endtask
 
+  // An empty deposit pass does the same work every time: the wait for 16 idle cycles and the
+  // ghost sum of 448 cycles. Its length from the last pair to BUSY clear may vary only by the
+  // acknowledge's crossing and the STATUS polling, which together stay within five pclk periods.
+  task automatic test_pass_time();
+    longint length;
+    longint shortest;
+    longint longest;
+    int sent;
+    int spread;
+    power_up_reset();
+    init_pass();
+    gap_percent = 0;
+    shortest = 0;
+    longest = 0;
+    for (int pass = 0; pass < 5; pass++) begin
+      load_empty_last_pair();
+      start_command(CMD_DEPOSIT);
+      send_pairs(0, 1, sent);
+      wait_idle(4000);
+      length = apb_edge_cycle - deposit_close_cycle;
+      $display("empty deposit pass %0d: %0d cycles from the last pair to BUSY clear", pass, length);
+      if (pass == 0 || length < shortest)
+        shortest = length;
+      if (pass == 0 || length > longest)
+        longest = length;
+      wait_cycles($urandom_range(40));
+    end
+    spread = int'($ceil(5.0 * PCLK_PERIOD / clk_period));
+    if (longest - shortest > spread)
+      fail($sformatf("empty deposit passes took %0d to %0d cycles, more than %0d apart", shortest, longest,
+                     spread));
+
+    // the block works after them
+    init_pass();
+    run_case("small");
+  endtask
+
   // watchdog
 
   function automatic real clk_period_given();
@@ -1163,6 +1204,7 @@ module pmd_tb;
     held_valid = 1'b0;
     apb_reset_edges = 0;
     apb_release_edges = 1000;
+    apb_edge_cycle = 0;
     ready_percent = 100;
     gap_percent = 0;
     field_bus_percent = 50;
@@ -1226,6 +1268,7 @@ module pmd_tb;
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
       "reset_random": test_reset_random();
+      "pass_time": test_pass_time();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
