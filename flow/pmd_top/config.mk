@@ -53,7 +53,10 @@ export TOP_UPPER_PITCH = 6.0
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/constraints.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
-export PLACE_DENSITY = 0.45
+# The readout's 1,380 um2 of cells must stay in the centre gap, the south middle channel and the
+# channel between the gathers, 2,670 um2 together. At 0.45 the placer spread a third of them to the
+# ends of the band, and their wires back to the centre overflowed the channel crossings.
+export PLACE_DENSITY = 0.52
 export SCAN_BAND_ROWS = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach {iterm net} $::memory_clock_pins {
+  set root [buffered_root $net]
   set pin [$iterm getBBox]
   set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
   set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
@@ -50,7 +51,7 @@ foreach {iterm net} $::memory_clock_pins {
   foreach leaf $leaves {
     lassign $leaf leaf_net x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { ($best eq "" || $distance < $best_distance) && [buffered_root $leaf_net] eq $net } {
+    if { ($best eq "" || $distance < $best_distance) && [buffered_root $leaf_net] eq $root } {
       set best $leaf_net
       set best_distance $distance
     }
