@@ -165,6 +165,13 @@ utl::info FLW 943 "[dict size $port_cells] port registers, mean arrival [format 
 estimate_parasitics -placement
 report_clock_skew
 
+# Flat timing counts the port budgets from the mean arrival of every register, the tiles' too, which
+# is up to 20 ps earlier at FF than that of the top's own. Input paths are repaired for hold with that
+# much more, so that they hold in either reading.
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -min -20 \
+  [get_ports {part_valid part_data0* part_data1* part_keep* part_last rd_ready fb_in_valid fb_in_data*}]
+
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement

@@ -110,8 +110,8 @@ utl::info FLW 945 "scan_en: $load_count loads, [llength $leaves] leaves, [llengt
   [llength $trunks] trunks"
 
 # Repair in later stages strung the branches into chains again (18 buffers deep, 1.7 ns), so the
-# tree's nets and buffers are kept out of its reach.
-$scan_enable setDoNotTouch 1
+# tree's nets and buffers below the trunks are kept out of its reach. The net from the port to the
+# trunks is left to repair, which buffers its long wires.
 foreach inst [$block getInsts] {
   if { [string match scan_en_* [$inst getName]] } {
     $inst setDoNotTouch 1

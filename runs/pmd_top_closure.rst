@@ -1,0 +1,156 @@
+=====================
+Closure of the top
+=====================
+
+R3 (*First routed layouts of the top*) failed its whole sign-off on the clock slew at the SRAM
+clock pins, the port skew of four readout registers, the equivalence and RTL comparison of the 32
+tile ``scan_in`` pins, and the levels check, and its global routing overflowed by 441 tracks. The
+runs below took each class to its cause. Every top run starts from synthesis of the RTL named and
+goes to GDS with the committed scripts, except the density and layer trials, which changed one
+setting of the committed flow from R4's netlist. Figures through a tile or an SRAM rest on its
+timing model or on a typical view derated by 10%, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - overflow (tracks)
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - clock slew at TT (ps)
+     - port skew at SS (ps)
+   * - R3
+     - RTL of 6ff4e7e, flow of c1af10a
+     - 441
+     - +26.3
+     - +7.3
+     - 97.0
+     - 51.0
+   * - R4a
+     - gather RTL still in progress, new clocking and stitching (51a18ac)
+     - 1,149
+     - +16.1
+     - +10.2
+     - 31.0
+     - 20.4
+   * - R4
+     - gather RTL and fences (7c6ef2c), density 0.45
+     - 374
+     - +43.2 (flow)
+     - +9.2 (flow)
+     - \-
+     - \-
+   * - density 0.56, trial
+     - R4's netlist
+     - 356
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signals on M8, trial
+     - R4's netlist, density 0.45
+     - 282
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R5
+     - density 0.52 (d6a5e5c)
+     - 235
+     - +31.7 (flow)
+     - +9.4 (flow)
+     - see below
+     - see below
+
+Figures marked "flow" come from the flow's final report, the others from sign-off's timing and
+clock checks. Overflow is counted against the capacity that the platform's layer adjustment of
+0.25 leaves, on M2 to M7, after the flow's last global route. Detailed routing ended without a
+violation in every run.
+
+SRAM clock pins
+===============
+
+R3 joined each SRAM clock pin to the nearest leaf of the register tree after the tree was built,
+up to 31 um away, and that leaf's edges slowed to 97 ps at TT. Each SRAM clock pin now gets a leaf
+buffer of its own, of the same cell as the nearest leaf, placed beside the pin and fed from the
+net that feeds that leaf, so that the SRAM is clocked at the level of the leaf's flops::
+
+    [INFO FLW-0942] u_prev3.u_macro on clk_sram_leaf_11 beside its pin, fed from clknet_6_37__f_clk
+      as is clknet_leaf_253_clk, 34.3 um away
+
+In R4a the largest clock-pin slew at TT fell from 97.0 to 31.0 ps (0 of 8,530 pins over 60), and
+the clock skew of the top's registers from 68.6 to 31.2 ps. The clock figures of R4a put the 16
+SRAM clock pins at 435.4 to 447.2 ps at SS, against 413.7 to 444.5 ps for the top's registers, so
+the latest SRAM is clocked 2.7 ps after the latest register (1.3 ps at FF). The register tree's own
+spread is 30.8 ps. A trial at a placement density of 0.60 stopped in this script ("no leaf of clk
+for u_brick0.u_macro"), because no leaf of that tree is reached from the SRAM's net through
+buffers alone. That tree was not looked at further.
+
+Port skew
+=========
+
+After the tree, every register on a port path that is clocked more than 25 ps from the mean
+arrival is moved to the nearest leaf within 25 um whose flops are clocked within 10 ps of it. In
+R4a, R4, R5 and R6 the tree already held all 1,127 port registers within 25 ps, so none moved. The
+largest port skew at SS fell from 51.0 ps (``u_readout.rd_data[91]``) to 20.4 ps in R4a, with 0 of
+1,128 port registers over the 47.05 ps that sign-off allows.
+
+Scan stitching and equivalence
+==============================
+
+Each core chain now runs from its ``scan_in`` port through the tile's own chain and then through
+its share of the top's flops to ``scan_out``. The tile pins keep the drivers of the RTL, and only the
+top's ``scan_out`` ports are rewired, which ``[[inserted]]`` covers. With ``files.synth`` left at
+the synthesized netlist, equivalence passed in R4a, and both pending rows on the tile ``scan_in``
+pins were dropped. The scan shift simulation of the placed R4a top took 1,243 bits through each of
+the 33 chains without error.
+
+Read data gather
+================
+
+R3's overflow report and congestion map put the bricks' ``rd_out`` wires and the readout's nets on
+most overflowed edges, and are the reason for the RTL change of 7c6ef2c. The readout took all
+eight brick words and all eight previous-charge words, 1,280 wires, and selected them at one
+point. In each step exactly four banks read, so two ``pmd_read_gather`` instances now register a
+256-bit word each (own word, Jz, Jy and Jx slices, rho_prev) beside their half of the band, and the
+readout ORs the two. Grid words leave as many cycles after their read as before. The residual
+pipeline and the previous-bank copy are one cycle later, as the specification now gives.
+
+R4a had the gather but not its fence, and the placer drew both gathers to the readout, so that the
+bank wires still ran to the centre (1,149 tracks). From R4 on each gather is fenced in the gap
+between its inner brick and the previous banks beside the centre gap.
+
+.. image:: images/pmd_top_r4_units.png
+   :width: 260
+
+*R4, cells by unit (readout red, gathers green, feeder blue, merges cyan, field bus yellow) and the
+overflowed gcells in white.*
+
+Placement density
+=================
+
+In R4 a third of the readout's cells stood at the two ends of the band (1,606 west of x = 50 um and
+1,548 east of x = 215 um, among them the word queue and the residual pipeline), and their wires
+back to the centre overflowed where the south channel meets the outer vertical channels::
+
+    (200, 120) 81 tracks: u_readout 145 nets, u_merge7 55, u_feeder 16
+
+The readout's 1,380 um2 of cells must stay in the centre gap, the south middle channel and the
+channel between the gathers, about 2,670 um2 together, which needs a density of 0.52. At 0.52 (R5)
+the readout stays in the centre and the overflow fell to 235 tracks. A trial at 0.56 gave 356, with
+the readout spread west again at (40, 120), so the result also depends on where the placer puts
+the readout, which no setting holds.
+
+.. image:: images/pmd_top_r5_units.png
+   :width: 260
+
+*R5, as above.*
+
+The remaining overflow lies along the bricks' pin edges in the merge gaps, where each brick's 128
+read data bits go to its merge, to the write data select and to the gather::
+
+    (80, 140) 52 tracks, (80, 160) 35, (160, 140) 30, (40, 140) 19
+
+Routing signals on M8 as well, where the mesh leaves a third of the layer, gave 282 tracks from
+R4's netlist at 0.45, and was not kept.
