@@ -30,9 +30,9 @@ TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 
 .PHONY: all bench synth-tile synth-top place-tile clock-tile route-tile views-tile picture-tile signoff-tile \
 	place-top channels-top congestion-top bumps-top picture-top clock-top route-top signoff-top \
-	equivalence-tile early check-floorplan function ci signoff FORCE
+	equivalence-tile early check-floorplan function ci signoff release FORCE
 
-all: equivalence-tile check-floorplan synth-top
+all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top handoff
 
 # A stamp holds the hashes of its inputs and the words that change a result. It is rewritten only
 # when they differ, so that a step is redone when its inputs change and not when they are touched.
@@ -340,6 +340,13 @@ signoff:
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
 	done; \
 	test $$failed -eq 0
+
+# release bars at both levels, after make signoff, whose tile run the top's levels check reads
+RELEASE_OUT ?= build/release
+
+release:
+	signoff run signoff/pmd_tile.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile
+	signoff run signoff/pmd_top.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks

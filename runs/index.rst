@@ -128,3 +128,73 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - \-
      - \-
      - *Testbench, coverage and mutants*
+   * - R4a: new clocking, stitching and a first gather
+     - top
+     - GDS, clock and timing checks
+     - +16.1
+     - 0
+     - +10.2
+     - 1,149 tracks
+     - 0
+     - 91,542 die
+     - *Closure of the top*
+   * - R4: gather fenced beside the banks
+     - top
+     - GDS
+     - +43.2 (flow)
+     - 0
+     - +9.2 (flow)
+     - 374 tracks
+     - 0
+     - 91,542 die
+     - *Closure of the top*
+   * - density 0.56 and signals on M8, trials from R4's netlist
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 356 and 282 tracks
+     - \-
+     - \-
+     - *Closure of the top*
+   * - R5: density 0.52
+     - top
+     - GDS, whole sign-off FAIL (slew at the scan_en trunks)
+     - +35.2
+     - 0
+     - +9.0
+     - 235 tracks
+     - 0
+     - 91,542 die
+     - *Closure of the top*
+   * - tile whole sign-off on the GDS with fixed dates
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,752 die
+     - *Closure of the top*
+   * - R6: scan_en root repaired, 20 ps more input hold
+     - top
+     - GDS, whole sign-off
+     - +16.8
+     - 0
+     - +10.3
+     - 257 tracks
+     - 0
+     - 91,542 die
+     - *Closure of the top*
+   * - flat timing of R6 with eight tiles
+     - top and tiles
+     - flat timing
+     - +13.5
+     - 0
+     - +9.2
+     - \-
+     - \-
+     - \-
+     - *Flat timing of the top and its tiles*

@@ -154,3 +154,69 @@ read data bits go to its merge, to the write data select and to the gather::
 
 Routing signals on M8 as well, where the mesh leaves a third of the layer, gave 282 tracks from
 R4's netlist at 0.45, and was not kept.
+
+R5's whole sign-off and R6
+==========================
+
+R5's whole run failed on two items. The electrical check found the scan_en trunks' inputs at
+521 ps at SS against 320, because the net from the port to the seven trunks, about 600 um of wire,
+had been kept from repair with the rest of the tree::
+
+    fail slew/func/SS: 7 pins over; worst scan_en_trunk_6/A 0.5213 ns (at most 0.32)
+
+The RTL check passed every register, so the pending row on the two undecided ``brick_max``
+registers was dropped. Flat timing of R5 failed hold at FF by 3.3 ps on five ``part_data`` inputs
+(``part_data0[41] -> u_feeder.entry[382]``): it counts the port budgets from a mean arrival that
+takes in the tiles' registers, which at FF is about 20 ps earlier than the mean of the top's own.
+
+R6 leaves the net from ``scan_en`` to the trunks to repair, which buffered it in six steps, so the
+tree is ten buffers deep with its slowest enable 883 ps after the port at SS (R3: 18 buffers,
+1.7 ns). Input paths are repaired for hold with 20 ps more than the budget asks. R6 keeps R5's
+placement density and gathers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R6
+   * - setup at SS, sign-off (ps)
+     - +26.3
+     - +16.8
+   * - hold at FF, sign-off (ps)
+     - +7.3
+     - +10.3
+   * - shift setup at SS (ps)
+     - +177
+     - +222
+   * - clock slew at TT (ps)
+     - 97.0
+     - 27.2
+   * - port skew at SS (ps)
+     - 51.0
+     - 23.3
+   * - register clock skew at SS (ps)
+     - 68.6
+     - 41.4
+   * - global-route overflow (tracks)
+     - 441
+     - 257
+   * - flat timing, setup at SS and hold at FF (ps)
+     - +15.9, +8.2
+     - +13.5, +9.2
+   * - core scan chain length (flops)
+     - 1,232 or 1,233
+     - 1,249 or 1,250
+   * - placed cells
+     - 52,830
+     - 55,340
+
+SRAM arrivals
+=============
+
+The clock figures of R6 (``make clock-figures``) put the 16 SRAM clock pins at 444.1 to 470.6 ps
+at SS, a mean of 458.2 ps, against 421.8 to 459.2 ps and a mean of 436.8 ps for the top's own
+registers, so the latest SRAM is clocked 11.4 ps after the latest register (at TT 6.8 ps, at FF
+4.7 ps). A trial fed each SRAM leaf from one level higher in the tree, which put the SRAMs at
+375.0 to 422.8 ps, 47 ps before the earliest register, and was not kept. Sign-off's clock and
+timing checks pass with the SRAMs where R6 has them, so this stays open with its figure.

@@ -1,0 +1,98 @@
+=========================
+Orizaba-PMD release 1.0
+=========================
+
+Release 1.0 is the first release of the deposition engine for chip integration. It is the commit
+tagged ``v1.0``. Both levels are signed off with SIGNOFF PASS by the project's sign-off command,
+and the figures below come from the release run of that commit, made from a clean checkout with
+``make signoff`` followed by ``make release``.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - RTL of the tile and the top, with the SRAM models used in simulation
+     - ``rtl/``, ``sim/``
+   * - reference model, generated cases and testbenches
+     - ``model/``, ``tests/cases/``, ``tb/``
+   * - constraints of both levels in the functional and shift modes
+     - ``constraints/``
+   * - layout scripts and settings of both levels
+     - ``flow/``, with the tools' own commands in ``tools/``
+   * - sign-off configuration and the specification's limits
+     - ``signoff/``
+   * - hand-off views, built by ``make handoff``
+     - ``build/handoff/``: LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode
+       and GDS of the tile and of the top
+   * - specification, interface, integration notes and the field bus pin order
+     - ``doc/``
+   * - run records, the layout pictures and the sign-off figures
+     - ``runs/``, ``runs/signoff.csv``
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - tile
+     - top
+   * - whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - release bars (``signoff run --release``)
+     - see the README
+     - see the README
+   * - setup at SS, 941 ps
+     - +22.9 ps, TNS 0
+     - +16.8 ps, TNS 0
+   * - hold at FF
+     - +9.4 ps
+     - +10.3 ps
+   * - flat timing of the top with eight tiles
+     -
+     - +13.5 ps setup at SS, +9.2 ps hold at FF, every accumulator loop +38.5 ps
+   * - router and deck violations
+     - 0
+     - 0
+   * - static IR drop
+     - 0.20%
+     - 2.42% VDD, 2.43% VSS
+   * - power on the sustained workload
+     - 9.8 mW
+     - 215 mW with the tiles
+   * - die area
+     - 6,752 um2
+     - 91,542 um2
+   * - scan shift of every chain
+     - 4 chains
+     - 33 chains, without error
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.3%, 99.0%
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20 at a release (19 with the tile bench)
+     - 27 of 30, 17 of 20
+
+Every figure through a tile or an SRAM rests on its timing model or on the SRAMs' typical-only
+views derated by 10%, and is an estimate.
+
+Open items
+==========
+
+- Global routing of the top overflows by 257 tracks against the capacity that the platform's
+  layer adjustment of 0.25 leaves, along the bricks' pin edges in the merge gaps. Detailed routing
+  ends with no violation and the deck is clean.
+- Two mutants survive at the top, because all that they change is what the specification leaves
+  free (a field bus output while its valid is low, and tile 1's beats two cycles later with the
+  same values). Four more at the top and two at the tile are shown equivalent from the RTL. At a
+  release the tile's idle-flag mutant survives too, since the tile testbench that kills it is an
+  extra bench, which the release bars leave out.
+- The latest SRAM clock pin is clocked 2.7 ps after the latest register of the top at SS.
+- The SRAMs have typical views only. Each tile is taken at its own workload's 9.8 mW in the top's
+  drop analysis.
