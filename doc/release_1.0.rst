@@ -93,6 +93,7 @@ Open items
   same values). Four more at the top and two at the tile are shown equivalent from the RTL. At a
   release the tile's idle-flag mutant survives too, since the tile testbench that kills it is an
   extra bench, which the release bars leave out.
-- The latest SRAM clock pin is clocked 2.7 ps after the latest register of the top at SS.
+- The SRAM clock pins are clocked 444 to 471 ps at SS, the latest 11.4 ps after the latest of the
+  top's registers.
 - The SRAMs have typical views only. Each tile is taken at its own workload's 9.8 mW in the top's
   drop analysis.

@@ -188,16 +188,16 @@ placement density and gathers.
      - +10.3
    * - shift setup at SS (ps)
      - +177
-     - +222
+     - +122
    * - clock slew at TT (ps)
      - 97.0
-     - 27.2
+     - 31.5
    * - port skew at SS (ps)
      - 51.0
-     - 23.3
+     - 19.1
    * - register clock skew at SS (ps)
      - 68.6
-     - 41.4
+     - 33.8
    * - global-route overflow (tracks)
      - 441
      - 257
@@ -220,3 +220,19 @@ registers, so the latest SRAM is clocked 11.4 ps after the latest register (at T
 4.7 ps). A trial fed each SRAM leaf from one level higher in the tree, which put the SRAMs at
 375.0 to 422.8 ps, 47 ps before the earliest register, and was not kept. Sign-off's clock and
 timing checks pass with the SRAMs where R6 has them, so this stays open with its figure.
+
+Whole sign-off of R6
+====================
+
+The tile's whole run (SIGNOFF PASS, 27 checks) was made on the GDS with fixed dates, and the top's
+followed on the same GDS, both with ``--record``::
+
+    PASS  drc          3 of 3 items passed, 1789 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS pmd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +16.8 ps at SS, hold +10.3 ps at FF, shift setup +122 ps, clock latency 443 ps
+and skew 33.8 ps at SS, 55,340 placed cells, 83.9% of the die with blocks, static drop 2.42% on VDD
+and 2.43% on VSS (2.62% and 2.63% with the tile's own), power 215.0 mW on the workload, no router
+or deck violation. The rows are in ``runs/signoff.csv``.

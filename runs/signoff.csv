@@ -13,3 +13,19 @@ pmd_tile,setup_slack_ns,0.022905
 pmd_tile,synth_cells,23516
 pmd_tile,timed_endpoints,16076
 pmd_tile,wire_length_um,117947
+pmd_top,bench_deposit_lanes,8
+pmd_top,bench_particles_per_kcycle,2000
+pmd_top,cell_area_um2,7420.61
+pmd_top,core_area_um2,90390.4
+pmd_top,deposit_rate,1
+pmd_top,die_area_um2,91541.9
+pmd_top,excepted_endpoints,750
+pmd_top,exceptions,14
+pmd_top,hold_slack_ns,0.010258
+pmd_top,max_delays_ns,10.941
+pmd_top,period_ns,0.941
+pmd_top,power_mw,214.97
+pmd_top,setup_slack_ns,0.016806
+pmd_top,synth_cells,39494
+pmd_top,timed_endpoints,49770
+pmd_top,wire_length_um,916506

@@ -24,7 +24,7 @@ and on the SRAMs' typical-only views derated by 10%, so they are estimates.
 |---|---|---|---|
 | clock at SS, 941 ps | setup met | +22.9 ps, TNS 0 | +16.8 ps, TNS 0 |
 | hold at FF | met | +9.4 ps | +10.3 ps |
-| shift mode, 100 MHz | met | met | met (+222 ps setup at SS) |
+| shift mode, 100 MHz | met | met | met (+122 ps setup at SS, +10.3 ps hold at FF) |
 | accumulator loop, flat, each of eight tiles | met at SS | | +38.5 ps in each (flat timing of R6) |
 | flat timing of the top with its tiles | met | | +13.5 ps setup at SS, +9.2 ps hold at FF |
 | cells | about 27,000 a tile; 36,600 own at the top (corrected) | 23,516 synthesized, 25,623 placed | 39,494 synthesized, 55,340 placed |
@@ -33,9 +33,9 @@ and on the SRAMs' typical-only views derated by 10%, so they are estimates.
 | outline | at most 6,800 and 92,200 um2 | 6,752 um2, 60.4% | 91,542 um2, 83.8% with blocks |
 | SLVT share | at most 32% | 0% | 0% |
 | channels | at most 12 um | | 11.664 um |
-| clock slew at TT | at most 60 ps | met | 27 ps |
-| port skew at SS | at most 47 ps | met | 23 ps |
-| static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.20% | 2.42% VDD, 2.43% VSS |
+| clock slew at TT | at most 60 ps | met | 31.5 ps |
+| port skew at SS | at most 47 ps | met | 19.1 ps |
+| static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.20% | 2.42% VDD, 2.43% VSS; 2.63% in all |
 | power, sustained workload | 10 mW a tile | 9.8 mW | 215 mW with the tiles |
 | scan chains | 32 core chains within one flop, scan_in to tile to top flops to scan_out | 4 of 987 or 986 | 1,249 or 1,250 flops, APB 78; all 33 shift without error |
 | field bus latency | 2 cycles, fixed | | 2 cycles (bench) |
@@ -63,7 +63,8 @@ Open:
   *Closure of the top*;
 - two mutants survive at the top and one at the tile; each is shown to change only what the
   specification leaves free, or to be equivalent, in *Testbench, coverage and mutants*;
-- the latest SRAM clock pin is clocked 2.7 ps after the latest register of the top at SS;
+- the SRAM clock pins are clocked 444 to 471 ps at SS, the latest 11.4 ps after the latest of the
+  top's registers (422 to 459 ps), where the specification asks for them inside the registers' spread;
 - the SRAMs have typical views only, so every path through them is an estimate, and the tile's
   power at the top is its own workload's 9.8 mW against a budget of 10 mW.
 
