@@ -707,11 +707,11 @@ clock domains.
    * - chains
      - clock
      - order
-     - flops (R3)
+     - flops (R6)
    * - ``scan_in[4t + k]`` to ``scan_out[4t + k]``, t = 0 to 7, k = 0 to 3
      - clk
      - chain k of tile t, then a 32nd of the top's core flops
-     - 1,232 (one chain 1,233)
+     - 1,249 or 1,250
    * - ``scan_apb_in`` to ``scan_apb_out``
      - pclk
      - every APB-domain flop
@@ -742,13 +742,15 @@ core-domain scan flops, 245 or 246 a chain:
    * - ``pmd_grid_sequencer``
      - 54
 
-This gives (8 x 3,947 + 7,849) / 32 = 39,425 / 32, that is 31 chains of 1,232
-flops and one of 1,233. One load of the longest chain takes 1,233 shift
-cycles, 12.33 us at 100 MHz. The APB chain holds the 76 flops of
-``pmd_apb_regs`` and the two of its acknowledge synchronizer. No scan port is
-added when the flop count changes. Every chain moves by a 32nd of the change
-instead, so the readout's gather stage, about 500 flops, adds about 16 flops
-to each chain. The final count is the one that the project's scan shift
+This gave (8 x 3,947 + 7,849) / 32 = 39,425 / 32, 31 chains of 1,232 flops
+and one of 1,233. The APB chain holds the 76 flops of ``pmd_apb_regs`` and the
+two of its acknowledge synchronizer. No scan port is added when the flop count
+changes. Every chain moves by a 32nd of the change instead. With the readout's
+gather stage the routed top of R6 (*Closure of the top*) has 8,406 core-domain
+scan flops, so (8 x 3,947 + 8,406) / 32 = 39,982 / 32 gives 18 chains of 1,249
+flops and 14 of 1,250. One load of the longest chain takes 1,250 shift
+cycles, 12.5 us at 100 MHz.
+The final count is the one that the project's scan shift
 simulation traces on the routed top, and it is recorded with that run.
 The tile pins keep the drivers that the RTL gives them, and only ``scan_out``
 is rewired by stitching. Hold on the links from each tile chain into the top

@@ -32,6 +32,13 @@ link_design pmd_top
 set tiles [lsort [lmap cell [get_cells * -filter "ref_name == pmd_tile"] { get_full_name $cell }]]
 set estimate [expr {$::env(FLAT_STAGE) eq "placed"}]
 
+# parasitics, ahead of the constraints, whose port budgets count from a register chosen by its clock
+# arrival
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
 # constraints
 # The placed top has no clock tree, and its clock net is one unbuffered net to every sink, which
 # reads 15 ns of latency when propagated. Its clocks are kept ideal then, inside the tiles too.
@@ -41,12 +48,6 @@ if {!$estimate} {
 read_sdc $::env(FLAT_SDC)
 if {!$estimate} {
     set_propagated_clock [all_clocks]
-}
-
-# parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
 # report
