@@ -1119,7 +1119,7 @@ will give the figure.
      - bench
    * - scan
      - 32 core chains within one flop of each other, core scan flops / 32 each
-       (1,233 at most in R3), one APB chain, domains unmixed
+       (1,250 at most in R6), one APB chain, domains unmixed
      - scan shift simulation, project floorplan check
    * - reset
      - no control output unknown after reset
