@@ -117,10 +117,11 @@ $(HANDOFF_TOP)/pmd_top.%.sdc: constraints/pmd_top.%.sdc $(TOP_FINAL) $(HANDOFF_T
 
 # The flow's GDS already holds the tile. The merge replaces it with the tile's own GDS, so that
 # the hand-off never carries an older tile. The kit has no layout of the SRAMs, which stay empty.
-$(HANDOFF_TOP)/pmd_top.gds: $(TOP_FINAL) $(TILE_FINAL) $(HANDOFF_TOP)/pmd_top.lef scripts/handoff_gds.py
+$(HANDOFF_TOP)/pmd_top.gds: $(TOP_FINAL) $(TILE_FINAL) $(HANDOFF_TOP)/pmd_top.lef scripts/handoff_gds.py scripts/gds_fixed_date.py
 	mkdir -p $(HANDOFF_LOGS)
 	$(PYTHON_EXE) scripts/handoff_gds.py merge --gds $(TOP_FINAL) --block $(TILE_FINAL) --out $@ \
 		> $(HANDOFF_LOGS)/pmd_top.gds.merge.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/pmd_top.gds.merge.log; exit 1; }
+	python3 scripts/gds_fixed_date.py $@
 	$(call handoff_gds,$@,pmd_top,$(HANDOFF_TOP)/pmd_top.lef,--block pmd_tile=$(TILE_FINAL) --allow-empty 'fakeram*',\
 		$(HANDOFF_LOGS)/pmd_top.gds.log)
 
