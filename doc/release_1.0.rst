@@ -4,8 +4,12 @@ Orizaba-PMD release 1.0
 
 Release 1.0 is the first release of the deposition engine for chip integration. It is the commit
 tagged ``v1.0``. Both levels are signed off with SIGNOFF PASS by the project's sign-off command,
-and the figures below come from the release run of that commit, made from a clean checkout with
-``make signoff`` followed by ``make release``.
+also under the release bars. The release run was made from a clean checkout of commit ``a09ff75``
+with ``make signoff`` followed by ``make release`` and ``make handoff``, on 23 December 2026. Its
+GDS, DEF and ``runs/signoff.csv`` were identical to those of the working tree's runs. The tagged
+commit differs from ``a09ff75`` only in documents, in the order in which flat timing reads its
+parasitics and constraints (same figures), and in the hand-off GDS of the top, now written with its
+dates at the epoch. The verdict lines of the release runs are in ``runs/excerpts``.
 
 Contents
 ========
@@ -46,8 +50,8 @@ Checks
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - release bars (``signoff run --release``)
-     - see the README
-     - see the README
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
    * - setup at SS, 941 ps
      - +22.9 ps, TNS 0
      - +16.8 ps, TNS 0

@@ -198,3 +198,13 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - \-
      - \-
      - *Flat timing of the top and its tiles*
+   * - release run of a09ff75, clean checkout, make signoff and make release
+     - tile, top
+     - sign-off and release bars, SIGNOFF PASS at both
+     - +22.9, +16.8
+     - 0
+     - +9.4, +10.3
+     - 0, 257 tracks
+     - 0
+     - 6,752 and 91,542 die
+     - *Release 1.0* (doc), ``runs/excerpts``

@@ -14,9 +14,11 @@ A 256-bit field bus crosses the block west to east with a fixed latency of two c
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of both levels and the project's own checks on the
-RTL and scripts of the commit that this README belongs to (release 1.0, see
-[doc/release_1.0.rst](doc/release_1.0.rst)). The top is run R6 in
+This is release 1.0, tag `v1.0` ([doc/release_1.0.rst](doc/release_1.0.rst)). The figures come
+from the release run of commit `a09ff75` from a clean checkout (`make signoff`, then `make release`
+with the release bars, both levels SIGNOFF PASS), whose layouts and recorded figures were identical
+to those of the working runs; the tagged commit differs from it only in documents, the order in
+which flat timing reads its inputs and the dates in the hand-off GDS. The top is run R6 in
 [runs/](runs/index.rst) (*Closure of the top*). Top timing figures rest on the tile's timing views
 and on the SRAMs' typical-only views derated by 10%, so they are estimates.
 
@@ -41,7 +43,7 @@ and on the SRAMs' typical-only views derated by 10%, so they are estimates.
 | field bus latency | 2 cycles, fixed | | 2 cycles (bench) |
 | global-route overflow | none | none | **257 tracks** (open) |
 | router and deck violations | none | 0 | 0 |
-| sign-off | SIGNOFF PASS | **PASS** | **PASS** |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars | **PASS**, also under the release bars |
 
 ## Status
 
@@ -77,8 +79,8 @@ The test command is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the
 tile's layout through global placement and its equivalence with the RTL, the top through global
 placement on the tile's views, the early sign-off of every level, the floorplan, channel and scan
-checks, and the own checks (SLVT share, scan shift, four-state reset). It took 16 minutes on this
-machine.
+checks, and the own checks (SLVT share, scan shift, four-state reset). It took 16 to 20 minutes on
+this machine.
 
 `make signoff` builds both levels to GDS and runs the whole sign-off of the tile and then of the top
 on the same tile GDS, both with `--record`, then flat timing, the clock figures, the IR split and
