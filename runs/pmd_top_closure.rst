@@ -169,6 +169,11 @@ registers was dropped. Flat timing of R5 failed hold at FF by 3.3 ps on five ``p
 (``part_data0[41] -> u_feeder.entry[382]``): it counts the port budgets from a mean arrival that
 takes in the tiles' registers, which at FF is about 20 ps earlier than the mean of the top's own.
 
+The 20 ps of extra repair was set before the gap was measured. Measured afterwards
+(*Flat timing of the top and its tiles*), the register that flat timing chose as its reference in
+R5 was 14.3 ps ahead of the top's own mean at FF, partly because the flat script read the
+constraints before the parasitics, which it no longer does. In R6 the gap is 3.8 ps.
+
 R6 leaves the net from ``scan_en`` to the trunks to repair, which buffered it in six steps, so the
 tree is ten buffers deep with its slowest enable 883 ps after the port at SS (R3: 18 buffers,
 1.7 ns). Input paths are repaired for hold with 20 ps more than the budget asks. R6 keeps R5's
