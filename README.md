@@ -84,7 +84,7 @@ this machine.
 
 `make signoff` builds both levels to GDS and runs the whole sign-off of the tile and then of the top
 on the same tile GDS, both with `--record`, then flat timing, the clock figures, the IR split and
-the top's scan shift. `make handoff` writes the views for chip integration into `build/handoff`
+the top's scan shift. `make release` then runs both levels under the release bars. `make handoff` writes the views for chip integration into `build/handoff`
 and reads each back. `make` rebuilds every result from the committed files into `build/`. Stages
 are redone when the content of their inputs changes, and every GDS is written with its dates at the
 epoch, so that a rebuild from the same inputs gives the same files.
