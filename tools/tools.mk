@@ -48,3 +48,7 @@ simulate_x = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top $(1)
 # The router's repair also buffers nets against crosstalk, which no limit asks for. At a top those
 # buffers fill the routing tracks, so top_parts.tcl turns that part off when resizing starts.
 top_layout_from_placement = $(call layout_from_placement,$(1),$(2),$(3)) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
+
+# one testbench run whose log is read by a script, with no check of its last line:
+# $(call simulate_log,TOP,FILES,PLUSARGS,LOG)
+simulate_log = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 || { tail -5 $(4); exit 1; }
