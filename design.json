@@ -50,7 +50,8 @@
   "bench": {
     "top": "pmd_tb",
     "files": [
-      "tb/pmd_tb.sv"
+      "tb/pmd_tb.sv",
+      "tb/pmd_power_window.sv"
     ],
     "inc": [],
     "data": [

@@ -144,3 +144,29 @@ $(CHECKS_BUILD)/scan_shift_top/passed: $(CHECKS_BUILD)/scan_shift_top/inputs.sum
 
 scan-shift-top: $(CHECKS_BUILD)/scan_shift_top/passed
 	@cat $(CHECKS_BUILD)/scan_shift_top/scan_shift.log
+
+# duty of each clock gate's enable on the workload run, in the whole run and the deposit window
+.PHONY: gate-duty
+
+gate-duty:
+	mkdir -p $(CHECKS_BUILD)/gate_duty
+	$(call simulate_log,$(BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(TOP_RTL) $(BENCH_FILES) scripts/gate_duty.sv,+test=workload +seed=1,$(CHECKS_BUILD)/gate_duty/workload.log)
+	python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/workload.log | tee $(CHECKS_BUILD)/gate_duty/duty.txt
+
+# power of each level in the whole run and the quiet window, beside sign-off's deposit window
+# POWER_DEFINES passes -D settings, such as other build folders, to both levels.
+POWER_OUT ?= build/power
+POWER_THREADS ?= 4
+
+.PHONY: power-windows
+
+power-windows:
+	@failed=0; \
+	for level in pmd_tile pmd_top; do \
+		for window in whole quiet; do \
+			python3 scripts/power_windows.py --config signoff/$$level.toml --window $$window \
+				--out $(POWER_OUT)/$$level.$$window --threads $(POWER_THREADS) \
+				$(addprefix --define ,$(POWER_DEFINES)) || failed=1; \
+		done; \
+	done; \
+	test $$failed -eq 0

@@ -2,9 +2,9 @@ include = "signoff/pmd_tile.limits.toml"
 design = "designs/pmd_tile.json"
 
 [files]
-synth = "build/pmd_tile/synth/pmd_tile.v"
-def = "build/pmd_tile/flow/results/asap7/pmd_tile/base/6_final.def"
-gds = "build/pmd_tile/flow/results/asap7/pmd_tile/base/6_final.gds"
+synth = "$build/synth/pmd_tile.v"
+def = "$build/flow/results/asap7/pmd_tile/base/6_final.def"
+gds = "$build/flow/results/asap7/pmd_tile/base/6_final.gds"
 
 # memories of the top's testbench, with overwriting models
 [[macro]]
@@ -42,3 +42,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the four chains are added by the layout flow; the RTL drives scan_out low"
+
+[vars]
+build = "build/pmd_tile"
+
+[power]
+workload = "+test=workload +seed=1"
+from_ns = "deposit_from_ns"
+to_ns = "deposit_to_ns"

@@ -1,0 +1,52 @@
+// Bound into the top testbench. It prints the two power windows as figures, so that the power
+// analysis can name them: the quiet window between the first core reset release and the first
+// APB access, and the workload's throughput window of 2,048 cycles.
+module pmd_power_window (
+  input  logic   clk,
+  input  logic   rst_n,
+  input  logic   apb_psel,
+  input  longint cycle,
+  input  longint first_record_cycle,
+  input  bit     measure
+);
+
+  bit released;
+  bit quiet_done;
+  bit window_open;
+  bit window_done;
+  longint release_cycle;
+
+  always @(posedge clk) begin
+    if (rst_n && !released) begin
+      released = 1'b1;
+      release_cycle = cycle;
+    end
+
+    // two cycles after the release, so that no reset edge falls in the window
+    if (released && !quiet_done && cycle == release_cycle + 2)
+      $display("FIGURE quiet_from_ns %0.3f", $realtime);
+    if (released && !quiet_done && cycle > release_cycle + 2 && apb_psel) begin
+      quiet_done = 1'b1;
+      $display("FIGURE quiet_to_ns %0.3f", $realtime);
+    end
+
+    if (measure && first_record_cycle >= 0 && !window_open && cycle == first_record_cycle + 64) begin
+      window_open = 1'b1;
+      $display("FIGURE deposit_from_ns %0.3f", $realtime);
+    end
+    if (window_open && !window_done && cycle == first_record_cycle + 64 + 2048) begin
+      window_done = 1'b1;
+      $display("FIGURE deposit_to_ns %0.3f", $realtime);
+    end
+  end
+
+endmodule
+
+bind pmd_tb pmd_power_window u_power_window (
+  .clk(clk),
+  .rst_n(rst_n),
+  .apb_psel(apb_psel),
+  .cycle(cycle),
+  .first_record_cycle(first_record_cycle),
+  .measure(measure)
+);
