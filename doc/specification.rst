@@ -1053,11 +1053,228 @@ from M5 straps a few microns apart down to its rails. The earlier split of
 typical corner where the drop is analysed (0.70 V) the limits are 3.5 mV in
 the tile and 17.5 mV at the top.
 
-In the top's analysis each tile draws its power, from its own run on the
-sustained workload, at its M5 supply pins, and each macro draws 5 mW or
-2 mW. Until that run exists each tile is budgeted at 10 mW, an estimate for a
-busy datapath of this size. The top's IR report must list eight nonzero tile
-loads.
+In the top's analysis each tile draws its power in the deposit window (see
+*Power windows*), rounded up to the next 0.5 mW, at its M5 supply pins, and
+each macro draws 5 mW or 2 mW. A whole-run average would understate the
+load, because the tile is idle for about half of the workload run. The top's
+IR report must list eight nonzero tile loads.
+
+Power and clock gating
+======================
+
+Power windows
+-------------
+
+Power is analysed at TT on the routed netlist with extracted parasitics and
+the activity of the bench's workload run, in three windows. The testbench
+prints each window's limits as figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - figures
+     - span in the workload run
+     - use
+   * - deposit
+     - ``deposit_from_ns``, ``deposit_to_ns``
+     - the throughput window, 2,048 cycles from the 64th cycle after the
+       first record (510.2 to 2,437.4 ns)
+     - sign-off power, the tile load in the top's drop analysis
+   * - whole run
+     - none
+     - 0 to 4,875.6 ns (deposit pass, flush and readout)
+     - average power, comparison with release 1.0
+   * - quiet
+     - ``quiet_from_ns``, ``quiet_to_ns``
+     - from two cycles after the core reset is released to the first APB
+       access (42.6 to 59.5 ns)
+     - power with the clock running and no particle arriving
+
+Release 1.0 clocked every register in every cycle. Its power in these
+windows was measured on its signed-off layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - deposit
+     - quiet
+   * - ``pmd_tile``
+     - 9.80 mW
+     - 13.16 mW
+     - 7.27 mW
+   * - ``pmd_top`` without its macros
+     - 28.9 mW
+     - 33.8 mW
+     - 19.2 mW
+
+The tile's deposit power exceeds the 10 mW that release 1.0 charged each tile
+in the top's drop analysis.
+
+Gated groups
+------------
+
+A register group is gated when its clock power, by the 1.0 power report,
+exceeds the cost of a gate and its enable. Each gate is a ``pmd_clock_gate``
+(the kit's integrated gate, with ``scan_en`` as its test enable), placed with
+its flops. A gate's enable is built from registers only, and is either the
+group's load condition or a superset of it, so that every gated register
+holds the same value as in release 1.0 in every cycle in which it is read.
+No port handshake (``flush_ready``, ``rec_valid``, ``part_valid``,
+``rd_ready``) reaches an enable, because a gate is clocked ahead of its flops
+and needs 55 to 71 ps of enable setup. Where a handshake selects the data it
+stays in the data select.
+
+Duty is the share of cycles with the enable high, counted in a simulation of
+the workload run (``make gate-duty``). The 1.0 power is the group's
+register power in the 1.0 whole-run report, and the expected saving is that
+power times one minus the whole-run duty, before the clock buffers that the
+gates also stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - flops
+     - gates
+     - enable
+     - duty, whole / deposit
+     - 1.0 power
+     - expected saving
+   * - tile
+     - window accumulators
+     - 1,024
+     - 32, one per lane and step
+     - ``take[j]`` or ``restart[j]`` of the lane
+     - 0.114 / 0.250
+     - 1.35 mW
+     - 1.19 mW
+   * - tile
+     - shadow copy
+     - 1,024
+     - 32, one per lane and step
+     - ``restart[j]`` of the lane
+     - 0.029 / 0.062
+     - 1.26 mW
+     - 1.22 mW
+   * - tile
+     - queue entries
+     - 816
+     - 8, one per entry
+     - the entry is at the write pointer or the next one
+     - 0.250 / 0.250
+     - 0.99 mW
+     - 0.74 mW
+   * - tile
+     - flush output register
+     - 136
+     - 1
+     - ``take_beat`` or ``second_valid``
+     - 0.397 / 0.875
+     - 0.19 mW
+     - 0.12 mW
+   * - tile
+     - flush second beat
+     - 136
+     - 1
+     - ``take_beat`` and ``flush_valid``
+     - 0.199 / 0.438
+     - 0.19 mW
+     - 0.15 mW
+   * - top
+     - feeder tile links (``rec_data0``, ``rec_data1``)
+     - 1,632
+     - 8, one per tile
+     - ``issue_load[t]``
+     - 0.113 / 0.250
+     - 2.11 mW
+     - 1.87 mW
+   * - top
+     - feeder issue records
+     - 204
+     - 1
+     - a pair in the queue
+     - 0.454 / 1.000
+     - 0.32 mW
+     - 0.18 mW
+   * - top
+     - readout brick sums (``sum_low``, ``sum_high``)
+     - 512
+     - 16, one per brick and half
+     - the clear, or a valid residual of the brick at that half's stage
+     - 0.029 / 0
+     - 0.64 mW
+     - 0.62 mW
+   * - top
+     - readout brick maxima
+     - 256
+     - 8, one per brick
+     - the clear, or a valid magnitude of the brick above its maximum
+     - 0.001 / 0
+     - 0.32 mW
+     - 0.32 mW
+   * - top
+     - readout word queue
+     - 512
+     - 4, one per entry
+     - ``own_taken`` at that entry
+     - 0.057 / 0
+     - 0.66 mW
+     - 0.62 mW
+   * - top
+     - merge ghost words (``ghost_field``, ``ghost_rest``)
+     - 1,024
+     - 8, one per merge
+     - a capture or any of the four field loads after it
+     - 0.156 / 0
+     - 1.41 mW
+     - 1.19 mW
+
+The field bus's east stage keeps its two gates of release 1.0.
+
+Groups left ungated
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - reason
+   * - tile
+     - lane products, weights, charge and current products, issue fields
+     - They load on ``!hold``, which never falls on the workload, and take a
+       new value in every cycle of a particle. Gating them on a token valid
+       as well would let a stalled stage advance, and the saving in idle
+       cycles does not pay for an assertion on every stage.
+   * - tile
+     - shadow cell numbers (32 flops)
+     - under 0.05 mW a tile in all
+   * - top
+     - feeder queue entries (446 flops)
+     - Enabled 77% of the time, so they would save 0.14 mW, and they are the
+       particle port's registers, whose clock arrival the port skew check
+       judges.
+   * - top
+     - merge addends (1,024 flops)
+     - enabled 83% of the time, 0.25 mW
+   * - top
+     - read data gathers (512 flops)
+     - They load in every cycle and are read two cycles after a bank read.
+       An enable would have to come from the readout's read pipeline, for
+       about 0.3 mW.
+
+Clock tree with gates
+---------------------
+
+The tree is built through the gates: the clock tree builder treats each gate
+as a node and balances the flops behind it with the free ones. The gating
+check (enable setup and hold at the gate) is timed at every corner in both
+modes. In shift mode ``scan_en`` opens every gate, so the chains shift
+through the gated flops unchanged.
 
 Budgets
 =======
