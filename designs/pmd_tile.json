@@ -1,6 +1,7 @@
 {
   "top": "pmd_tile",
   "files": [
+    "rtl/pmd_clock_gate.sv",
     "rtl/pmd_tile_queue.sv",
     "rtl/pmd_weight.sv",
     "rtl/pmd_charge_velocity.sv",
@@ -26,7 +27,6 @@
     "top": "pmd_tb",
     "files": [
       "rtl/pmd_sync.sv",
-      "rtl/pmd_clock_gate.sv",
       "rtl/pmd_field_bus.sv",
       "rtl/pmd_apb_regs.sv",
       "rtl/pmd_pass_control.sv",

@@ -3,6 +3,7 @@ module pmd_deposit_lane #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  hold_next,
   input  logic [STEPS-1:0]      take_next,
   input  logic [STEPS-1:0]      restart_next,
@@ -43,12 +44,31 @@ module pmd_deposit_lane #(
   end
 
   // accumulate, and move to the shadow on a window change
+  // a group's window is clocked only when its step is taken or restarted, its copy only on a restart
   for (genvar j = 0; j < STEPS; j++) begin : g_group
-    always_ff @(posedge clk) begin
+    logic window_clk;
+    logic copy_clk;
+
+    pmd_clock_gate u_window_gate (
+      .clk(clk),
+      .enable(take[j] || restart[j]),
+      .scan_en(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    pmd_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(restart[j]),
+      .scan_en(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
       window[j] <= (restart[j] ? 32'd0 : window[j]) + (take[j] ? product : 32'd0);
-      if (restart[j]) begin
-        copy[j] <= window[j];
-      end
+    end
+
+    always_ff @(posedge copy_clk) begin
+      copy[j] <= window[j];
     end
 
     assign shadow[32*j +: 32] = copy[j];

@@ -1,6 +1,7 @@
 module pmd_feeder (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              part_valid,
   output logic              part_ready,
   input  logic [111:0]      part_data0,
@@ -56,6 +57,8 @@ module pmd_feeder (
   logic            end_issue;
   logic            end_pulse;
   logic [13:0]     unused_reserved;
+  logic            issue_clk;
+  logic [7:0]      link_clk;
 
   assign unused_reserved = {part_data1[111:105], part_data0[111:105]};
 
@@ -150,9 +153,20 @@ module pmd_feeder (
   end
 
   // issue stage, with the per-tile selects decoded from the head
-  always_ff @(posedge clk) begin
+  // the records are read only after a pop, which needs a pair in the queue
+  pmd_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(count != 2'd0),
+    .scan_en(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     issue_record0 <= head.record0;
     issue_record1 <= head.record1;
+  end
+
+  always_ff @(posedge clk) begin
     issue_first <= head.target0;
   end
 
@@ -179,12 +193,17 @@ module pmd_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
-      if (issue_load[t]) begin
-        rec_data0[t] <= issue_first[t] ? issue_record0 : issue_record1;
-        rec_data1[t] <= issue_record1;
-      end
+  for (genvar t = 0; t < 8; t++) begin : g_link
+    pmd_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(issue_load[t]),
+      .scan_en(scan_en),
+      .gated_clk(link_clk[t])
+    );
+
+    always_ff @(posedge link_clk[t]) begin
+      rec_data0[t] <= issue_first[t] ? issue_record0 : issue_record1;
+      rec_data1[t] <= issue_record1;
     end
   end
 

@@ -4,6 +4,7 @@ module pmd_flush #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic [1023:0]      shadow_word,
   input  logic [8*STEPS-1:0] shadow_cell,
   input  logic [7:0]         shadow_full,
@@ -25,6 +26,8 @@ module pmd_flush #(
   logic [127:0] second_data;
   logic take_beat;
   logic pop;
+  logic output_clk;
+  logic second_clk;
 
   // next beat in corner order
   assign beat_data = shadow_word[128*pointer +: 128];
@@ -60,7 +63,22 @@ module pmd_flush #(
   end
 
   // two-beat output buffer
-  always_ff @(posedge clk) begin
+  // the gates open on the registered state alone, and flush_ready reaches only the data selects
+  pmd_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(take_beat || second_valid),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  pmd_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(take_beat && flush_valid),
+    .scan_en(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (pop && second_valid) begin
       flush_node <= second_node;
       flush_data <= second_data;
@@ -68,7 +86,10 @@ module pmd_flush #(
       flush_node <= beat_node;
       flush_data <= beat_data;
     end
-    if (take_beat && flush_valid && !pop) begin
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (!pop) begin
       second_node <= beat_node;
       second_data <= beat_data;
     end

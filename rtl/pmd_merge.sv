@@ -1,6 +1,7 @@
 module pmd_merge (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         flush_valid,
   output logic         flush_ready,
@@ -46,6 +47,7 @@ module pmd_merge (
   logic [3:0]   field_load;
   logic [95:0]  ghost_rest;
   logic [127:0] sum;
+  logic         ghost_clk;
 
   // requests that end in a write next cycle
   assign deposit_mode = !sequencer_active && !readout_active;
@@ -82,7 +84,15 @@ module pmd_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the fields are read only in the four cycles after a capture, so the shift stops in between
+  pmd_clock_gate u_ghost_gate (
+    .clk(clk),
+    .enable(source_capture || (|field_load)),
+    .scan_en(scan_en),
+    .gated_clk(ghost_clk)
+  );
+
+  always_ff @(posedge ghost_clk) begin
     if (source_capture) begin
       ghost_field <= bank_read_data[31:0];
       ghost_rest <= bank_read_data[127:32];

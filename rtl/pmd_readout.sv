@@ -1,6 +1,7 @@
 module pmd_readout (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             readout_start,
   input  logic [4:0]       readout_shift,
@@ -383,6 +384,7 @@ module pmd_readout (
   logic [7:0][31:0]   sum_low;
   logic [7:0][31:0]   sum_high;
   logic [7:0][31:0]   brick_max;
+  logic               sums_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -462,21 +464,47 @@ module pmd_readout (
     h_carry <= low_sum[32];
     h_negative <= f_residual[31];
     h_brick <= f_brick;
-    if (fill_done && state == FILL) begin
-      sum_low <= '0;
-      sum_high <= '0;
-      brick_max <= '0;
+  end
+
+  assign sums_clear = fill_done && state == FILL;
+
+  // each brick's sums and maximum are clocked only when they change
+  for (genvar b = 0; b < 8; b++) begin : g_brick_sum
+    logic low_clk;
+    logic high_clk;
+    logic max_clk;
+
+    pmd_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(sums_clear || (f_valid && f_brick == 3'(b))),
+      .scan_en(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    pmd_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(sums_clear || (h_valid && h_brick == 3'(b))),
+      .scan_en(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    pmd_clock_gate u_max_gate (
+      .clk(clk),
+      .enable(sums_clear || (g_valid && g_brick == 3'(b) && g_magnitude > brick_max[b])),
+      .scan_en(scan_en),
+      .gated_clk(max_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      sum_low[b] <= sums_clear ? 32'd0 : low_sum[31:0];
     end
-    else begin
-      if (f_valid) begin
-        sum_low[f_brick] <= low_sum[31:0];
-      end
-      if (h_valid) begin
-        sum_high[h_brick] <= sum_high[h_brick] + {32{h_negative}} + 32'(h_carry);
-      end
-      if (g_valid && g_magnitude > brick_max[g_brick]) begin
-        brick_max[g_brick] <= g_magnitude;
-      end
+
+    always_ff @(posedge high_clk) begin
+      sum_high[b] <= sums_clear ? 32'd0 : sum_high[b] + {32{h_negative}} + 32'(h_carry);
+    end
+
+    always_ff @(posedge max_clk) begin
+      brick_max[b] <= sums_clear ? 32'd0 : g_magnitude;
     end
   end
 
@@ -510,9 +538,18 @@ module pmd_readout (
 
   // the queue takes the own word beside stage 0, a cycle ahead of it, which
   // keeps the reserved loop at six words
-  always_ff @(posedge clk) begin
-    if (own_taken) begin
-      queue_word[queue_write] <= gathered_word;
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_queue_word
+    logic word_clk;
+
+    pmd_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(own_taken && queue_write == 2'(k)),
+      .scan_en(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      queue_word[k] <= gathered_word;
     end
   end
 

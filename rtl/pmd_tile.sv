@@ -47,6 +47,7 @@ module pmd_tile #(
   ) u_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_data0(rec_data0),
     .rec_data1(rec_data1),
@@ -93,6 +94,7 @@ module pmd_tile #(
   ) u_window (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_step(issue_step),
     .issue_restart(issue_restart),
@@ -116,6 +118,7 @@ module pmd_tile #(
   ) u_flush (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .shadow_word(shadow_word),
     .shadow_cell(shadow_cell),
     .shadow_full(shadow_full),

@@ -4,6 +4,7 @@ module pmd_tile_queue #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [1:0]           rec_valid,
   input  logic [101:0]         rec_data0,
   input  logic [101:0]         rec_data1,
@@ -44,8 +45,19 @@ module pmd_tile_queue #(
   assign write_count = {1'b0, rec_valid[0]} + {1'b0, rec_valid[1]};
   assign second_pointer = write_pointer + {2'b00, rec_valid[0]};
 
+  // only the two entries at the write pointer can load, so only those two are clocked
+  // rec_valid stays in the data select, which keeps the port out of the gate enables
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    always_ff @(posedge clk) begin
+    logic entry_clk;
+
+    pmd_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write_pointer == 3'(e) || write_pointer + 3'd1 == 3'(e)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (rec_valid[1] && second_pointer == 3'(e)) begin
         entry[e] <= rec_data1;
       end else if (rec_valid[0] && write_pointer == 3'(e)) begin

@@ -199,6 +199,7 @@ module pmd_top #(
   pmd_feeder u_feeder (
     .clk(clk),
     .rst(feeder_reset),
+    .scan_en(scan_en),
     .part_valid(part_valid),
     .part_ready(part_ready),
     .part_data0(part_data0),
@@ -438,6 +439,7 @@ module pmd_top #(
   pmd_readout u_readout (
     .clk                 (clk),
     .rst                 (readout_reset),
+    .scan_en             (scan_en),
     .readout_start       (readout_start),
     .readout_shift       (readout_shift),
     .readout_done        (readout_done),
@@ -481,6 +483,7 @@ module pmd_top #(
   pmd_merge u_merge0 (
     .clk               (clk),
     .rst               (merge_reset[0]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[0]),
     .flush_ready       (flush_ready[0]),
     .flush_node        (flush_node[0]),
@@ -511,6 +514,7 @@ module pmd_top #(
   pmd_merge u_merge1 (
     .clk               (clk),
     .rst               (merge_reset[1]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[1]),
     .flush_ready       (flush_ready[1]),
     .flush_node        (flush_node[1]),
@@ -541,6 +545,7 @@ module pmd_top #(
   pmd_merge u_merge2 (
     .clk               (clk),
     .rst               (merge_reset[2]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[2]),
     .flush_ready       (flush_ready[2]),
     .flush_node        (flush_node[2]),
@@ -571,6 +576,7 @@ module pmd_top #(
   pmd_merge u_merge3 (
     .clk               (clk),
     .rst               (merge_reset[3]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[3]),
     .flush_ready       (flush_ready[3]),
     .flush_node        (flush_node[3]),
@@ -601,6 +607,7 @@ module pmd_top #(
   pmd_merge u_merge4 (
     .clk               (clk),
     .rst               (merge_reset[4]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[4]),
     .flush_ready       (flush_ready[4]),
     .flush_node        (flush_node[4]),
@@ -631,6 +638,7 @@ module pmd_top #(
   pmd_merge u_merge5 (
     .clk               (clk),
     .rst               (merge_reset[5]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[5]),
     .flush_ready       (flush_ready[5]),
     .flush_node        (flush_node[5]),
@@ -661,6 +669,7 @@ module pmd_top #(
   pmd_merge u_merge6 (
     .clk               (clk),
     .rst               (merge_reset[6]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[6]),
     .flush_ready       (flush_ready[6]),
     .flush_node        (flush_node[6]),
@@ -691,6 +700,7 @@ module pmd_top #(
   pmd_merge u_merge7 (
     .clk               (clk),
     .rst               (merge_reset[7]),
+    .scan_en           (scan_en),
     .flush_valid       (flush_valid[7]),
     .flush_ready       (flush_ready[7]),
     .flush_node        (flush_node[7]),

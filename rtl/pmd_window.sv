@@ -6,6 +6,7 @@ module pmd_window #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  issue_valid,
   input  logic [STEP_BITS-1:0]  issue_step,
   input  logic                  issue_restart,
@@ -143,6 +144,7 @@ module pmd_window #(
     ) u_lane (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .hold_next(stall_next),
       .take_next(take_next),
       .restart_next(restart_next),
