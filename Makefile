@@ -23,7 +23,7 @@ CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 BENCH_BUILD ?= build/bench
 
 # builds
-TILE_BUILD = build/pmd_tile
+TILE_BUILD ?= build/pmd_tile
 TOP_BUILD ?= build/pmd_top
 TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/pmd_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
@@ -76,13 +76,15 @@ $(TOP_BUILD)/synth/pmd_top.v: $(TOP_BUILD)/synth/inputs.sum
 synth-top: $(TOP_BUILD)/synth/pmd_top.v
 
 # tile layout through global placement
+TILE_FLOW_ENV = WORK_HOME=$(abspath $(TILE_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD))/synth/pmd_tile.v
+
 $(TILE_BUILD)/flow.sum: FORCE
 	$(call write_stamp,flow/pmd_tile/config.mk flow/common/*.tcl constraints/pmd_tile.*.sdc tools/tools.mk,$(FLOW_HOME))
 
 $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 	rm -rf $(TILE_BUILD)/flow
 	mkdir -p $(TILE_BUILD)/flow
-	$(call layout,flow/pmd_tile/config.mk,$(TILE_RESULTS)/3_3_place_gp.odb) > $(TILE_BUILD)/flow/flow.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout,flow/pmd_tile/config.mk,$(TILE_RESULTS)/3_3_place_gp.odb) > $(TILE_BUILD)/flow/flow.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/flow.log; exit 1; }
 	test -s $@
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/3_3_place_gp_figures.rpt
@@ -94,7 +96,8 @@ TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/pmd_top/base
 TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/pmd_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.def
 # the flow works in TOP_BUILD, so that a trial runs beside the main build
-TOP_FLOW_ENV = WORK_HOME=$(abspath $(TOP_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth/pmd_top.v
+TOP_FLOW_ENV = WORK_HOME=$(abspath $(TOP_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth/pmd_top.v \
+	TILE_BUILD_DIR=$(abspath $(TILE_BUILD))
 # Later stages start from the placed top as it stands. The flow would otherwise redo it from synthesis
 # whenever the tile's views are rewritten, which the stamps above already judge by content.
 TOP_PLACED_AS_IS = -o $(abspath $(TOP_RESULTS))/3_3_place_gp.odb -o $(abspath $(TOP_RESULTS))/2_floorplan.sdc
@@ -218,7 +221,7 @@ $(TILE_BUILD)/clock.sum: FORCE
 
 $(TILE_CLOCKED): $(TILE_PLACED) $(TILE_BUILD)/clock.sum
 	rm -f $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* $(TILE_RESULTS)/[456]_*
-	$(call layout_from_placement,flow/pmd_tile/clock.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/clock.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/clock.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/clock.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/clock.log; exit 1; }
 
 clock-tile: $(TILE_CLOCKED)
@@ -233,7 +236,7 @@ $(TILE_BUILD)/route.sum: FORCE
 
 $(TILE_ROUTED): $(TILE_CLOCKED) $(TILE_BUILD)/route.sum
 	rm -f $(TILE_RESULTS)/[56]_* $(TILE_RESULTS)/route.guide
-	$(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/route.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/route.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/route.log; exit 1; }
 
 $(TILE_BUILD)/final.sum: FORCE
@@ -241,7 +244,7 @@ $(TILE_BUILD)/final.sum: FORCE
 
 $(TILE_FINAL): $(TILE_ROUTED) $(TILE_BUILD)/final.sum
 	rm -f $(TILE_RESULTS)/6_*
-	$(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/final.log; exit 1; }
 	python3 scripts/gds_fixed_date.py $@
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/6_final_figures.rpt

@@ -3,9 +3,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # corners, with the memories' typical views and the tile's own view of each corner
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                      $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TOP_ROOT)/build/pmd_tile/views/pmd_tile_slow.lib
+                      $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_BUILD_DIR)/views/pmd_tile_slow.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                      $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TOP_ROOT)/build/pmd_tile/views/pmd_tile_fast.lib
+                      $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_BUILD_DIR)/views/pmd_tile_fast.lib
 
 # repair margins
 export SETUP_SLACK_MARGIN = 0

@@ -18,8 +18,9 @@ export CORNER = WC
 export POST_SYNTH_TCL = $(TOP_FLOW_DIR)/post_synth.tcl
 
 # hardened tile and SRAM views
-export TILE_LEF ?= $(TOP_ROOT)/build/pmd_tile/views/pmd_tile.lef
-export TILE_LIB ?= $(TOP_ROOT)/build/pmd_tile/views/pmd_tile_slow.lib
+export TILE_BUILD_DIR ?= $(TOP_ROOT)/build/pmd_tile
+export TILE_LEF ?= $(TILE_BUILD_DIR)/views/pmd_tile.lef
+export TILE_LIB ?= $(TILE_BUILD_DIR)/views/pmd_tile_slow.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(TILE_LEF)

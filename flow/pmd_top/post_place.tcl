@@ -127,10 +127,23 @@ set inverters [lmap iterm [$active getITerms] {
   expr { [$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]] ?
     [$iterm getInst] : [continue] }
 }]
-if { [llength $inverters] != 1 } {
-  utl::error FLW 946 "sequencer_active drives [llength $inverters] inverters, not one"
+if { [llength $inverters] == 0 } {
+  utl::error FLW 946 "sequencer_active drives no inverter"
 }
+
+# synthesis may leave more than one inverted copy, which are merged into the first
 set active_copy [[[lindex $inverters 0] findITerm Y] getNet]
+foreach inverter [lrange $inverters 1 end] {
+  set copy [[$inverter findITerm Y] getNet]
+  foreach iterm [$copy getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $active_copy
+    }
+  }
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $copy
+}
 set loads [lmap iterm [$active_copy getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 
 # The placer put the flag's flop by the sequencer, 130 um east of merge5, so the flop and its inverter

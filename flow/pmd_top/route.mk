@@ -5,7 +5,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/constraints_built.tcl
 
 # GDS
 # The kit ships no layout of its fakeram macros, so they stay empty cells in the merged GDS.
-export ADDITIONAL_GDS = $(TOP_ROOT)/build/pmd_tile/flow/results/asap7/pmd_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_BUILD_DIR)/flow/results/asap7/pmd_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # final report
