@@ -50,8 +50,7 @@
   "bench": {
     "top": "pmd_tb",
     "files": [
-      "tb/pmd_tb.sv",
-      "tb/pmd_power_window.sv"
+      "tb/pmd_tb.sv"
     ],
     "inc": [],
     "data": [

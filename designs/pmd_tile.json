@@ -38,8 +38,7 @@
       "rtl/pmd_read_gather.sv",
       "rtl/pmd_readout.sv",
       "rtl/pmd_top.sv",
-      "tb/pmd_tb.sv",
-      "tb/pmd_power_window.sv"
+      "tb/pmd_tb.sv"
     ],
     "inc": [],
     "data": [

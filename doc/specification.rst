@@ -1066,29 +1066,26 @@ Power windows
 -------------
 
 Power is analysed at TT on the routed netlist with extracted parasitics and
-the activity of the bench's workload run, in three windows. The testbench
-prints each window's limits as figures.
+the activity of the bench's workload run, in three windows given as times in
+that run. ``make gate-duty`` runs the workload with a monitor bound to the
+testbench and fails if the configured times are not the run's.
 
 .. list-table::
    :header-rows: 1
 
    * - window
-     - figures
      - span in the workload run
      - use
    * - deposit
-     - ``deposit_from_ns``, ``deposit_to_ns``
      - the throughput window, 2,048 cycles from the 64th cycle after the
-       first record (510.2 to 2,437.4 ns)
+       first record (510.235 to 2,437.403 ns)
      - sign-off power, the tile load in the top's drop analysis
    * - whole run
-     - none
      - 0 to 4,875.6 ns (deposit pass, flush and readout)
      - average power, comparison with release 1.0
    * - quiet
-     - ``quiet_from_ns``, ``quiet_to_ns``
      - from two cycles after the core reset is released to the first APB
-       access (42.6 to 59.5 ns)
+       access (42.558 to 59.496 ns)
      - power with the clock running and no particle arriving
 
 Release 1.0 clocked every register in every cycle. Its power in these

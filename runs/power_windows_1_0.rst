@@ -7,8 +7,8 @@ analysis. That figure is the average over the whole workload run, in which the t
 half of the time (``tile_idle`` high for 54% of the run), and it was taken for the sustained
 deposit draw. The power check was therefore run again on the signed-off 1.0 layouts (tile and top
 R6, their signed-off GDS and netlists) in the workload's throughput window and in the quiet
-window, with the window figures that the testbench now prints (*Orizaba-PMD specification*,
-*Power windows*). Each run was ``--only power`` with its own output folder, at TT with the
+window, with the windows of *Orizaba-PMD specification*,
+*Power windows*. Each run was ``--only power`` with its own output folder, at TT with the
 extracted parasitics.
 
 .. list-table::

@@ -145,13 +145,17 @@ $(CHECKS_BUILD)/scan_shift_top/passed: $(CHECKS_BUILD)/scan_shift_top/inputs.sum
 scan-shift-top: $(CHECKS_BUILD)/scan_shift_top/passed
 	@cat $(CHECKS_BUILD)/scan_shift_top/scan_shift.log
 
-# duty of each clock gate's enable on the workload run, in the whole run and the deposit window
+# duty of each clock gate's enable on the workload run, in the whole run and the deposit window,
+# and the power windows' times against the testbench
 .PHONY: gate-duty
 
 gate-duty:
 	mkdir -p $(CHECKS_BUILD)/gate_duty
-	$(call simulate_log,$(BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(TOP_RTL) $(BENCH_FILES) scripts/gate_duty.sv,+test=workload +seed=1,$(CHECKS_BUILD)/gate_duty/workload.log)
-	python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/workload.log | tee $(CHECKS_BUILD)/gate_duty/duty.txt
+	$(call simulate_log,$(BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(TOP_RTL) $(BENCH_FILES) \
+		scripts/power_window.sv scripts/gate_duty.sv,+test=workload +seed=1,$(CHECKS_BUILD)/gate_duty/workload.log)
+	python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/workload.log signoff/pmd_tile.toml signoff/pmd_top.toml \
+		> $(CHECKS_BUILD)/gate_duty/duty.txt || { cat $(CHECKS_BUILD)/gate_duty/duty.txt; exit 1; }
+	cat $(CHECKS_BUILD)/gate_duty/duty.txt
 
 # power of each level in the whole run and the quiet window, beside sign-off's deposit window
 # POWER_DEFINES passes -D settings, such as other build folders, to both levels.

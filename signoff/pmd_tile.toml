@@ -46,7 +46,9 @@ reason = "scan flops and the four chains are added by the layout flow; the RTL d
 [vars]
 build = "build/pmd_tile"
 
+# sign-off power in the workload's throughput window, 2,048 cycles from the 64th after the first
+# record; make gate-duty checks these times against the testbench
 [power]
 workload = "+test=workload +seed=1"
-from_ns = "deposit_from_ns"
-to_ns = "deposit_to_ns"
+from_ns = 510.235
+to_ns = 2437.403

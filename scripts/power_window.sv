@@ -1,6 +1,6 @@
-// Bound into the top testbench. It prints the two power windows as figures, so that the power
-// analysis can name them: the quiet window between the first core reset release and the first
-// APB access, and the workload's throughput window of 2,048 cycles.
+// Bound into the top testbench for the gate duty count, outside sign-off. It prints the times of
+// the quiet window, between the first core reset release and the first APB access, and of the
+// workload's throughput window of 2,048 cycles, which the power configurations give as numbers.
 module pmd_power_window (
   input  logic   clk,
   input  logic   rst_n,
