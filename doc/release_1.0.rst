@@ -2,12 +2,12 @@
 Orizaba-PMD release 1.0
 =========================
 
-Release 1.0 is the first release of the deposition engine for chip integration. It is the commit
-tagged ``v1.0``. Both levels are signed off with SIGNOFF PASS by the project's sign-off command,
+Release 1.0 is the first release of the deposition engine for chip integration. It is commit
+``46d85ad``; a tag, where one is set, is only a pointer to that commit. Both levels are signed off with SIGNOFF PASS by the project's sign-off command,
 also under the release bars. The release run was made from a clean checkout of commit ``a09ff75``
 with ``make signoff`` followed by ``make release`` and ``make handoff``, on 23 December 2026. Its
-GDS, DEF and ``runs/signoff.csv`` were identical to those of the working tree's runs. The tagged
-commit differs from ``a09ff75`` only in documents, in the order in which flat timing reads its
+GDS, DEF and ``runs/signoff.csv`` were identical to those of the working tree's runs. Commit ``46d85ad``
+differs from ``a09ff75`` only in documents, in the order in which flat timing reads its
 parasitics and constraints (same figures), and in the hand-off GDS of the top, now written with its
 dates at the epoch. The verdict lines of the release runs are in ``runs/excerpts``.
 

@@ -208,3 +208,35 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - 0
      - 6,752 and 91,542 die
      - *Release 1.0* (doc), ``runs/excerpts``
+   * - power of 1.0 by window, on the signed-off layouts
+     - tile, top
+     - power only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - *Power of release 1.0 by window*
+
+Releases
+========
+
+A release is named by the commit on which it is declared. A tag, where one is set, is only a
+pointer to that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run made on
+     - date
+     - ``pmd_tile``
+     - ``pmd_top``
+   * - 1.0
+     - ``46d85ad``
+     - ``a09ff75``, clean checkout
+     - 23 December 2026
+     - SIGNOFF PASS, release bars
+     - SIGNOFF PASS, release bars

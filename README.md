@@ -14,13 +14,16 @@ A 256-bit field bus crosses the block west to east with a fixed latency of two c
 
 ## Targets and results
 
-This is release 1.0, tag `v1.0` ([doc/release_1.0.rst](doc/release_1.0.rst)). The figures come
-from the release run of commit `a09ff75` from a clean checkout (`make signoff`, then `make release`
-with the release bars, both levels SIGNOFF PASS), whose layouts and recorded figures were identical
-to those of the working runs; the tagged commit differs from it only in documents, the order in
-which flat timing reads its inputs and the dates in the hand-off GDS. The top is run R6 in
-[runs/](runs/index.rst) (*Closure of the top*). Top timing figures rest on the tile's timing views
-and on the SRAMs' typical-only views derated by 10%, so they are estimates.
+This is release 1.0, commit `46d85ad` ([doc/release_1.0.rst](doc/release_1.0.rst)); a tag, where
+one is set, is only a pointer to that commit. The figures come from the release run of commit
+`a09ff75` from a clean checkout (`make signoff`, then `make release` with the release bars, both
+levels SIGNOFF PASS), whose layouts and recorded figures were identical to those of the working
+runs; `46d85ad` differs from it only in documents, the order in which flat timing reads its inputs
+and the dates in the hand-off GDS. The top is run R6 in [runs/](runs/index.rst) (*Closure of the
+top*). Top timing figures rest on the tile's timing views and on the SRAMs' typical-only views
+derated by 10%, so they are estimates. Power figures are at TT and name their window (*Power
+windows* in the specification); those of the deposit and quiet windows come from power runs on
+the 1.0 layouts made after the release (*Power of release 1.0 by window*).
 
 | target | specification | tile | top |
 |---|---|---|---|
@@ -38,7 +41,8 @@ and on the SRAMs' typical-only views derated by 10%, so they are estimates.
 | clock slew at TT | at most 60 ps | met | 31.5 ps |
 | port skew at SS | at most 47 ps | met | 19.1 ps |
 | static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.20% | 2.42% VDD, 2.43% VSS; 2.63% in all |
-| power, sustained workload | 10 mW a tile | 9.8 mW | 215 mW with the tiles |
+| power, whole workload run (tile idle 54%) | | 9.80 mW | 215.0 mW with macros, 28.9 mW without |
+| power, deposit window | 10 mW a tile in the top's drop analysis | **13.16 mW** (open) | 220.8 mW with macros, 33.8 mW without |
 | scan chains | 32 core chains within one flop, scan_in to tile to top flops to scan_out | 4 of 987 or 986 | 1,249 or 1,250 flops, APB 78; all 33 shift without error |
 | field bus latency | 2 cycles, fixed | | 2 cycles (bench) |
 | global-route overflow | none | none | **257 tracks** (open) |
@@ -67,8 +71,12 @@ Open:
   specification leaves free, or to be equivalent, in *Testbench, coverage and mutants*;
 - the SRAM clock pins are clocked 444 to 471 ps at SS, the latest 11.4 ps after the latest of the
   top's registers (422 to 459 ps), where the specification asks for them inside the registers' spread;
-- the SRAMs have typical views only, so every path through them is an estimate, and the tile's
-  power at the top is its own workload's 9.8 mW against a budget of 10 mW.
+- the SRAMs have typical views only, so every path through them is an estimate;
+- the tile draws 13.16 mW in the workload's deposit window, more than the 10 mW that the top's
+  drop analysis charges each tile. The 9.80 mW given before as the sustained figure is the
+  whole-run average, with the tile idle 54% of the run. The top's drop of 2.42% and 2.43% therefore
+  rests on too small a tile load; release 1.1 gates the tile's clocks and charges each tile its
+  deposit-window power (*Power of release 1.0 by window*).
 
 ## Building and testing
 
