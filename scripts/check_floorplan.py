@@ -17,6 +17,8 @@ GROUPS = [
 ]
 
 
+EDGE_ROUNDING = 0.005
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -103,7 +105,8 @@ def main():
             unplaced.append(name)
             continue
         x, y = int(place.group(2)) / micron, int(place.group(3)) / micron
-        if x < core[0] - 1e-6 or y < core[1] - 1e-6 or x > core[2] or y > core[3]:
+        # global placement is not legalized and leaves cells on the core's edge up to 2 nm outside
+        if x < core[0] - EDGE_ROUNDING or y < core[1] - EDGE_ROUNDING or x > core[2] or y > core[3]:
             outside.append(name)
     target = float(settings["TILE_UTILIZATION"])
     utilization = 100.0 * cell_area / (width * height)
