@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 import tomllib
@@ -63,6 +64,14 @@ def tile_loads(top_path):
     return {tile: watts * 1000.0 for tile, watts in loads.items()}, "the drop analysis of both rails, in mW"
 
 
+def tile_charge(tile_path):
+    """The tile's sign-off power, taken in the deposit window, rounded up to the next 0.5 mW."""
+    figures = load(tile_path).get("figures", {})
+    if "power_mw" not in figures:
+        raise LookupError(f"{tile_path}: no power_mw figure")
+    return math.ceil(value(figures["power_mw"]) * 2.0 - 1e-9) / 2.0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="sign-off report.json of the tile")
@@ -108,11 +117,15 @@ def main():
                 print(f"tile loads: {source}")
             else:
                 print(f"tile loads from {source}")
+                charge = tile_charge(arguments.tile)
+                print(f"  each tile is charged {charge:.1f} mW: its sign-off power in the deposit window, rounded up to 0.5 mW")
                 for tile in TILES:
                     value = loads.get(tile)
                     print(f"  {tile:8} {value if value is not None else '-'}")
                     if not value:
                         failures.append(f"{tile}: no load in the top's power table")
+                    elif abs(value - charge) > 1e-6:
+                        failures.append(f"{tile}: charged {value} mW, not the tile's {charge:.1f} mW")
         except (LookupError, ValueError, KeyError) as error:
             failures.append(f"tile loads: {error}")
 
