@@ -476,8 +476,8 @@ Field bus
 The field bus is two register stages per row. Bits 127:0 and the valid cross
 the north row, bits 255:128 the south row. Stage 1 sits in the row's first
 channel and stage 2 in its last channel. The data flops load only with a
-valid word, through one clock gate per row and stage, and the valid flops
-load every cycle. None has a reset, so the latency stays two cycles through
+valid word in the east stage, through one clock gate per row, while the west
+stage's data and both valid flops load every cycle. None has a reset, so the latency stays two cycles through
 a core reset. The bus must never gain a stage, because the pusher's schedule
 depends on it.
 
@@ -791,6 +791,13 @@ Tile size
      - 125 x 0.432 by 50 x 2.16
      - 54.00 x 108.00 um
 
+The outline of release 1.0 (57.888 x 116.64 um, *Measured floorplan*) is
+kept in release 1.1, so that the top and its ports stay where they are. The
+flow derives an outline from the cell area at 58% and reports it beside the
+kept one. The gated netlist fills the kept outline to 55.6% at the floorplan
+and 57.2% when placed, inside the 58% ± 3 of the floorplan check, which also
+fails on any other outline.
+
 The tile stands upright with its ports on the east edge in R0, on M4. The
 record and flush pins are in the half of the edge nearer the band in both
 rows, because the south row is placed MX and R180. The tile routes on M1 to
@@ -1088,8 +1095,9 @@ testbench and fails if the configured times are not the run's.
        access (42.558 to 59.496 ns)
      - power with the clock running and no particle arriving
 
-Release 1.0 clocked every register in every cycle. Its power in these
-windows was measured on its signed-off layouts.
+Release 1.0 had only the field bus's two east-stage gates and clocked every
+other register in every cycle. Its power in these windows was measured on its
+signed-off layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1108,7 +1116,9 @@ windows was measured on its signed-off layouts.
      - 19.2 mW
 
 The tile's deposit power exceeds the 10 mW that release 1.0 charged each tile
-in the top's drop analysis.
+in the top's drop analysis. Release 1.1 aims at 10 mW a tile in the deposit
+window and 7.0 mW over the whole run, and at 24 mW for the top without its
+macros over the whole run (*Budgets*).
 
 Gated groups
 ------------
@@ -1127,8 +1137,11 @@ stays in the data select.
 Duty is the share of cycles with the enable high, counted in a simulation of
 the workload run (``make gate-duty``). The 1.0 power is the group's
 register power in the 1.0 whole-run report, and the expected saving is that
-power times one minus the whole-run duty, before the clock buffers that the
-gates also stop.
+power times one minus the whole-run duty. The clock buffers behind the gates
+stop with them, which the table leaves out. At the top the table adds up to
+4.8 mW, which alone would leave 24.1 mW, so the top's aim rests on the tree's
+share too (in the first gated tile the clock tree's power in the deposit
+window fell from 2.17 to 1.19 mW).
 
 .. list-table::
    :header-rows: 1
@@ -1243,10 +1256,15 @@ Groups left ungated
      - reason
    * - tile
      - lane products, weights, charge and current products, issue fields
+       (651 flops)
      - They load on ``!hold``, which never falls on the workload, and take a
-       new value in every cycle of a particle. Gating them on a token valid
-       as well would let a stalled stage advance, and the saving in idle
-       cycles does not pay for an assertion on every stage.
+       new value in every cycle of a particle, so they save nothing in the
+       deposit window. An enable of the token valid alone would let a
+       stalled stage take the next step's product. One of ``!hold`` and the
+       token valid together would be exact and would save about 0.54 mW a
+       tile over the whole run (token valid high in 46% of its cycles), but
+       needs a testbench assertion that no stage is read while its token is
+       invalid. They stay ungated in release 1.1.
    * - tile
      - shadow cell numbers (32 flops)
      - under 0.05 mW a tile in all
@@ -1261,8 +1279,9 @@ Groups left ungated
    * - top
      - read data gathers (512 flops)
      - They load in every cycle and are read two cycles after a bank read.
-       An enable would have to come from the readout's read pipeline, for
-       about 0.3 mW.
+       An enable would have to come from the readout's read pipeline
+       (``read_taken``, high in 23% of the workload run), for about 0.55 mW.
+       Held back unless the top misses its aim.
 
 Clock tree with gates
 ---------------------
@@ -1276,65 +1295,95 @@ through the gated flops unchanged.
 Budgets
 =======
 
-Nothing here has been measured yet. Each row names the check or run that
-will give the figure.
+Each row gives the target, the figure measured for release 1.0 and the run
+that measured it. Release 1.1's figures are in its release notes and the
+README. Timing figures are at SS for setup and at FF for hold.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - target
-     - measured by
+     - release 1.0
+     - run
    * - core clock
      - 941 ps at SS, 0.63 V, 100 C, hold at FF
-     - sign-off timing, tile and top
+     - tile +22.9 ps setup, +9.4 ps hold; top +16.8 ps, +10.3 ps
+     - sign-off timing of each level (tile whole run, top R6)
    * - accumulator loop
      - setup met at SS in all eight tiles, flat
-     - project flat timing script
+     - +38.5 ps in each tile
+     - project flat timing script on R6
    * - port budgets
      - particle 376 ps, readout 470 ps, field bus 424 ps, APB 4 ns
-     - sign-off timing, top
+     - met, port skew 19.1 ps at SS
+     - sign-off timing, top R6
    * - tile boundary
      - 282 ps outside the tile for every port
+     - met at both levels, flat +13.5 ps setup and +9.2 ps hold
      - tile constraints, project flat timing script
    * - cells
-     - tile 27,000, top 36,600 own (estimates), at most 1.5 times 54,000
-       (tile) and 36,000 (top) in synthesis
+     - the size check passes while synthesis gives at most 1.5 times the
+       limits' 54,000 cells (tile) and 36,000 (top), that is 81,000 and
+       54,000; the requirements estimate 27,000 and 18,000
+     - tile 23,516 synthesized, 25,623 placed; top 39,494 synthesized,
+       55,340 placed
      - synthesis, sign-off size
    * - ``DEPOSIT_LANES``
      - 8, set at the first synthesis
+     - 8
      - first synthesis of the tile
    * - throughput
      - 250·D particles per 1,000 cycles at four particles a cell
+     - 2,000
      - bench workload, sign-off goal
    * - stalls
      - none inside the measuring window at four particles a cell
+     - none
      - bench assertion
    * - SLVT
      - at most 32% of cells at each level
+     - 0% at both
      - project script
    * - tile utilization and shape
-     - 58%, about 2:1, ports on one long edge
+     - 58% ± 3, about 2:1, ports on one long edge
+     - 58.5% placed, 57.888 x 116.64 um
      - project floorplan check
    * - channels
      - at most 12 um (11.664 planned)
-     - project floorplan check
+     - 11.664 um
+     - project channel check
    * - routing layers
      - tile M1 to M5, top M1 to M7, power M8 and M9
+     - met
      - sign-off routing, project floorplan check
    * - static IR drop
      - 0.5% tile, 2.5% top, per rail
+     - tile 0.20%, top 2.42% and 2.43% with 10 mW a tile
      - sign-off IR, tile and top
-   * - tile power in the top's IR
-     - 10 mW a tile until measured, eight loads listed
-     - sign-off power and IR, top
+   * - tile load in the top's drop analysis
+     - the tile's deposit-window sign-off power rounded up to 0.5 mW, eight
+       loads listed
+     - 10 mW charged against 13.16 mW drawn (open in 1.0)
+     - sign-off power and IR, project IR split script
+   * - tile power
+     - 10 mW in the deposit window, 7.0 mW over the whole run (from 1.1)
+     - 13.16 mW and 9.80 mW
+     - sign-off power, project power window script
+   * - top power without macros
+     - 24 mW over the whole run (from 1.1)
+     - 28.9 mW
+     - project power window script
    * - field bus
      - two cycles, fixed
+     - two cycles
      - bench
    * - scan
-     - 32 core chains within one flop of each other, core scan flops / 32 each
-       (1,250 at most in R6), one APB chain, domains unmixed
+     - 32 core chains within one flop of each other, core scan flops / 32 each,
+       one APB chain, domains unmixed
+     - 1,249 or 1,250 flops, APB 78, all 33 shift
      - scan shift simulation, project floorplan check
    * - reset
      - no control output unknown after reset
+     - none unknown
      - four-state simulation

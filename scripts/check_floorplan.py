@@ -124,6 +124,10 @@ def main():
                ((die[2] - die[0], grid_x), (die[3] - die[1], grid_y))),
            "die %.3f x %.3f um on the %.3f x %.3f um grid" % (die[2] - die[0], die[3] - die[1], grid_x, grid_y))
     expect(not outside, "no cell outside the core (%d outside)" % len(outside))
+    if "TILE_DIE" in settings:
+        kept = [float(value) for value in settings["TILE_DIE"].split()]
+        expect(all(abs(size - want) < 1e-6 for size, want in zip((die[2] - die[0], die[3] - die[1]), kept)),
+               "die %.3f x %.3f um is the released outline %.3f x %.3f um" % (die[2] - die[0], die[3] - die[1], *kept))
 
     # ports
     pins = {}

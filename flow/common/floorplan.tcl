@@ -32,6 +32,13 @@ lassign $::env(TILE_DIE_GRID) grid_x grid_y
 set die_width [expr {$grid_x * ceil((sqrt($core_area / $::env(TILE_ASPECT)) + 2 * $margin_x) / $grid_x)}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set die_height [expr {$grid_y * ceil(($core_area / $core_width + 2 * $margin_y) / $grid_y)}]
+
+# A released outline is kept while the netlist still fits it, so that the top's ports stay put.
+if {[info exists ::env(TILE_DIE)]} {
+    puts [format "floorplan: outline %.3f x %.3f um derived, %s um kept" $die_width $die_height $::env(TILE_DIE)]
+    lassign $::env(TILE_DIE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+}
 set core_height [expr {$die_height - 2 * $margin_y}]
 set sites [expr {round($core_width / $site_width)}]
 set rows [expr {round($core_height / $row_height)}]

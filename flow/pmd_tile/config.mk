@@ -20,6 +20,8 @@ export TILE_UTILIZATION = 58
 export TILE_ASPECT = 2
 export TILE_CORE_MARGIN = 0.54 1.08
 export TILE_DIE_GRID = 0.432 2.16
+# outline of release 1.0, which the gated netlist of 1.1 fills to 57% when placed
+export TILE_DIE = 57.888 116.640
 export TILE_PIN_CORNER = 2
 export TILE_PIN_TRACKS = 3
 export PRE_FLOORPLAN_TCL = $(common)/floorplan.tcl
