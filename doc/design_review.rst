@@ -8,7 +8,9 @@ budgets across boundaries and corners, clocks, power and the design's own
 hazards. Only faults that could be shown with a failing case were kept. The
 plan was then fixed. Rows 1 to 11 come from that review. Rows 12 to 15 are
 further cases held against the plan, and rows 16 to 20 were found while the
-specification was written.
+specification was written. Rows 21 to 26 come from the review of clock
+gating for release 1.1, which changed the clocking architecture and was
+reviewed against the requirements and the specification in the same way.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -213,3 +215,103 @@ stay open until that check has run.
      - None needed. The limit is stated in the specification so that the
        loop does not grow unnoticed.
      - ``workload``
+   * - 21
+     - The gated groups of the top save 1.87 + 0.18 + 0.62 + 0.32 + 0.62 + 1.19
+       = 4.80 mW of register power by the specification's own table, which
+       leaves the top's own logic at 28.9 - 4.80 = 24.1 mW over the whole run,
+       above the 24 mW that release 1.1 aims at. The rest must come from the
+       clock buffers that the gates stop, which the specification leaves out,
+       less the 45 new gates of the top (about 1.5 uW each, as the field bus
+       gates draw in the 1.0 report). The aim itself is stated nowhere. The
+       read data gathers are put at about 0.3 mW, but they draw 0.71 mW in the
+       1.0 whole-run report, and the readout's ``read_taken`` flop, high in
+       exactly the cycles in which the gathers load, is high in 1,183 of 5,182
+       cycles of the workload run, so an enable from it would save about 0.55
+       mW.
+     - minor
+     - The aim is stated in the specification (*Power windows*, *Budgets*), the
+       table says that the clock tree's share is left out of it, and the
+       gathers' figure is corrected to 0.55 mW. The gathers stay ungated unless
+       the measured top misses the aim.
+     - whole-run power of the top on the gated layout, ``make power-windows``
+   * - 22
+     - The reason given for leaving the weight, product and lane pipeline
+       ungated is inverted. An enable of ``!hold`` and the token valid cannot
+       let a stalled stage advance, because it is low whenever ``hold`` is
+       high. The valid alone would. In the cycle after a stall the lane product
+       would take the next step's product, and the window would add it under
+       the stalled step's ``take``. The RTL is correct, with every stage still
+       loading on ``!hold``. By the specification's own rule the group
+       qualifies. Its 651 flops draw 0.99 mW a tile in the 1.0 whole-run
+       report, and the token valid is high in 2,359 of 5,182 cycles, so about
+       0.54 mW a tile (4.3 mW for eight) is left, more than either flush group
+       that was gated. Nothing is left in the deposit window, so the tile load
+       of the drop analysis is unaffected.
+     - minor
+     - The reason is reworded: the token valid alone would let a stalled stage
+       advance, and with ``!hold`` it would be exact. The pipeline stays
+       ungated in release 1.1, and the 0.54 mW a tile that it leaves is stated.
+     - ``core_reset`` (417 stalls against the model) and the other ten bench
+       runs on the ungated pipeline
+   * - 23
+     - No gate enable reaches a port handshake. The window gates use the lane's
+       registered ``take`` and ``restart``, the queue gates the write pointer
+       (``rec_valid`` stays in the data select), the flush gates ``take_beat``,
+       ``second_valid`` and ``flush_valid`` (``flush_ready`` stays in the
+       ``pop`` select), the feeder's gates ``count`` and ``issue_load``, the
+       readout's gates the clear, the pipeline valids and bricks, ``own_taken``
+       and ``queue_write``, and the ghost gates ``source_capture`` and
+       ``field_load``. In the first gated tile's slow view the setup required
+       at ``flush_ready`` fell from 281.8 to 256.6 ps and at ``rec_valid`` from
+       312.6 to 277.6 ps.
+     - none
+     - None needed. Every gate enable is built from registers, and each
+       handshake stays in its data select.
+     - sign-off timing of both levels (gating checks at every corner), the
+       project's flat timing at the flush and record ports
+   * - 24
+     - The tile's outline is derived from its cell area, so it shrinks once the
+       copy's hold selects go. The first gated tile has 3,618.3 um² at the
+       floorplan and comes out 57.024 x 114.48 um (57.888 x 116.64 um in 1.0).
+       The top is derived from the tiles and comes out 263.088 x 339.12 um
+       (266.544 x 343.44 um in 1.0). Every port moves. ``fb_in_data[0]`` moves
+       from y = 339.408 to 332.112 um, ``fb_out_data[0]`` from x = 266.416 to
+       262.960 um, and ``part_data0[0]`` and ``rd_data[0]`` 1.73 um west.
+       Engines placed side by side connect their field buses straight, so a 1.1
+       engine would not abut a 1.0 layout. The specification and the
+       integration notes still give the 1.0 outline, and no check compares it.
+       The utilization floor itself holds. On its own outline the tile reads
+       57.6% at the floorplan, 59.2% placed and 61.0% routed.
+     - serious
+     - The outline of release 1.0 is kept (``TILE_DIE`` in the tile's
+       settings), so the top's die and every port stay where 1.0 has them. The
+       floorplan check fails on any other outline, as it does on the first
+       gated layout's.
+     - project floorplan check, which fails on the first gated layout (57.024 x
+       114.48 um) and passes on the kept outline
+   * - 25
+     - The tile load in the top's drop analysis is a figure typed into the
+       top's sign-off configuration (9.5 mW, from the first gated tile's 9.30
+       mW in the deposit window), and nothing compares it with the tile's
+       sign-off power. Release 1.0 passed its top drop (2.42% and 2.43% against
+       2.5%) while charging 10 mW a tile to a tile that drew 13.16 mW in the
+       deposit window. A rebuilt 1.1 tile above 9.5 mW would pass the same way.
+       *Orizaba-PMD specification* (Budgets) still reads 10 mW a tile until
+       measured, against the rule of its section Power grid and IR drop.
+     - serious
+     - The specification's Budgets row gives the rule, and the project's IR
+       split script now fails when a tile's charged load is not its sign-off
+       power in the deposit window rounded up to 0.5 mW (seen to fail on a
+       13.16 mW tile against a 10 mW charge). The 1.0 drop figures stay listed
+       as taken on 10 mW.
+     - ``make ir-split`` on both sign-off reports
+   * - 26
+     - *Orizaba-PMD specification* (Power windows) says that release 1.0
+       clocked every register in every cycle, and its section Field bus gives
+       one clock gate per row and stage. Both releases have two gates, on the
+       east stage only (``u_east_north_gate``, ``u_east_south_gate``), and the
+       west stage loads in every cycle.
+     - minor
+     - Both sections now name the east stage's two gates as the only gates of
+       release 1.0.
+     - ``make gate-duty`` (lists the two field bus gates)
