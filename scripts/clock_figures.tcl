@@ -18,19 +18,20 @@ set failures 0
 
 # Each register's clock arrival is taken midway between its early and late rising edge, which
 # differ by the 5% derates. Memories and clock gates are no registers here.
-proc figures {name pins {memories 0}} {
+proc figures {name pins {kind registers}} {
     global report corner failures
     set arrivals {}
     foreach pin $pins {
         set cell [get_property [get_property $pin instance] ref_name]
-        if {[string match fakeram* $cell] != $memories || [string match ICG* $cell]} continue
+        set found [expr {[string match fakeram* $cell] ? "memories" : [string match ICG* $cell] ? "gates" : "registers"}]
+        if {$found ne $kind} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq "" || $late > 1e9} continue
         lappend arrivals [expr {($early + $late) / 2.0}]
     }
     if {![llength $arrivals]} {
-        puts $report [format "%-12s %-4s %9s   no clocked register" $name $corner -]
+        puts $report [format "%-12s %-4s %9s   no clocked %s" $name $corner - $kind]
         incr failures
         return
     }
@@ -42,6 +43,56 @@ proc figures {name pins {memories 0}} {
         $mean $earliest $latest [expr {$latest - $earliest}]]
 }
 
+# clock pins behind the clock gates, through the tree's buffers and inverters
+proc gated_pins {gates} {
+    set found {}
+    set pending [get_pins -of_objects $gates -filter "direction == output"]
+    while {[llength $pending]} {
+        set pending [lassign $pending pin]
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match BUF* [get_property $cell ref_name]] || [string match INV* [get_property $cell ref_name]]} {
+                lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                lappend found [get_full_name $load]
+            }
+        }
+    }
+    return $found
+}
+
+# gated and free registers, the gates' own clock pins, and the gating check's worst slack
+proc gate_figures {name registers gates} {
+    global report corner failures
+    set gated [dict create]
+    foreach pin [gated_pins $gates] {
+        dict set gated $pin 1
+    }
+    set behind {}
+    set free {}
+    foreach pin $registers {
+        if {[dict exists $gated [get_full_name $pin]]} {
+            lappend behind $pin
+        } else {
+            lappend free $pin
+        }
+    }
+    figures "$name gated" $behind
+    figures "$name free" $free
+    figures "$name gates" [get_pins -of_objects $gates -filter "lib_pin_name == CLK"] gates
+    set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+    foreach {delay check} {max setup min hold} {
+        set path [find_timing_paths -to $enables -path_delay $delay -group_path_count 1]
+        if {![llength $path]} {
+            puts $report [format "%-12s %-4s gating %s: no path" $name $corner $check]
+            incr failures
+            continue
+        }
+        puts $report [format "%-12s %-4s gating %s, worst slack %.1f ps at %s" $name $corner $check \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # tile alone
 link_design pmd_tile
 set ::clock_tree_built 1
@@ -49,6 +100,7 @@ read_sdc $::env(CLOCK_TILE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_TILE_SPEF)
 figures "tile" [all_registers -clock_pins -rise_clock clk]
+gate_figures "tile" [all_registers -clock_pins -rise_clock clk] [get_cells * -filter "ref_name =~ ICG*"]
 
 # top with the tiles flattened in
 link_design pmd_top
@@ -70,8 +122,9 @@ foreach pin [all_registers -clock_pins -rise_clock clk] {
     }
 }
 figures "top own" $own
+gate_figures "top own" $own [get_cells * -filter "ref_name =~ ICG*"]
 set memory_pins [lmap cell [get_cells * -filter "ref_name =~ fakeram*"] { get_pins [get_full_name $cell]/clk }]
-figures "top SRAMs" $memory_pins 1
+figures "top SRAMs" $memory_pins memories
 figures "tiles flat" [concat {*}[dict values $inside]]
 foreach tile $tiles {
     figures $tile [expr {[dict exists $inside $tile] ? [dict get $inside $tile] : {}}]
