@@ -218,6 +218,26 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - \-
      - \-
      - *Power of release 1.0 by window*
+   * - G1, first gated layouts (outline derived again)
+     - tile, top
+     - GDS, tile power and checks
+     - +20.9, +27.9 (flow)
+     - 0
+     - +7.9, +9.3 (flow)
+     - 0, 186 tracks
+     - \-
+     - 6,528 and 89,218 die
+     - *Clock gating of release 1.1: G1 and G2*
+   * - G2, gated, 1.0 outline kept
+     - tile, top
+     - sign-off, SIGNOFF PASS at both
+     - +24.4, +29.1
+     - 0
+     - +9.3, +8.8
+     - 0, 402 tracks
+     - 0
+     - 6,752 and 91,542 die
+     - *Clock gating of release 1.1: G1 and G2*
 
 Releases
 ========

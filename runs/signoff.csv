@@ -1,31 +1,31 @@
 name,figure,value
 pmd_tile,bench_deposit_lanes,8
 pmd_tile,bench_particles_per_kcycle,2000
-pmd_tile,cell_area_um2,3888.4
+pmd_tile,cell_area_um2,3831.48
 pmd_tile,core_area_um2,6503.38
 pmd_tile,die_area_um2,6752.06
 pmd_tile,excepted_endpoints,0
 pmd_tile,exceptions,2
-pmd_tile,hold_slack_ns,0.009387
+pmd_tile,hold_slack_ns,0.009343
 pmd_tile,period_ns,0.941
-pmd_tile,power_mw,9.80292
-pmd_tile,setup_slack_ns,0.022905
-pmd_tile,synth_cells,23516
-pmd_tile,timed_endpoints,16076
-pmd_tile,wire_length_um,117947
+pmd_tile,power_mw,9.51476
+pmd_tile,setup_slack_ns,0.024417
+pmd_tile,synth_cells,23301
+pmd_tile,timed_endpoints,16224
+pmd_tile,wire_length_um,119043
 pmd_top,bench_deposit_lanes,8
 pmd_top,bench_particles_per_kcycle,2000
-pmd_top,cell_area_um2,7420.61
+pmd_top,cell_area_um2,7331.68
 pmd_top,core_area_um2,90390.4
 pmd_top,deposit_rate,1
 pmd_top,die_area_um2,91541.9
 pmd_top,excepted_endpoints,750
 pmd_top,exceptions,14
-pmd_top,hold_slack_ns,0.010258
+pmd_top,hold_slack_ns,0.008796
 pmd_top,max_delays_ns,10.941
 pmd_top,period_ns,0.941
-pmd_top,power_mw,214.97
-pmd_top,setup_slack_ns,0.016806
-pmd_top,synth_cells,39494
-pmd_top,timed_endpoints,49770
-pmd_top,wire_length_um,916506
+pmd_top,power_mw,214.516
+pmd_top,setup_slack_ns,0.029134
+pmd_top,synth_cells,36357
+pmd_top,timed_endpoints,49905
+pmd_top,wire_length_um,905793
