@@ -78,6 +78,35 @@ Open:
   rests on too small a tile load; release 1.1 gates the tile's clocks and charges each tile its
   deposit-window power (*Power of release 1.0 by window*).
 
+## Toward release 1.1: clock gating
+
+Release 1.1 recovers power at the same clock and function by gating the register groups that hold
+(*Power and clock gating* in the specification, 74 gates a tile and 45 at the top). The layouts
+G2 ([runs/](runs/index.rst), *Clock gating of release 1.1: G1 and G2*) were signed off at both
+levels from the files of commit `7f165c3`, in working runs and not yet in a release run from a
+clean checkout. Power is at TT.
+
+| target | specification | 1.0 | G2 |
+|---|---|---|---|
+| tile power, deposit window | at most 10 mW | 13.16 mW | 9.51 mW |
+| tile power, whole run | at most 7.0 mW | 9.80 mW | 5.55 mW |
+| top without macros, whole run | at most 24 mW | 28.9 mW | 22.98 mW |
+| top without macros, deposit window | | 33.8 mW | 27.7 mW |
+| tile load in the top's drop analysis | deposit power rounded up to 0.5 mW | 10 mW charged, 13.16 drawn | 10 mW |
+| static drop at the top, per rail | 2.5% | 2.42%, 2.43% | 2.42%, 2.43% |
+| setup at SS, tile / top | met | +22.9 / +16.8 ps | +24.4 / +29.1 ps |
+| hold at FF, tile / top | met | +9.4 / +10.3 ps | +9.3 / +8.8 ps |
+| worst clock gating check | met | | +28.5 ps setup at SS (top) |
+| accumulator loop, flat | met in each tile | +38.5 ps | +45.3 ps |
+| tile outline | 1.0's kept | 6,752 um2 | 6,752 um2, 58.9% routed |
+| global-route overflow at the top | none | 257 tracks | **402 tracks** (open) |
+| sign-off | SIGNOFF PASS | PASS at both | PASS at both (working runs) |
+
+Open for 1.1: the release run from a clean checkout and `make release`, the hand-off views and the
+integration notes for G2, the overflow, the SRAM clock pins 24 ps after the latest register at
+SS, and better tests for the mutants of G2's draw that survive (two of them only add clock pulses
+on a gate enable and change nothing that a bench can see).
+
 ## Building and testing
 
 The test command is
