@@ -207,15 +207,44 @@ What stays open
 - The SRAM clock pins are clocked 478 to 517 ps at SS against the top's registers' 449 to
   492 ps, the latest 24 ps after the latest register (11.4 ps in 1.0).
 - The top's clock skew at SS grew from 33.8 to 42.1 ps (free registers 41.9 ps, gated 25.3 ps).
-- Two mutants survive on gate enables (tile queue entry gate ``write_pointer + 1`` stuck at 1,
-  and a window gate's ``take`` stuck at 1 at the top). Both only add clock pulses whose loads
-  change nothing, which the tool's proof did not settle within its minute, so no bench can
-  catch them. The tile's control draw caught 17 of 20 (19 in 1.0), the top's 16 of 20 (17).
-- The other survivors of G2's draw have not been analysed yet and need better tests: tile 26
-  (a lane's reset of ``hold``), 96 (``queue_idle``), 100 (``u_weight.hold``'s reset value); top 3
-  (a merge addend bit), 4 (the flush pointer's select), 6 (a tile reset synchronizer's first
-  stage), 104 (a merge's ``take_add``), 105 (a lane's reset of ``hold``) and 106 (the sequencer
-  flag in the addend's select). Both levels still pass the mutant bars.
+- Eleven mutants of G2's draw survive (tile 26, 96, 100, 104; top 3, 4, 6, 97, 104, 105, 106).
+  The bars are met at both levels (tile 29 of 30 and 17 of 20, 19 in 1.0; top 27 of 30 and
+  16 of 20, 17 in 1.0). Each was worked through the RTL and, for top 3 and 106, the mutated
+  netlist that the sign-off command wrote; none changes a port that the specification fixes, so
+  no bench was added:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mutant
+       - why no bench sees it
+     * - tile 104, top 97
+       - a gate enable stuck at 1 only adds clock pulses to flops whose data input then holds
+         their value
+     * - tile 26, top 105
+       - a lane's ``hold`` without its reset gates only ``product``, which reloads two cycles
+         after the reset, four cycles before the first ``take`` can read it
+     * - tile 100
+       - the weight unit's ``hold`` reset to 1 delays its first load by one cycle, two cycles
+         before a record can reach it
+     * - tile 96
+       - whenever ``issue_valid`` is set with the queue empty, ``token_valid[1]`` is set too, so
+         ``tile_idle`` is low through ``window_idle`` anyway
+     * - top 3, top 106
+       - they change the addend's held value in sequencer cycles, which is overwritten or masked
+         before a write reads it (bit 44 toggles twice between load and use)
+     * - top 6
+       - tile 7 leaves reset one edge early, while every unit that drives it is still in reset
+     * - top 104
+       - ``sequencer_add`` implies ``sequencer_active``, and the sequencer and the readout never
+         overlap
+     * - top 4
+       - tile 1's flush tests corner p + 4 for corner p, which is never full while p is empty,
+         so no beat is lost or reordered; a probe run on the mutated netlist gave 2 more
+         ``STALLS`` and 2 more cycles a pass at one to three particles a cell (259 against 261
+         at one) and none at four, and the specification fixes no stall count below four
+         particles a cell
+
 - The weight, product and lane pipeline stays ungated (0.54 mW a tile over the whole run).
 
 Pictures and report lines

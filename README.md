@@ -103,9 +103,9 @@ clean checkout. Power is at TT.
 | sign-off | SIGNOFF PASS | PASS at both | PASS at both (working runs) |
 
 Open for 1.1: the release run from a clean checkout and `make release`, the hand-off views and the
-integration notes for G2, the overflow, the SRAM clock pins 24 ps after the latest register at
-SS, and better tests for the mutants of G2's draw that survive (two of them only add clock pulses
-on a gate enable and change nothing that a bench can see).
+integration notes for G2, the overflow, and the SRAM clock pins 24 ps after the latest register at
+SS. Eleven mutants of G2's draw survive within the bars; each is shown in the run record to change
+no port that the specification fixes (two only add clock pulses on a gate enable).
 
 ## Building and testing
 
