@@ -1,10 +1,12 @@
 # libraries of the one corner
 set code [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
+# The dates are those of the flow's lists, which the layout was repaired against. The kit also
+# holds a later SIMPLE_RVT_FF, which a pattern on the date would load over the first at the fast
+# corner.
+set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $::env(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_2*] {
-            read_liberty $lib
-        }
+    dict for {group date} $dated {
+        read_liberty $::env(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$date
     }
 }
 read_db $::env(VIEW_DB)
