@@ -6,6 +6,7 @@
 """
 
 import argparse
+import re
 import sys
 
 INTERFACES = {"particle": "particle link", "readout": "readout link", "field_bus": "field bus", "apb": "APB"}
@@ -55,6 +56,12 @@ def ports(arguments):
           f"{max(abs(float(row[5])) for row in rows):.1f} ps")
 
 
+# rows of the clock figures: the three of the table, and the gated, free, gate, memory and
+# per-tile rows (u_tile0 to u_tile7) that the run records read
+KNOWN_CLOCK_ROWS = {"tile", "top own", "tiles flat", "tile gated", "tile free", "tile gates",
+                    "top own gated", "top own free", "top own gates", "top SRAMs"}
+
+
 def clock(arguments):
     rows = []
     for path in arguments.figures:
@@ -62,12 +69,20 @@ def clock(arguments):
         if not lines or not lines[0].startswith("level"):
             sys.exit(f"ERROR {path}: no clock figures")
         for line in lines[1:]:
-            name = line[:12].strip()
-            fields = line[12:].split()
-            if len(fields) != 6:
+            # a name, a corner, then the figures or the clock gating check's worst slack
+            found = re.fullmatch(r"(\S.*?)\s+(SS|TT|FF)\s+(.*)", line.strip())
+            if not found:
+                sys.exit(f"ERROR {path}: unreadable line {line!r}")
+            name, corner, rest = found.groups()
+            if name not in KNOWN_CLOCK_ROWS and not re.fullmatch(r"u_tile[0-7]", name):
+                sys.exit(f"ERROR {path}: unknown clock row {name!r}")
+            if re.fullmatch(r"gating (setup|hold), worst slack -?[0-9.]+ ps at \S+", rest):
+                continue
+            fields = rest.split()
+            if len(fields) != 5 or not all(re.fullmatch(r"-?[0-9.]+", value) for value in fields):
                 sys.exit(f"ERROR {path}: unreadable line {line!r}")
             if name in ("tile", "top own", "tiles flat"):
-                rows.append([name, fields[0], fields[1]] + [f"{float(value):.1f}" for value in fields[2:]])
+                rows.append([name, corner, fields[0]] + [f"{float(value):.1f}" for value in fields[1:]])
     if len(rows) != 9:
         sys.exit(f"ERROR {len(rows)} clock rows, expected tile, top own and tiles flat at three corners")
     order = {"top own": 0, "tiles flat": 1, "tile": 2}
