@@ -112,6 +112,27 @@ clock-figures:
 		> $(CLOCK_BUILD)/clock_figures.txt
 	@cat $(CLOCK_BUILD)/clock_figures.txt
 
+# slack at the tiles' flush and record ports inside the routed top, each tile taken by its timing
+# view as the top's sign-off takes it: setup at SS, hold at FF
+PORTS_BUILD ?= build/checks/tile_ports
+PORTS_CORNERS = SS:slow FF:fast
+
+.PHONY: tile-ports
+
+tile-ports: THREADS = 2
+tile-ports:
+	@mkdir -p $(PORTS_BUILD)
+	@for file in $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+		$(foreach pair,$(PORTS_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib); do \
+		test -s $$file || { echo "tile ports: $$file is missing"; exit 1; }; done
+	$(foreach pair,$(PORTS_CORNERS),PORTS_CORNER=$(word 1,$(subst :, ,$(pair))) \
+		PORTS_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+		PORTS_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib \
+		PORTS_TOP_NETLIST=$(TOP_RESULTS)/6_final.v PORTS_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		PORTS_SDC=constraints/pmd_top.func.sdc PORTS_REPORT=$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
+		$(call layout_script,scripts/tile_ports.tcl,$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
+	@cat $(foreach pair,$(PORTS_CORNERS),$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt)
+
 # static drop of both levels against the specification's split and the 3% a rail over both
 IR_TILE_REPORT ?= $(SIGNOFF_OUT)/pmd_tile/report.json
 IR_TOP_REPORT ?= $(SIGNOFF_OUT)/pmd_top/report.json
