@@ -67,9 +67,9 @@ Checks
    * - static IR drop
      - 0.20%
      - 2.42% VDD, 2.43% VSS
-   * - power on the sustained workload
-     - 9.8 mW
-     - 215 mW with the tiles
+   * - power at TT, whole workload run (tile idle 54% of it), no window
+     - 9.80 mW
+     - 215.0 mW with the macros as charged, 28.9 mW without
    * - die area
      - 6,752 um2
      - 91,542 um2
@@ -99,5 +99,7 @@ Open items
   extra bench, which the release bars leave out.
 - The SRAM clock pins are clocked 444 to 471 ps at SS, the latest 11.4 ps after the latest of the
   top's registers.
-- The SRAMs have typical views only. Each tile is taken at its own workload's 9.8 mW in the top's
-  drop analysis.
+- The SRAMs have typical views only. The top's drop analysis charges each tile 10 mW, against the
+  tile's whole-run average of 9.80 mW. In the workload's deposit window the tile draws 13.16 mW
+  (a power run on the 1.0 layouts made after the release, *Power of release 1.0 by window*), so
+  the top's drop of 2.42% and 2.43% rests on too small a tile load; release 1.1 closes this.

@@ -238,6 +238,16 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - 0
      - 6,752 and 91,542 die
      - *Clock gating of release 1.1: G1 and G2*
+   * - release run of b4be48e, clean checkout, make signoff and make release
+     - tile, top
+     - sign-off and release bars, SIGNOFF PASS at both
+     - +24.4, +29.1
+     - 0
+     - +9.3, +8.8
+     - 0, 402 tracks
+     - 0
+     - 6,752 and 91,542 die
+     - *Release run of 1.1*
 
 Releases
 ========
@@ -257,6 +267,12 @@ pointer to that commit.
    * - 1.0
      - ``46d85ad``
      - ``a09ff75``, clean checkout
+     - 23 December 2026
+     - SIGNOFF PASS, release bars
+     - SIGNOFF PASS, release bars
+   * - 1.1
+     - ``b4be48e``
+     - ``b4be48e``, clean checkout
      - 23 December 2026
      - SIGNOFF PASS, release bars
      - SIGNOFF PASS, release bars

@@ -84,8 +84,9 @@ outline. The top's die, pins and field bus pin order are then those of release 1
      - SIGNOFF PASS
 
 Power by window and group at TT, in mW (registers are the sequential group, clock is the tree
-and the gates; the top's figures leave out its macros, and leakage, almost all the SRAMs', is
-already inside the groups). The deposit figures are sign-off's, the others ``make power-windows``
+and the gates; the top's figures leave out its macros; the top's leakage column is the sign-off's leakage
+group, almost all the SRAMs' and inside the macros' figure, as the instance power table of the
+release run of 1.1 shows: its SRAMs leak 2.06 mW and the top's own cells 0.01 mW). The deposit figures are sign-off's, the others ``make power-windows``
 on the same layouts:
 
 .. list-table::
@@ -191,16 +192,23 @@ The flush and record ports, in the project's flat timing (worst of the eight til
      - +55.8 ps
    * - accumulator loop, each tile, setup at SS
      - +38.5 ps
+     - +55.0 ps
+   * - accumulator loop, each tile, hold at FF
+     - +43.6 ps
      - +45.3 ps
    * - worst flat path, setup at SS / hold at FF
      - +13.5 / +9.2 ps
      - +17.3 / +9.4 ps
 
+The loop's setup row first gave +45.3 ps, which is the loop's hold figure in the same flat run;
+the flat timing reports give +55.0 ps for setup at SS.
+
 What stays open
 ---------------
 
 - The release run of 1.1 (a clean checkout, ``make signoff`` and ``make release``), the hand-off
-  views and the integration notes are not yet made for G2.
+  views and the integration notes were not yet made for G2 when this record was written; they
+  were made since, in *Release run of 1.1*, which rebuilt G2's layouts to the same figures.
 - Global routing of the top overflows by 402 tracks (257 in 1.0, 186 in G1 on the smaller die),
   now spread over M2 to M7 (M6 199, M4 61, M3 51). Detailed routing and the deck are clean, as in
   1.0. The cause was not looked into.
