@@ -52,3 +52,8 @@ top_layout_from_placement = $(call layout_from_placement,$(1),$(2),$(3)) PRE_RES
 # one testbench run whose log is read by a script, with no check of its last line:
 # $(call simulate_log,TOP,FILES,PLUSARGS,LOG)
 simulate_log = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+
+# named steps of the layout flow on results already in place: $(call layout_steps,CONFIG,STEPS)
+layout_steps = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' $(2) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
