@@ -364,3 +364,4 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 include scripts/handoff.mk
+include scripts/eco.mk

@@ -1,0 +1,86 @@
+# functional ECO of release 1.2 on the routed top of release 1.1
+# The frozen sources stay as they are; the patches in eco/ are applied to a copy, whose cases are
+# written again by its own model.
+ECO_BUILD ?= build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_FROZEN = $(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*))
+
+.PHONY: eco-src eco-synth eco-layout
+
+$(ECO_SRC)/inputs.sum: FORCE
+	$(call write_stamp,$(ECO_FROZEN) $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $@
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$file || exit 1; done
+	cd $(ECO_SRC) && python3 model/make_cases.py > cases.log
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# synthesis of the patched top, with the same script, words and tile views as the base
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SYNTH = $(ECO_BUILD)/synth
+
+$(ECO_SYNTH)/inputs.sum: $(ECO_SRC)/applied FORCE | views-tile
+	$(call write_stamp,$(ECO_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+
+$(ECO_SYNTH)/pmd_top.v: $(ECO_SYNTH)/inputs.sum
+	printf '%s\n' $(ECO_RTL) > $(ECO_SYNTH)/files.f
+	$(call synthesize,pmd_top,$(ECO_SYNTH)/files.f,constraints/pmd_top.func.sdc,$(ECO_SYNTH),$(TOP_SYNTH_WORDS))
+
+eco-synth: $(ECO_SYNTH)/pmd_top.v
+
+# the patch: new and changed registers of the patched netlist, with their cones
+ECO_NEW_REGISTERS = 112
+ECO_PATCH = $(ECO_BUILD)/patch.tcl
+TOP_MACRO_LEFS = $(KIT_LEFS)/fakeram_256x128.lef $(KIT_LEFS)/fakeram7_256x32.lef $(TILE_VIEWS)/pmd_tile.lef
+
+$(ECO_PATCH): $(ECO_SYNTH)/pmd_top.v $(TOP_FINAL) scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_SYNTH)/pmd_top.v $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
+		--expect-new $(ECO_NEW_REGISTERS) --out $@.new > $(ECO_BUILD)/patch.log || { cat $(ECO_BUILD)/patch.log; exit 1; }
+	mv $@.new $@
+	head -1 $(ECO_BUILD)/patch.log
+
+# the ECO on 1.1's routed top, then the base flow's final report and GDS
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/asap7/pmd_top/base
+ECO_REPORTS = $(ECO_FLOW)/reports/asap7/pmd_top/base
+ECO_SCRIPTS = $(addprefix flow/pmd_top_eco/,eco.tcl procs.tcl patch.tcl place.tcl scan.tcl fill.tcl hold.tcl)
+# chain lengths of the frozen tile of 1.1, as its scan shift run traces them
+ECO_TILE_CHAINS = 987 987 987 986
+# new loads further than this from their register get a buffer beside it
+ECO_BUFFER_UM = 10
+# new flops on one leaf of the free clock at most
+ECO_LEAF_SINKS = 2
+# hold slack kept on the new flops' pins at the fast corner, in ps
+ECO_HOLD_PS = 5
+ECO_FLOW_ENV = WORK_HOME=$(abspath $(ECO_FLOW)) SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth/pmd_top.v \
+	TILE_BUILD_DIR=$(abspath $(TILE_BUILD))
+
+ECO_ENV = ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_TILE_LIB=$(TILE_VIEWS)/pmd_tile_slow.lib \
+	ECO_TILE_FAST_LIB=$(TILE_VIEWS)/pmd_tile_fast.lib ECO_START=$(TOP_RESULTS)/6_final.odb \
+	ECO_SDC=constraints/pmd_top.func.sdc ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_RESULTS) \
+	ECO_TILE_CHAINS="$(ECO_TILE_CHAINS)" ECO_BUFFER_UM=$(ECO_BUFFER_UM) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+	ECO_HOLD_PS=$(ECO_HOLD_PS)
+
+$(ECO_BUILD)/layout.sum: FORCE
+	$(call write_stamp,$(ECO_SCRIPTS) $(ECO_PATCH) $(TOP_RESULTS)/6_final.odb constraints/pmd_top.func.sdc,$(ECO_TILE_CHAINS) $(ECO_BUFFER_UM) $(ECO_LEAF_SINKS) $(ECO_HOLD_PS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_BUILD)/layout.sum
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs/asap7/pmd_top/base
+	$(ECO_ENV) ECO_STAGE=routed ECO_FILL_PREFIX=ECO_FILL_ $(call layout_script,flow/pmd_top_eco/eco.tcl,$(ECO_FLOW)/eco.log)
+	$(ECO_ENV) ECO_FILL_PREFIX=ECO_HOLD_FILL_ $(call layout_script,flow/pmd_top_eco/hold.tcl,$(ECO_FLOW)/hold.log)
+	grep -h '^eco:' $(ECO_FLOW)/eco.log $(ECO_FLOW)/hold.log
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_ENV) $(call layout_steps,flow/pmd_top/route.mk,do-6_report do-gds) \
+		> $(ECO_FLOW)/final.log 2>&1 || { grep -B2 -A8 -m3 'rror' $(ECO_FLOW)/final.log; exit 1; }
+	python3 scripts/gds_fixed_date.py $@
+	cat $(ECO_REPORTS)/6_final_figures.rpt
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
