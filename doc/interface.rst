@@ -330,7 +330,10 @@ Init
     Writes zero to all 256 words of each brick bank and each previous-charge
     bank. An init pass must follow every core reset, because no reset clears
     a memory. Passes other than init after a core reset and before an init
-    give undefined grid and residual data.
+    give undefined grid and residual data. No reset clears the residual
+    sums, the largest \|r\| or its node either. Every readout clears them as
+    it starts, so the readout after the init gives residual words of its own
+    residuals alone, whatever a readout cut by the reset had left.
 
 Deposit
     Opens the particle link. ``part_ready`` rises within 16 cycles of the
@@ -384,8 +387,20 @@ so on, so the residual is that of the periodic grid.
      - largest \|r\| over those nodes, unsigned
    * - 98:96
      - brick number
-   * - 127:99
+   * - 101:99
+     - x of the node with the largest \|r\|, 0 to 6
+   * - 104:102
+     - y of that node, 0 to 6
+   * - 106:105
+     - z of that node, 0 to 2
+   * - 127:107
      - zero
+
+Where several nodes share the largest \|r\|, the node is the first of them
+in stream order (z, then y, then x, ascending). With every \|r\| of the
+brick zero the node is (0, 0, 0). A residual saturated at -2^31 has \|r\| of
+2^31, which is larger than that of 2^31 - 1. Bits 106:99 are set from
+release 1.2 on. Release 1.1 gives zero in them.
 
 Particle link
 =============
