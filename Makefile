@@ -32,7 +32,7 @@ TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 	place-top channels-top congestion-top bumps-top picture-top clock-top route-top signoff-top \
 	equivalence-tile early check-floorplan function ci signoff release FORCE
 
-all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top handoff
+all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top handoff eco-layout
 
 # A stamp holds the hashes of its inputs and the words that change a result. It is rewritten only
 # when they differ, so that a step is redone when its inputs change and not when they are touched.
@@ -334,7 +334,8 @@ signoff-tile: route-tile views-tile
 
 # every level from the committed files to GDS, the tile before the top, whose levels check reads
 # the tile's run, then the own checks; each step runs, and the target fails if any failed
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
+	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
 
 signoff:
 	@failed=0; \
@@ -350,9 +351,10 @@ RELEASE_OUT ?= build/release
 release:
 	signoff run signoff/pmd_tile.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile
 	signoff run signoff/pmd_top.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top
+	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_eco
 
 # CI runs every step, then fails if any failed
-CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks
+CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function
 
 ci:
 	@passed=0; failed=0; \
@@ -365,3 +367,4 @@ ci:
 	test $$failed -eq 0
 include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/eco_bench.mk

@@ -84,3 +84,50 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cat $(ECO_REPORTS)/6_final_figures.rpt
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# the ECO's sign-off and the own checks on its layout, with the tile of 1.1 inside
+ECO_CHECKS ?= build/checks/eco
+
+.PHONY: eco-function signoff-eco flat-timing-eco clock-figures-eco tile-ports-eco ir-split-eco scan-shift-eco \
+	reset-x-eco
+
+eco-function: eco-src
+	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pmd_top_eco.function
+
+signoff-eco: eco-src eco-synth eco-layout
+	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_top_eco
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing TOP_RESULTS=$(ECO_RESULTS) FLAT_BUILD=$(ECO_CHECKS)/flat
+
+clock-figures-eco:
+	$(MAKE) --no-print-directory clock-figures TOP_RESULTS=$(ECO_RESULTS) CLOCK_BUILD=$(ECO_CHECKS)/clock
+
+tile-ports-eco:
+	$(MAKE) --no-print-directory tile-ports TOP_RESULTS=$(ECO_RESULTS) PORTS_BUILD=$(ECO_CHECKS)/tile_ports
+
+ir-split-eco:
+	$(MAKE) --no-print-directory ir-split IR_TOP_REPORT=$(SIGNOFF_OUT)/pmd_top_eco/report.json
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_BUILD=$(ECO_CHECKS)
+
+reset-x-eco: eco-src
+	$(MAKE) --no-print-directory reset-x TOP_RTL="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS)
+
+# hand-off views of the ECO's top, each read back, and its pins against 1.1's
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+
+.PHONY: handoff-eco handoff-eco-pins
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff TOP_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
+		CLOCK_BUILD=$(ECO_CHECKS)/clock HANDOFF_RUN='$(HANDOFF_RUN)'
+
+handoff-eco-pins: handoff handoff-eco
+	cmp $(HANDOFF_NOTES)/field_bus_pins.rst $(ECO_HANDOFF)/notes/field_bus_pins.rst
+	awk '/^ *PIN /,/^ *END /' $(HANDOFF_TOP)/pmd_top.lef > $(ECO_HANDOFF)/pins_1_1.txt
+	awk '/^ *PIN /,/^ *END /' $(ECO_HANDOFF)/pmd_top/pmd_top.lef > $(ECO_HANDOFF)/pins_eco.txt
+	test -s $(ECO_HANDOFF)/pins_1_1.txt
+	cmp $(ECO_HANDOFF)/pins_1_1.txt $(ECO_HANDOFF)/pins_eco.txt
+	@echo "handoff-eco-pins: $$(grep -c '^ *PIN ' $(ECO_HANDOFF)/pins_eco.txt) pins and the field bus order as in 1.1"

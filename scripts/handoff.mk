@@ -1,5 +1,9 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= R6
+# the label goes into the tables in single quotes, so it may hold spaces but no quote
+ifneq ($(findstring ',$(HANDOFF_RUN)),)
+$(error HANDOFF_RUN holds a single quote: $(HANDOFF_RUN))
+endif
 HANDOFF_TILE = $(HANDOFF_DIR)/pmd_tile
 HANDOFF_TOP = $(HANDOFF_DIR)/pmd_top
 HANDOFF_NOTES = $(HANDOFF_DIR)/notes
@@ -128,7 +132,7 @@ $(HANDOFF_TOP)/pmd_top.gds: $(TOP_FINAL) $(TILE_FINAL) $(HANDOFF_TOP)/pmd_top.le
 # tables of the integration notes
 $(HANDOFF_NOTES)/field_bus_pins.rst: $(TOP_FINAL) scripts/field_bus_pins.py
 	mkdir -p $(dir $@)
-	python3 scripts/field_bus_pins.py --def $(TOP_RESULTS)/6_final.def --run $(HANDOFF_RUN) --out $@
+	python3 scripts/field_bus_pins.py --def $(TOP_RESULTS)/6_final.def --run '$(HANDOFF_RUN)' --out $@
 
 # port figures of the top's timing model beside flat timing, setup at SS and hold at FF
 HANDOFF_PORTS = $(foreach kind,model bare flat,$(foreach corner,slow fast,$(HANDOFF_NOTES)/ports/$(kind)_$(corner).tsv))
@@ -143,13 +147,13 @@ $(HANDOFF_NOTES)/ports/%.tsv: $(HANDOFF_TOP_SPEFS) $(HANDOFF_TILE_SPEFS) scripts
 		$(call layout_script,scripts/handoff_ports.tcl,$(dir $@)/$*.log)
 
 $(HANDOFF_NOTES)/port_figures.rst: $(HANDOFF_PORTS) scripts/handoff_tables.py
-	python3 scripts/handoff_tables.py ports --run $(HANDOFF_RUN) --out $@ $(HANDOFF_PORTS)
+	python3 scripts/handoff_tables.py ports --run '$(HANDOFF_RUN)' --out $@ $(HANDOFF_PORTS)
 
 # clock insertion of each level at each corner, from the clock figures of the check scripts
 $(HANDOFF_NOTES)/clock_figures.rst: $(TOP_FINAL) $(HANDOFF_TILE_SPEFS) \
 		scripts/clock_figures.tcl scripts/handoff_tables.py
 	$(MAKE) --no-print-directory clock-figures CLOCK_BUILD=$(HANDOFF_NOTES)/clock
-	python3 scripts/handoff_tables.py clock --run $(HANDOFF_RUN) --out $@ $(HANDOFF_NOTES)/clock/clock_figures.txt
+	python3 scripts/handoff_tables.py clock --run '$(HANDOFF_RUN)' --out $@ $(HANDOFF_NOTES)/clock/clock_figures.txt
 
 # the tables as committed beside the integration notes
 handoff-notes: $(HANDOFF_TABLES)

@@ -14,7 +14,7 @@ tile_build = "build/pmd_tile"
 
 # the workload's readout stream and timing are those of 1.1, so its power window is too
 [power]
-workload = "+test=workload +seed=1"
+workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
 from_ns = 510.235
 to_ns = 2437.403
 
@@ -40,24 +40,26 @@ except = ["u_readout.b_node*", "u_readout.c_node*", "u_readout.d_node*", "u_read
   "u_readout._08406_", "u_readout._08394_"]
 reason = "the *_node registers are the new sinks of the clock tree that the change adds; the other names are the gates and repair buffers of the old cones of rd_data[106:99] and skid_word[106:99], which the new cones replace and nothing else reads"
 
-# the ECO's own bounds, from its plan and its first trial route on 1.1's routed top
+# The ECO's own bounds, from its plan and its trial routes on 1.1's routed top. The first trial added
+# 419 cells and rerouted 887 nets, and left 15 pins over the slew limit on long new nets; the second
+# buffered every new net's far loads and gave 570 cells and 1,052 nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# 112 registers, 157 gates of their cones, and at most 150 buffers: beside registers whose new loads
-# lie far off, behind copied gates with long nets, on chain links and for hold (419 in the trial)
+# 112 registers, 157 gates of their cones, and buffers: beside registers whose new loads lie far off,
+# behind copied gates with long nets, on chain links, before far loads of new nets, and for hold
 [[goal]]
 figure = "cells_added"
-max = 430
+max = 600
 
-# the old cones' gates and buffers (42 in the trial)
+# the old cones' gates and buffers
 [[goal]]
 figure = "cells_removed"
 max = 42
 
-# 621 nets whose pins changed, and the neighbours and clock leaves that the router rips up to reach
-# them: 266 more in the trial, bounded at 379 more
+# The nets whose pins changed (773 in the second trial), and the neighbours and clock leaves that the
+# router rips up to reach them (279 more), with room for 150 more of those.
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1200

@@ -181,7 +181,7 @@ proc eco_scan_buffer { net place } {
   }
   set block [ord::get_db_block]
   set number [expr { [llength $::eco_scan_buffers] + 1 }]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_scan_buffer_$number]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] eco_scan_buffer_$number]
   set buffered [odb::dbNet_create $block eco_scan_net_$number]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
@@ -243,8 +243,45 @@ dict for {chain record} $chains {
   puts "eco: chain $chain takes [llength $path] flops ahead of [[$sink getInst] getName], $length flops"
 }
 
+# Every new driver now sees its loads in place: loads far from it, such as the next flop of a chain,
+# take a buffer beside it, so that no new net is slow.
+foreach name [lsort -unique $eco_touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![dict exists $eco_is_new [[$driver getInst] getName]] } {
+    continue
+  }
+  set source [eco_centre [$driver getInst]]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [eco_distance $source [eco_centre [$iterm getInst]]] > 2 * $::env(ECO_BUFFER_UM) * [$block getDbUnitsPerMicron] } {
+      lappend far $iterm
+    }
+  }
+  if { ![llength $far] } {
+    continue
+  }
+  set number [expr { [llength $eco_scan_buffers] + 1 }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] eco_far_buffer_$number]
+  set buffered [odb::dbNet_create $block eco_far_net_$number]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend eco_scan_buffers $buffer
+  dict set eco_scan_places [$buffer getName] $source
+  lappend eco_touched [$buffered getName]
+}
+
 if { [llength $eco_scan_buffers] } {
   eco_legalize $eco_scan_buffers $eco_scan_places
   set eco_new_insts [concat $eco_new_insts $eco_scan_buffers]
 }
-puts "eco: [llength $eco_scan_buffers] buffers on chain links far from their drivers"
+puts "eco: [llength $eco_scan_buffers] buffers on chain links and new nets with far loads"
