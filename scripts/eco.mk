@@ -118,10 +118,15 @@ reset-x-eco: eco-src
 # hand-off views of the ECO's top, each read back, and its pins against 1.1's
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 
-.PHONY: handoff-eco handoff-eco-pins
+.PHONY: handoff-eco handoff-eco-pins handoff-eco-notes
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff TOP_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
+		CLOCK_BUILD=$(ECO_CHECKS)/clock HANDOFF_RUN='$(HANDOFF_RUN)'
+
+# the integration notes' tables, from the top that the chip receives
+handoff-eco-notes:
+	$(MAKE) --no-print-directory handoff-notes TOP_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
 		CLOCK_BUILD=$(ECO_CHECKS)/clock HANDOFF_RUN='$(HANDOFF_RUN)'
 
 handoff-eco-pins: handoff handoff-eco
@@ -131,3 +136,51 @@ handoff-eco-pins: handoff handoff-eco
 	test -s $(ECO_HANDOFF)/pins_1_1.txt
 	cmp $(ECO_HANDOFF)/pins_1_1.txt $(ECO_HANDOFF)/pins_eco.txt
 	@echo "handoff-eco-pins: $$(grep -c '^ *PIN ' $(ECO_HANDOFF)/pins_eco.txt) pins and the field bus order as in 1.1"
+
+# the new cells on the routed top: all of them, and the readout's channel between u_tile5 and u_tile6
+ECO_PICTURE_AREA = 118 20 152 100
+eco_picture = PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_CELLS=$(ECO_BUILD)/eco_cells.txt \
+	PICTURE=$(1) PICTURE_RESOLUTION=$(2) $(3) QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash -exit flow/pmd_top_eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	|| { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+.PHONY: picture-eco overflow-eco
+
+picture-eco: $(ECO_RESULTS)/6_final.gds
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_RESULTS)/6_final.def \
+		| awk '$$1 == "-" && $$2 ~ /^(u_readout\.[b-g]_node|u_readout\.brick_node|eco_)/ { print $$2 }' > $(ECO_BUILD)/eco_cells.txt
+	test -s $(ECO_BUILD)/eco_cells.txt
+	$(call eco_picture,$(ECO_BUILD)/eco_cells.png,0.25,)
+	$(call eco_picture,$(ECO_BUILD)/eco_cells_zoom.png,0.06,PICTURE_AREA="$(ECO_PICTURE_AREA)")
+
+# global-route overflow over the placed cells of 1.1's routed top and of the ECO, routed afresh
+.PHONY: overflow-eco
+
+overflow-eco: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_CHECKS)/overflow
+	OVERFLOW_ODB=$(TOP_RESULTS)/6_final.odb OVERFLOW_REPORT=$(ECO_CHECKS)/overflow/base.rpt \
+		$(call layout_script,scripts/route_overflow.tcl,$(ECO_CHECKS)/overflow/base.log)
+	OVERFLOW_ODB=$(ECO_RESULTS)/6_final.odb OVERFLOW_REPORT=$(ECO_CHECKS)/overflow/eco.rpt \
+		$(call layout_script,scripts/route_overflow.tcl,$(ECO_CHECKS)/overflow/eco.log)
+	@for run in base eco; do \
+		grep -A11 'Final congestion report' $(ECO_CHECKS)/overflow/$$run.log | grep -q '^Total' \
+			|| { echo "overflow: no congestion report in $$run.log"; exit 1; }; \
+		echo "$$run: $$(grep -A11 'Final congestion report' $(ECO_CHECKS)/overflow/$$run.log | grep '^Total')"; \
+	done
+
+# the readout's maximum gates before and after the ECO: gating check, registers, clock, launch
+.PHONY: max-gates-eco
+
+max_gates = GATES_CORNER=$(1) GATES_PLATFORM=$(FLOW_HOME)/platforms/asap7 GATES_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(2).lib \
+	GATES_TOP_NETLIST=$(3)/6_final.v GATES_TOP_SPEF=$(3)/6_final.spef GATES_SDC=constraints/pmd_top.func.sdc \
+	GATES_REPORT=$(ECO_CHECKS)/max_gates/$(4)_$(1).rpt \
+	$(call layout_script,scripts/max_gates.tcl,$(ECO_CHECKS)/max_gates/$(4)_$(1).log)
+
+max-gates-eco: THREADS = 2
+max-gates-eco: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_CHECKS)/max_gates
+	$(call max_gates,SS,slow,$(TOP_RESULTS),base)
+	$(call max_gates,FF,fast,$(TOP_RESULTS),base)
+	$(call max_gates,SS,slow,$(ECO_RESULTS),eco)
+	$(call max_gates,FF,fast,$(ECO_RESULTS),eco)
+	@for run in base eco; do echo "== $$run"; cat $(ECO_CHECKS)/max_gates/$${run}_SS.rpt $(ECO_CHECKS)/max_gates/$${run}_FF.rpt; done
