@@ -459,6 +459,21 @@ half and a readout that realigns the late slices, under a schedule that
 ``rd_ready`` can stop in any step. Each gather carries the fixed 256-bit word
 instead, in which every slot has one place.
 
+Residual node
+~~~~~~~~~~~~~
+
+From release 1.2 the residual word also gives the owned node of the brick's
+largest |r| (*Orizaba-PMD interface*, Readout). The node's address (z, y, x)
+leaves stage 0 with its own word and passes through six 8-bit registers
+(``b_node`` to ``g_node``), one beside each stage of the residual pipeline, so
+that ``g_node`` is the node of ``g_magnitude``. Each brick's 8-bit
+``brick_node`` is clocked by the gate of that brick's maximum and loads
+``g_node`` whenever the maximum loads, and both clear at the start of a
+readout. The maximum's compare is strict, so the first node in stream order
+wins a tie and a brick whose residuals are all zero keeps node (0, 0, 0).
+Release 1.2 adds the field as an ECO on the routed top of release 1.1
+(*ECO of release 1.2*); the tile is unchanged.
+
 End of a deposit pass
 ---------------------
 
@@ -711,7 +726,7 @@ clock domains.
    * - ``scan_in[4t + k]`` to ``scan_out[4t + k]``, t = 0 to 7, k = 0 to 3
      - clk
      - chain k of tile t, then a 32nd of the top's core flops
-     - 1,249 or 1,250
+     - 1,249 or 1,250 (1.2: 1,252 or 1,253)
    * - ``scan_apb_in`` to ``scan_apb_out``
      - pclk
      - every APB-domain flop
@@ -749,7 +764,11 @@ changes. Every chain moves by a 32nd of the change instead. With the readout's
 gather stage the routed top of R6 (*Closure of the top*) has 8,406 core-domain
 scan flops, so (8 x 3,947 + 8,406) / 32 = 39,982 / 32 gives 18 chains of 1,249
 flops and 14 of 1,250. One load of the longest chain takes 1,250 shift
-cycles, 12.5 us at 100 MHz.
+cycles, 12.5 us at 100 MHz. Release 1.2 adds 112 core-domain scan flops (the node
+registers), so (8 x 3,947 + 8,518) / 32 = 40,094 / 32 gives 30 chains of 1,253
+flops and two of 1,252, and one load takes 1,253 shift cycles, 12.53 us at 100
+MHz. Each chain takes its three or four new flops ahead of its flop nearest to
+them.
 The final count is the one that the project's scan shift
 simulation traces on the routed top, and it is recorded with that run.
 The tile pins keep the drivers that the RTL gives them, and only ``scan_out``
@@ -1219,8 +1238,8 @@ window fell from 2.17 to 1.19 mW).
      - 0.64 mW
      - 0.62 mW
    * - top
-     - readout brick maxima
-     - 256
+     - readout brick maxima, from 1.2 with their nodes
+     - 256 (1.2: 320)
      - 8, one per brick
      - the clear, or a valid magnitude of the brick above its maximum
      - 0.001 / 0
@@ -1381,7 +1400,7 @@ README. Timing figures are at SS for setup and at FF for hold.
    * - scan
      - 32 core chains within one flop of each other, core scan flops / 32 each,
        one APB chain, domains unmixed
-     - 1,249 or 1,250 flops, APB 78, all 33 shift
+     - 1,249 or 1,250 flops, APB 78, all 33 shift (1.2: 1,252 or 1,253)
      - scan shift simulation, project floorplan check
    * - reset
      - no control output unknown after reset
