@@ -11,6 +11,11 @@ further cases held against the plan, and rows 16 to 20 were found while the
 specification was written. Rows 21 to 26 come from the review of clock
 gating for release 1.1, which changed the clocking architecture and was
 reviewed against the requirements and the specification in the same way.
+Rows 27 to 30 are the cases held against the plan of release 1.2's ECO
+before it was made. Rows 31 to 35 come from a review of that change against
+the specification and the ECO plan (*ECO of release 1.2*), made apart from
+its design, by working the readout's cases and the ECO layout's timing
+through them.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -315,3 +320,94 @@ stay open until that check has run.
      - Both sections now name the east stage's two gates as the only gates of
        release 1.0.
      - ``make gate-duty`` (lists the two field bus gates)
+   * - 27
+     - The bench runs from the project's root and reads ``tests/cases/`` by a
+       relative path, so a patched bench compares every residual word of the
+       new RTL against 1.1's cases, whose bits 106:99 are zero. Seen on the
+       ECO: with the workload run named without its case folder, the power and
+       drop checks of ``pmd_top_eco`` stopped at readout word 1,176 (expected
+       node 0, got 0x170).
+     - serious
+     - The patched bench reads its cases from ``+cases``, and fails at once
+       without it; every run of the ECO's design and its power run name the
+       patched copy's cases.
+     - ``make eco-bench`` (twelve runs pass), ``make eco-bench-base`` (every
+       run that reads a residual word with a node fails on 1.1's RTL, on
+       those words only); sign-off bench and power of ``pmd_top_eco``
+   * - 28
+     - The bench may have twelve runs at most and 1.1 has eleven, so a run for
+       each new case would exceed the limit, and an extra bench counts only
+       for coverage and mutants, not at a release or on the netlists.
+     - serious
+     - The new directed cases run in sequence in one twelfth run,
+       ``+test=residual_node``.
+     - sign-off bench and gatesim of ``pmd_top_eco`` (twelve runs on the RTL
+       and the netlists)
+   * - 29
+     - The 112 new flops must follow the scan rules: each a scan flop, the 32
+       core chains within one flop of each other, domains unmixed. Added as
+       plain flops or to one chain, they would break the shift or the balance.
+     - serious
+     - Each new flop is an SDFH on its peer's scan enable leaf. Each chain
+       takes three or four, ahead of its flop nearest to them, which gives 30
+       chains of 1,253 and two of 1,252.
+     - ``make scan-shift-eco`` (all 33 chains of the ECO layout)
+   * - 30
+     - The router also rips up neighbouring nets and clock leaves to reach the
+       changed pins, so a bound on rerouted nets taken from the changed nets
+       alone fails on a clean ECO.
+     - minor
+     - The bound states the allowance for neighbours, taken from the trial
+       routes (773 changed nets, 279 neighbours), and was fixed before the
+       release run.
+     - goal ``nets_rerouted`` of ``pmd_top_eco``
+   * - 31
+     - New flops on existing clock leaves delay the registers already there.
+       Two ``g_node`` flops on the leaf of ``g_magnitude[3]`` move its clock
+       by about 8 ps at SS, and the eight node registers on each maximum's
+       gated tree move the maximum's launch by about 7 ps, so the worst gating
+       check of the top falls from +28.5 to +20.2 ps (brick 4) and the worst
+       hold at FF from +8.8 to +5.6 ps (``queue_word[350]`` into
+       ``brick_max[31]``). Both are met, but nothing in the plan checked them.
+     - minor
+     - Measured and recorded before and after (*ECO of release 1.2*). Kept in
+       1.2 because both are met; the next ECO should keep new flops off the
+       leaves that launch the gates' enables and time every endpoint on a
+       leaf that gained a sink.
+     - ``make max-gates-eco``; sign-off slack and clocks of ``pmd_top_eco``
+   * - 32
+     - Integration is not told that the chains change: 30 of 1,253 flops and
+       two of 1,252, the output parity of 16 chains flips, and a load takes
+       1,253 cycles. A test program built on 1.1's notes fails chain
+       integrity on those chains.
+     - serious
+     - The integration notes give the ECO's chain lengths and parities from
+       its scan shift run, the clock and port tables from the ECO's hand-off,
+       and the new field.
+     - ``make scan-shift-eco``, ``make handoff-eco-notes``
+   * - 33
+     - The specification still gave 256 flops for the maxima's gates, 1,249
+       or 1,250 flops a chain, and no node in the readout, and left the node
+       pipeline out of the ungated groups.
+     - minor
+     - The specification is at 1.2 in those sections.
+     - document change
+   * - 34
+     - The plan expected up to 150 buffers, and the first bound on added cells
+       (430) failed at 570 in the second trial.
+     - minor
+     - The run record gives the measured breakdown (301 buffers: 42 and 44 in
+       placement, 204 on chain links and far loads, 11 for hold) and the
+       bounds were set from both trials before the release run.
+     - goals ``cells_added``, ``cells_removed``, ``cells_moved`` of
+       ``pmd_top_eco``
+   * - 35
+     - Sign-off's DRC checks a sample of the die's 10 um windows (189 of 945
+       here), which need not cover the ECO's new cells in the readout's
+       channel and along the chain links.
+     - minor
+     - The windows of the ECO's sign-off DRC run were read back: its 189
+       windows hold all 570 new cells, so no further draw was needed. The
+       router's own check of the ECO routes is clean too.
+     - sign-off drc of ``pmd_top_eco``, read by ``scripts/drc_windows.py``
+

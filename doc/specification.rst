@@ -1301,6 +1301,10 @@ Groups left ungated
        An enable would have to come from the readout's read pipeline
        (``read_taken``, high in 23% of the workload run), for about 0.55 mW.
        Held back unless the top misses its aim.
+   * - top
+     - residual node pipeline, ``b_node`` to ``g_node`` (48 flops, from 1.2)
+     - They load in every cycle beside the residual pipeline's data stages,
+       which are free-running too.
 
 Clock tree with gates
 ---------------------

@@ -184,3 +184,15 @@ max-gates-eco: $(ECO_RESULTS)/6_final.gds
 	$(call max_gates,SS,slow,$(ECO_RESULTS),eco)
 	$(call max_gates,FF,fast,$(ECO_RESULTS),eco)
 	@for run in base eco; do echo "== $$run"; cat $(ECO_CHECKS)/max_gates/$${run}_SS.rpt $(ECO_CHECKS)/max_gates/$${run}_FF.rpt; done
+
+# the ECO top's power over the whole run and in the quiet window, as make power-windows gives 1.1's
+.PHONY: power-windows-eco
+
+power-windows-eco:
+	@failed=0; \
+	for window in whole quiet; do \
+		python3 scripts/power_windows.py --config signoff/pmd_top_eco.toml --window $$window \
+			--out $(POWER_OUT)/pmd_top_eco.$$window --threads $(POWER_THREADS) \
+			$(addprefix --define ,$(POWER_DEFINES)) || failed=1; \
+	done; \
+	test $$failed -eq 0
