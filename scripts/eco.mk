@@ -196,3 +196,20 @@ power-windows-eco:
 			$(addprefix --define ,$(POWER_DEFINES)) || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# worst paths into the added and rewired registers, on 1.1's top and on the ECO
+.PHONY: paths-eco
+
+eco_paths = PATHS_CORNER=$(1) PATHS_PLATFORM=$(FLOW_HOME)/platforms/asap7 PATHS_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(2).lib \
+	PATHS_TOP_NETLIST=$(3)/6_final.v PATHS_TOP_SPEF=$(3)/6_final.spef PATHS_SDC=constraints/pmd_top.func.sdc \
+	PATHS_NEW=$(5) PATHS_REPORT=$(ECO_CHECKS)/paths/$(4)_$(1).rpt \
+	$(call layout_script,scripts/eco_paths.tcl,$(ECO_CHECKS)/paths/$(4)_$(1).log)
+
+paths-eco: THREADS = 2
+paths-eco: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_CHECKS)/paths
+	$(call eco_paths,SS,slow,$(TOP_RESULTS),base,0)
+	$(call eco_paths,FF,fast,$(TOP_RESULTS),base,0)
+	$(call eco_paths,SS,slow,$(ECO_RESULTS),eco,1)
+	$(call eco_paths,FF,fast,$(ECO_RESULTS),eco,1)
+	@cat $(addprefix $(ECO_CHECKS)/paths/,base_SS.rpt base_FF.rpt eco_SS.rpt eco_FF.rpt)
