@@ -382,9 +382,10 @@ stay open until that check has run.
        integrity on those chains.
      - serious
      - The integration notes give the ECO's chain lengths and parities from
-       its scan shift run, the clock and port tables from the ECO's hand-off,
-       and the new field.
-     - ``make scan-shift-eco``, ``make handoff-eco-notes``
+       its scan shift run, its clock insertion and the new field. The clock
+       and port tables from the ECO's hand-off are open, because the ECO's
+       hand-off rules failed in the release run.
+     - ``make scan-shift-eco``
    * - 33
      - The specification still gave 256 flops for the maxima's gates, 1,249
        or 1,250 flops a chain, and no node in the readout, and left the node

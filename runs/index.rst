@@ -276,3 +276,12 @@ pointer to that commit.
      - 23 December 2026
      - SIGNOFF PASS, release bars
      - SIGNOFF PASS, release bars
+   * - 1.2
+     - ``1dc7daa``
+     - ``1dc7daa``, clean checkout
+     - 23 December 2026
+     - SIGNOFF PASS, release bars
+     - SIGNOFF PASS, release bars (1.1's top and ``pmd_top_eco``)
+
+Release 1.2's records: *ECO of release 1.2* (``eco_1_2.rst``), *Release run of 1.2*
+(``release_1_2.rst``) and *Global-route overflow of release 1.1* (``overflow_1_1.rst``).

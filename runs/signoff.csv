@@ -29,3 +29,19 @@ pmd_top,setup_slack_ns,0.029134
 pmd_top,synth_cells,36357
 pmd_top,timed_endpoints,49905
 pmd_top,wire_length_um,905793
+pmd_top_eco,bench_deposit_lanes,8
+pmd_top_eco,bench_particles_per_kcycle,2000
+pmd_top_eco,cell_area_um2,7414.69
+pmd_top_eco,core_area_um2,90390.4
+pmd_top_eco,deposit_rate,1
+pmd_top_eco,die_area_um2,91541.9
+pmd_top_eco,excepted_endpoints,750
+pmd_top_eco,exceptions,14
+pmd_top_eco,hold_slack_ns,0.005608
+pmd_top_eco,max_delays_ns,10.941
+pmd_top_eco,period_ns,0.941
+pmd_top_eco,power_mw,214.661
+pmd_top_eco,setup_slack_ns,0.029134
+pmd_top_eco,synth_cells,37041
+pmd_top_eco,timed_endpoints,50465
+pmd_top_eco,wire_length_um,921096

@@ -115,27 +115,14 @@ scan-shift-eco:
 reset-x-eco: eco-src
 	$(MAKE) --no-print-directory reset-x TOP_RTL="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS)
 
-# hand-off views of the ECO's top, each read back, and its pins against 1.1's
-ECO_HANDOFF = $(ECO_BUILD)/handoff
-
+# Hand-off views of the ECO's top are not written yet. The hand-off rules take the top's results
+# by TOP_RESULTS, which also names the ECO's start and the base flow's own stages, so that pointing
+# it at the ECO rebuilds the ECO from a missing start (seen in the release run of 1.2). Until the
+# rules take the ECO's results by a name of their own, these targets stop at once.
 .PHONY: handoff-eco handoff-eco-pins handoff-eco-notes
 
-handoff-eco:
-	$(MAKE) --no-print-directory handoff TOP_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
-		CLOCK_BUILD=$(ECO_CHECKS)/clock HANDOFF_RUN='$(HANDOFF_RUN)'
-
-# the integration notes' tables, from the top that the chip receives
-handoff-eco-notes:
-	$(MAKE) --no-print-directory handoff-notes TOP_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
-		CLOCK_BUILD=$(ECO_CHECKS)/clock HANDOFF_RUN='$(HANDOFF_RUN)'
-
-handoff-eco-pins: handoff handoff-eco
-	cmp $(HANDOFF_NOTES)/field_bus_pins.rst $(ECO_HANDOFF)/notes/field_bus_pins.rst
-	awk '/^ *PIN /,/^ *END /' $(HANDOFF_TOP)/pmd_top.lef > $(ECO_HANDOFF)/pins_1_1.txt
-	awk '/^ *PIN /,/^ *END /' $(ECO_HANDOFF)/pmd_top/pmd_top.lef > $(ECO_HANDOFF)/pins_eco.txt
-	test -s $(ECO_HANDOFF)/pins_1_1.txt
-	cmp $(ECO_HANDOFF)/pins_1_1.txt $(ECO_HANDOFF)/pins_eco.txt
-	@echo "handoff-eco-pins: $$(grep -c '^ *PIN ' $(ECO_HANDOFF)/pins_eco.txt) pins and the field bus order as in 1.1"
+handoff-eco handoff-eco-pins handoff-eco-notes:
+	@echo "$@: the hand-off of the ECO's top is not built yet; see scripts/eco.mk"; exit 1
 
 # the new cells on the routed top: all of them, and the readout's channel between u_tile5 and u_tile6
 ECO_PICTURE_AREA = 118 20 152 100

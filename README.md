@@ -11,80 +11,92 @@ A 256-bit field bus crosses the block west to east with a fixed latency of two c
 <img src="doc/images/pmd_top.png" width="330" alt="routed pmd_top"> <img src="doc/images/pmd_tile.png" width="110" alt="routed pmd_tile">
 
 *The routed top (266.5 x 343.4 um) and one tile (57.9 x 116.6 um, ports on its long edge) of
-release 1.1, from its release run.*
+release 1.1, whose placement release 1.2 keeps, from the release run of 1.2.*
 
 ## Targets and results
 
-This is release 1.1, commit `b4be48e` ([doc/release_1.1.rst](doc/release_1.1.rst)): the block of
-release 1.0 (commit `46d85ad`, [doc/release_1.0.rst](doc/release_1.0.rst)) with the clocks of the
-register groups that hold gated, at the same clock, function, pins and outline. A tag, where one
-is set, is only a pointer to a release's commit. The 1.1 figures come from the release run of
-`b4be48e` from a clean checkout on 23 December 2026 (`make signoff`, `make release`,
-`make power-windows`, `make gate-duty`, `make handoff`, each exit 0; the first hand-off call was
-given a two-word run label, stopped at the field bus table, and was run again with one word, as
-*Release run of 1.1* in [runs/](runs/index.rst) records); the 1.0 figures from
-the release run of 1.0 (on `a09ff75`) and the power runs of *Power of release 1.0 by window*.
-Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its typical-only
-view derated by 10%, so it is an estimate. Power is at TT and names its window (*Power windows*
-in the specification): the deposit window is the workload's 2,048 cycles of steady deposit, the
-whole run has the tile idle about half the time, and the quiet window has reset released and no
-particle arriving.
+This is release 1.2, commit `1dc7daa` ([doc/release_1.2.rst](doc/release_1.2.rst)): the block of
+release 1.1 (commit `b4be48e`, [doc/release_1.1.rst](doc/release_1.1.rst)) with the node of each
+brick's largest residual in bits 106:99 of its residual word, made as an ECO on 1.1's routed top
+(*ECO of release 1.2* in [runs/](runs/index.rst)). The tile and 1.1's top are built and signed off
+unchanged; `pmd_top_eco` is the ECO's top, which the chip receives. A tag, where one is set, is
+only a pointer to a release's commit. The figures come from the release run of `1dc7daa` from a
+clean checkout on 23 December 2026 (`make signoff`, `make release`, the hand-off of both tops,
+the ECO's bench, the power windows of the tile and 1.1's top and the gate duty, *Release run of
+1.2* in [runs/](runs/index.rst)), except where a row names another run. The commits after
+`1dc7daa` change documents, add report scripts that only read the layouts, and stop the ECO's
+hand-off targets, whose rules failed in the release run. Timing through a tile or an SRAM
+rests on its timing view, and through an SRAM on its typical-only view derated by 10%, so it is an
+estimate. Power is at TT and names its window (*Power windows* in the specification).
 
-| target | specification | tile 1.1 | top 1.1 | 1.0, tile / top |
+| target | specification | tile 1.2 (as 1.1) | top 1.1 | top 1.2 (ECO) |
 |---|---|---|---|---|
-| clock at SS, 941 ps | setup met | +24.4 ps, TNS 0 | +29.1 ps, TNS 0 | +22.9 / +16.8 ps |
-| hold at FF | met | +9.3 ps | +8.8 ps | +9.4 / +10.3 ps |
-| shift mode, 100 MHz | met | +9,083 ps setup, +9.3 ps hold | +144.9 ps setup, +8.8 ps hold | met |
-| clock gating check | setup at SS, hold at FF | +273.8, +91.6 ps | +28.5, +117.1 ps | |
-| accumulator loop, flat, each of eight tiles | met at SS | | +55.0 ps setup, +45.3 ps hold in each | +38.5 ps setup |
-| flat timing of the top with its tiles | met | | +17.3 ps setup, +9.4 ps hold | +13.5, +9.2 ps |
-| power, deposit window | 10 mW a tile | **9.51 mW** | 214.5 mW, 27.7 mW without macros | 13.16 / 33.8 mW |
-| power, whole run | 7.0 mW a tile; 24 mW the top without macros | **5.55 mW** | **22.98 mW** without macros | 9.80 / 28.9 mW |
-| power, quiet | | 2.29 mW | 12.34 mW without macros | 7.27 / 19.2 mW |
-| tile load in the top's drop analysis | deposit power rounded up to 0.5 mW | | 10.0 mW a tile | 10 mW charged, 13.16 drawn |
-| static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.17%, 0.21% | 2.42% VDD, 2.43% VSS; 2.59%, 2.64% in all | 0.20% / 2.42%, 2.43% |
-| clock insertion at SS, mean | | 227.1 ps | 463.7 ps, own registers | 192.4 / 436.8 ps |
-| clock skew at SS | | 12.9 ps | 42.1 ps | 7.6 / 33.8 ps |
-| clock slew at TT | at most 60 ps | 30.4 ps | 26.8 ps | met / 31.5 ps |
-| port skew at SS | at most 47 ps | 7.4 ps | 19.4 ps | met / 19.1 ps |
-| cells | about 27,000 a tile; 36,600 own at the top (corrected) | 23,301 synthesized, 25,541 placed | 36,357 synthesized, 54,682 placed | 23,516, 25,623 / 39,494, 55,340 |
-| deposit lanes | 4 to 8 | 8 | | 8 |
+| clock at SS, 941 ps | setup met | +24.4 ps, TNS 0 | +29.1 ps, TNS 0 | +29.1 ps, TNS 0 |
+| hold at FF | met | +9.3 ps | +8.8 ps | +5.6 ps |
+| shift mode, 100 MHz | met | +9,083 ps setup, +9.3 ps hold | +144.9 ps setup, +8.8 ps hold | +133.0 ps setup, +5.6 ps hold |
+| clock gating check | setup at SS, hold at FF | +273.8, +91.6 ps | +28.5, +117.1 ps | +20.2, +121.9 ps |
+| accumulator loop, flat, each of eight tiles | met at SS | | +55.0 ps setup, +45.3 ps hold in each | the same |
+| flat timing of the top with its tiles | met | | +17.3 ps setup, +9.4 ps hold | +17.3 ps setup, +6.0 ps hold |
+| power, deposit window | 10 mW a tile | **9.51 mW** | 214.5 mW, 27.7 mW without macros | 214.7 mW, 27.8 mW without macros |
+| power, whole run | 7.0 mW a tile; 24 mW the top without macros | **5.55 mW** | **22.98 mW** without macros | not measured (open) |
+| power, quiet | | 2.29 mW | 12.34 mW without macros | not measured |
+| tile load in the top's drop analysis | deposit power rounded up to 0.5 mW | | 10.0 mW a tile | 10.0 mW a tile |
+| static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.17%, 0.21% | 2.42% VDD, 2.43% VSS; 2.59%, 2.64% in all | the same |
+| clock insertion at SS, mean | | 227.1 ps | 463.7 ps, own registers | 466.1 ps, own registers |
+| clock skew at SS | | 12.9 ps | 42.1 ps | 41.8 ps |
+| clock slew at TT | at most 60 ps | 30.4 ps | 26.8 ps | 44.9 ps (a new flop's clock pin) |
+| port skew at SS | at most 47 ps | 7.4 ps | 19.4 ps | 18.8 ps |
+| cells | about 27,000 a tile; 36,600 own at the top (corrected) | 23,301 synthesized, 25,541 placed | 36,357 synthesized, 54,682 placed | 37,041 synthesized, 55,210 placed |
+| ECO cells added, removed, moved; nets rerouted | bounds of the ECO's plan | | | 570 (at most 600), 42 (42), 0 (0); 1,052 (1,200) |
 | throughput | 2,000 records per 1,000 cycles | | 2,000 (bench workload) | 2,000 |
-| outline | at most 6,800 and 92,200 um2 | 6,752 um2, 59.5% | 91,542 um2, 83.8% with blocks | the same outlines |
-| SLVT share | at most 32% | 0% | 0% | 0% |
-| channels | at most 12 um | | 11.664 um | 11.664 um |
-| scan chains | 32 core chains within one flop, and one APB chain | 4 | 1,249 or 1,250 flops, APB 78; all 33 shift without error | the same |
-| field bus latency and pin order | 2 cycles, fixed; 1.0's order | | 2 cycles (bench); 1.0's pins | |
-| global-route overflow | none | none | **402 tracks** (open) | none / 257 tracks |
+| outline | at most 6,800 and 92,200 um2 | 6,752 um2, 59.5% | 91,542 um2, 83.8% with blocks | 91,542 um2, 83.9% with blocks |
+| SLVT share | at most 32% | 0% | 0% | 0% (no SLVT cell added) |
+| channels | at most 12 um | | 11.664 um | 11.664 um (placement kept) |
+| scan chains | 32 core chains within one flop, and one APB chain | 4 | 1,249 or 1,250 flops, APB 78; all 33 shift | 1,252 or 1,253 flops, APB 78; all 33 shift |
+| field bus latency and pin order | 2 cycles, fixed; 1.0's order | | 2 cycles (bench); 1.0's pins | the same ports, pins and pin order as 1.1 (frozen check) |
+| global-route overflow | none | none | **402 tracks** in the flow's first route (open); 281 in a fresh route | 282 in a fresh route; the ECO's own route ends with 3 |
 | router and deck violations | none | 0 | 0 | 0 |
-| coverage, lines and branches | | 100%, 100% | 99.3%, 99.0% | the same |
-| mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 29, 18 / 27, 17 |
-| sign-off | SIGNOFF PASS | **PASS**, also under the release bars | **PASS**, also under the release bars | PASS / PASS |
+| coverage, lines and branches | | 100%, 100% | 99.3%, 99.0% | 99.4%, 99.0% |
+| mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars | **PASS**, also under the release bars | **PASS**, also under the release bars |
 
 ## Status
 
-Closed: the specification, the interface and the review table; the RTL of every unit at full
-size, with the clock gates of release 1.1; the reference model and the testbench (eleven runs at
-both levels and a tile-level bench of three); both levels signed off with SIGNOFF PASS, also under
-the release bars, and recorded in [runs/signoff.csv](runs/signoff.csv); the power targets of 1.1
-(tile 9.51 mW in the deposit window and 5.55 mW over the whole run, the top's own logic 22.98 mW
-over the whole run) and each tile charged its deposit power in the top's drop analysis; flat
-timing, the scan shift through all 33 chains, the four-state reset run, the SLVT share, the
-channel widths, the IR split and the power windows' times, each by the project's own check; the
-hand-off views, each read back, and the integration notes.
+Closed: the specification, the interface and the review table at 1.2; the RTL of every unit at
+full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases and bench (twelve
+runs, the new cases in `residual_node`), which fails on 1.1's RTL as it should; the ECO on 1.1's
+routed top as scripted stages, with its frozen check and goals met; `pmd_tile`, `pmd_top` and
+`pmd_top_eco` signed off with SIGNOFF PASS, also under the release bars, and recorded in
+[runs/signoff.csv](runs/signoff.csv), the ECO's ports, pins and pin order unchanged by its frozen
+check; flat timing, the scan shift through all 33 chains, the four-state reset run and the IR
+split, each by the project's own check on both tops; the integration notes at 1.2 for the ports,
+scan and clock; the diagnosis of 1.1's global-route overflow.
 
 Open:
 
-- global routing of the top overflows by 402 tracks (257 in 1.0) against the capacity that the
-  platform's layer adjustment leaves, over M2 to M7 (M6 199, M4 61, M3 51); detailed routing ends
-  with no violation and the deck is clean. The cause of the rise was not looked into;
-- the SRAM clock pins are clocked 478 to 517 ps at SS, the latest 24 ps after the latest of the
-  top's registers (11.4 ps in 1.0), where the specification asks for them inside the registers'
-  spread;
-- the top's clock skew at SS grew from 33.8 to 42.1 ps, within its bar;
-- eleven mutants survive within the bars; each is worked through in *Clock gating of release 1.1:
-  G1 and G2* and shown to change nothing that the specification fixes (two hold a gate enable at 1,
-  which only adds clock pulses);
+- the hand-off views of the ECO's top are not built: in the release run `make handoff-eco-pins`
+  stopped (exit 2), because its rules pointed the top's results at the ECO and so rebuilt the ECO
+  from a missing start; the targets now stop at once, and the integration tables are still 1.1's;
+- the ECO top's power over the whole run and in the quiet window was not measured (the release
+  run's power windows covered the tile and 1.1's top only), so its target of 24 mW without macros
+  over the whole run is unchecked; in the deposit window its own logic draws 27.8 mW against 1.1's
+  27.7 mW;
+- global routing of 1.1's top overflows by 402 tracks in the flow's first route, against the
+  capacity that the platform's layer adjustment leaves; detailed routing ends with no violation
+  and the deck is clean. The cause was found (*Global-route overflow of release 1.1*): about 130 to
+  200 tracks on M6 over the inner banks in every layout, and 211 in the south channels where this
+  placement drew the readout's brick sums and the feeder's south links. Another placement seed is
+  proposed for the next base layout, where 160 to 190 tracks are expected. The ECO keeps the base
+  and adds one track to a fresh route of it (281 to 282);
+- the ECO moved the top's worst gating check from +28.5 to +20.2 ps and its worst hold from +8.8
+  to +5.6 ps, both met; the next ECO should keep new flops off the leaves that launch into the
+  gates' enables (*Orizaba-PMD design review*, row 31);
+- the SRAM clock pins are clocked up to 24 ps after the latest of the top's registers at SS, where
+  the specification asks for them inside the registers' spread, and the top's skew at SS is 42.1
+  ps (41.8 in the ECO), as 1.1's tree has them;
+- mutants survive within the bars at both tops (three of all and four of control); those of 1.1
+  are worked through in *Clock gating of release 1.1: G1 and G2*; the ECO's draw put none on the
+  new lines;
 - the tile's weight, product and lane pipeline stays ungated (about 0.54 mW a tile over the whole
   run);
 - the SRAMs have typical views only, so every path through them is an estimate, and the bump pitch
@@ -124,5 +136,5 @@ module in `$PYTHON_EXE`; Verilator; Python 3; and the tools named in
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and resets
 - [doc/integration.rst](doc/integration.rst): what chip integration needs, with the field bus pin order
 - [doc/design_review.rst](doc/design_review.rst): the review table
-- [doc/release_1.1.rst](doc/release_1.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst): release notes
+- [doc/release_1.2.rst](doc/release_1.2.rst), [doc/release_1.1.rst](doc/release_1.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst): release notes
 - [runs/index.rst](runs/index.rst): the runs and their records
