@@ -111,12 +111,17 @@ The test command is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the
 tile's layout through global placement and its equivalence with the RTL, the top through global
 placement on the tile's views, the early sign-off of every level, the floorplan, channel and scan
-checks, and the own checks (SLVT share, scan shift, four-state reset). It took 16 to 20 minutes on
+checks, the own checks (SLVT share, scan shift, four-state reset), and the ECO configuration's
+lock, design and bench on the patched copy (`make eco-function`). It took 16 to 20 minutes on
 this machine.
 
-`make signoff` builds both levels to GDS and runs the whole sign-off of the tile and then of the top
-on the same tile GDS, both with `--record`, then flat timing, the clock figures, the IR split and
-the top's scan shift. `make release` then runs both levels under the release bars.
+`make signoff` builds both levels of 1.1 to GDS, applies release 1.2's ECO to the routed top
+(`make eco-layout`, from the patches in `eco/`), and runs the whole sign-off of the tile, of 1.1's
+top and of the ECO's top (`pmd_top_eco`) on the same tile GDS, all with `--record`, then flat
+timing, the clock figures, the IR split and the scan shift of both tops and the four-state reset
+run of the patched RTL. `make release` then runs all three under the release bars. `make eco-bench`
+runs the ECO's twelve bench runs on the patched copy, and `make eco-bench-base` shows them failing
+on 1.1's RTL.
 `make power-windows` gives each level's power over the whole workload run and in the quiet window,
 beside sign-off's deposit window, and `make gate-duty` checks the windows' times and gives each
 clock gate's duty on the workload. `make tile-ports` gives the slack at the tiles' flush and record
