@@ -32,7 +32,7 @@ TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 	place-top channels-top congestion-top bumps-top picture-top clock-top route-top signoff-top \
 	equivalence-tile early check-floorplan function ci signoff release FORCE
 
-all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top handoff eco-layout
+all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top eco-layout handoff
 
 # A stamp holds the hashes of its inputs and the words that change a result. It is rewritten only
 # when they differ, so that a step is redone when its inputs change and not when they are touched.
@@ -365,6 +365,7 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-include scripts/handoff.mk
+# the ECO before the hand-off, whose rules name the ECO's results
 include scripts/eco.mk
 include scripts/eco_bench.mk
+include scripts/handoff.mk

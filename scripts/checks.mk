@@ -50,11 +50,13 @@ reset-x: $(CHECKS_BUILD)/reset_x/passed
 # flat timing of the top with every tile flattened in, setup at SS and hold at FF
 # FLAT_STAGE=placed times the placed top on placement estimates before it is routed.
 FLAT_BUILD ?= build/checks/flat
+# the routed top to time, release 1.1's unless a caller names another
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
 FLAT_STAGE ?= routed
 FLAT_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF = $(TILE_VIEWS)/pmd_tile_$(1).spef
-FLAT_TOP_NETLIST = $(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.v,$(TOP_RESULTS)/6_final.v)
-FLAT_TOP_SPEF = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_BUILD)/placed/pmd_top_estimate.spef,$(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_NETLIST = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_RESULTS)/3_3_place_gp.v,$(FLAT_TOP_RESULTS)/6_final.v)
+FLAT_TOP_SPEF = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_BUILD)/placed/pmd_top_estimate.spef,$(FLAT_TOP_RESULTS)/6_final.spef)
 FLAT_SDC ?= constraints/pmd_top.func.sdc
 FLAT_OUT = $(FLAT_BUILD)/$(FLAT_STAGE)
 
@@ -63,7 +65,7 @@ FLAT_OUT = $(FLAT_BUILD)/$(FLAT_STAGE)
 flat_session = FLAT_STEP=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(2) \
 	FLAT_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLAT_SDC=$(FLAT_SDC) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(3)) \
-	FLAT_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(3).lib FLAT_TOP_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
+	FLAT_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(3).lib FLAT_TOP_DB=$(FLAT_TOP_RESULTS)/3_3_place_gp.odb \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_REPORT=$(FLAT_OUT)/$(4).rpt FLAT_PATHS=$(FLAT_OUT)/$(4)_paths.rpt \
 	$(call layout_script,scripts/flat_timing.tcl,$(FLAT_OUT)/$(4).log)
@@ -72,10 +74,10 @@ flat-timing: THREADS = 2
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@for file in $(FLAT_TILE_NETLIST) $(call FLAT_TILE_SPEF,slow) $(call FLAT_TILE_SPEF,fast) $(FLAT_TOP_NETLIST) \
-		$(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)); do \
+		$(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)); do \
 		test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
 	@sha256sum $(FLAT_TILE_NETLIST) $(call FLAT_TILE_SPEF,slow) $(call FLAT_TILE_SPEF,fast) $(FLAT_TOP_NETLIST) \
-		$(if $(filter placed,$(FLAT_STAGE)),$(TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)) $(FLAT_SDC) \
+		$(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_RESULTS)/3_3_place_gp.odb,$(FLAT_TOP_SPEF)) $(FLAT_SDC) \
 		> $(FLAT_OUT)/inputs.sha256
 	$(if $(filter placed,$(FLAT_STAGE)),$(call flat_session,estimate,SS,slow,estimate))
 	@status=0; \
@@ -87,6 +89,7 @@ flat-timing:
 # clock insertion and skew of the tile alone, of the top's own registers and of the tiles flattened
 # into the top, at each corner
 CLOCK_BUILD ?= build/checks/clock
+CLOCK_TOP_RESULTS ?= $(TOP_RESULTS)
 CLOCK_CORNERS = SS:slow TT:typical FF:fast
 
 .PHONY: clock-figures
@@ -94,18 +97,18 @@ CLOCK_CORNERS = SS:slow TT:typical FF:fast
 clock-figures: THREADS = 2
 clock-figures:
 	@mkdir -p $(CLOCK_BUILD)
-	@for file in $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	@for file in $(TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
 		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef); do \
 		test -s $$file || { echo "clock figures: $$file is missing"; exit 1; }; done
-	@sha256sum $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	@sha256sum $(TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
 		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef) \
 		> $(CLOCK_BUILD)/inputs.sha256
 	$(foreach pair,$(CLOCK_CORNERS),CLOCK_CORNER=$(word 1,$(subst :, ,$(pair))) \
 		CLOCK_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 		CLOCK_TILE_NETLIST=$(TILE_RESULTS)/6_final.v CLOCK_TILE_SDC=constraints/pmd_tile.func.sdc \
 		CLOCK_TILE_SPEF=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef \
-		CLOCK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CLOCK_TOP_SDC=constraints/pmd_top.func.sdc \
-		CLOCK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_REPORT=$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
+		CLOCK_TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v CLOCK_TOP_SDC=constraints/pmd_top.func.sdc \
+		CLOCK_TOP_SPEF=$(CLOCK_TOP_RESULTS)/6_final.spef CLOCK_REPORT=$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
 		$(call layout_script,scripts/clock_figures.tcl,$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
 	@{ printf '%-12s %-4s %9s %10s %9s %9s %9s\n' level corner registers "mean (ps)" earliest latest skew; \
 		cat $(foreach pair,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt); } \
@@ -115,6 +118,7 @@ clock-figures:
 # slack at the tiles' flush and record ports inside the routed top, each tile taken by its timing
 # view as the top's sign-off takes it: setup at SS, hold at FF
 PORTS_BUILD ?= build/checks/tile_ports
+PORTS_TOP_RESULTS ?= $(TOP_RESULTS)
 PORTS_CORNERS = SS:slow FF:fast
 
 .PHONY: tile-ports
@@ -122,13 +126,13 @@ PORTS_CORNERS = SS:slow FF:fast
 tile-ports: THREADS = 2
 tile-ports:
 	@mkdir -p $(PORTS_BUILD)
-	@for file in $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	@for file in $(PORTS_TOP_RESULTS)/6_final.v $(PORTS_TOP_RESULTS)/6_final.spef \
 		$(foreach pair,$(PORTS_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib); do \
 		test -s $$file || { echo "tile ports: $$file is missing"; exit 1; }; done
 	$(foreach pair,$(PORTS_CORNERS),PORTS_CORNER=$(word 1,$(subst :, ,$(pair))) \
 		PORTS_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 		PORTS_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib \
-		PORTS_TOP_NETLIST=$(TOP_RESULTS)/6_final.v PORTS_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		PORTS_TOP_NETLIST=$(PORTS_TOP_RESULTS)/6_final.v PORTS_TOP_SPEF=$(PORTS_TOP_RESULTS)/6_final.spef \
 		PORTS_SDC=constraints/pmd_top.func.sdc PORTS_REPORT=$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
 		$(call layout_script,scripts/tile_ports.tcl,$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
 	@cat $(foreach pair,$(PORTS_CORNERS),$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt)
@@ -167,19 +171,29 @@ scan-shift-top: $(CHECKS_BUILD)/scan_shift_top/passed
 	@cat $(CHECKS_BUILD)/scan_shift_top/scan_shift.log
 
 # duty of each clock gate's enable on the workload run, in the whole run and the deposit window,
-# and the power windows' times against the testbench
+# and the power windows' times against the testbench: release 1.1's RTL, then the ECO's patched copy
+# with its bench and cases
 .PHONY: gate-duty
 
-gate-duty:
+# $(call gate_duty,BENCH TOP,FILES,PLUSARGS,NAME,CONFIGS)
+define gate_duty
+$(call simulate_log,$(1),$(CELL_MODELS) $(MEMORY_MODELS) $(2) scripts/power_window.sv scripts/gate_duty.sv,\
+	+test=workload +seed=1 $(3),$(CHECKS_BUILD)/gate_duty/$(4).log)
+python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/$(4).log $(5) \
+	> $(CHECKS_BUILD)/gate_duty/$(4).txt || { cat $(CHECKS_BUILD)/gate_duty/$(4).txt; exit 1; }
+endef
+
+gate-duty: eco-src
 	mkdir -p $(CHECKS_BUILD)/gate_duty
-	$(call simulate_log,$(BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(TOP_RTL) $(BENCH_FILES) \
-		scripts/power_window.sv scripts/gate_duty.sv,+test=workload +seed=1,$(CHECKS_BUILD)/gate_duty/workload.log)
-	python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/workload.log signoff/pmd_tile.toml signoff/pmd_top.toml \
+	$(call gate_duty,$(BENCH_TOP),$(TOP_RTL) $(BENCH_FILES),,workload,signoff/pmd_tile.toml signoff/pmd_top.toml)
+	$(call gate_duty,$(ECO_BENCH_TOP),$(ECO_TOP_RTL) $(ECO_BENCH_FILES),+cases=$(ECO_SRC)/tests/cases,workload_eco,\
+		signoff/pmd_top_eco.toml)
+	python3 scripts/gate_duty.py --beside 1.1=$(CHECKS_BUILD)/gate_duty/workload.txt ECO=$(CHECKS_BUILD)/gate_duty/workload_eco.txt \
 		> $(CHECKS_BUILD)/gate_duty/duty.txt || { cat $(CHECKS_BUILD)/gate_duty/duty.txt; exit 1; }
 	cat $(CHECKS_BUILD)/gate_duty/duty.txt
 
-# power of each level in the whole run and the quiet window, beside sign-off's deposit window
-# POWER_DEFINES passes -D settings, such as other build folders, to both levels.
+# power of each level in the whole run and the quiet window, the ECO's top too, beside sign-off's deposit window
+# POWER_DEFINES passes -D settings, such as other build folders, to each level.
 POWER_OUT ?= build/power
 POWER_THREADS ?= 4
 
@@ -187,7 +201,7 @@ POWER_THREADS ?= 4
 
 power-windows:
 	@failed=0; \
-	for level in pmd_tile pmd_top; do \
+	for level in pmd_tile pmd_top pmd_top_eco; do \
 		for window in whole quiet; do \
 			python3 scripts/power_windows.py --config signoff/$$level.toml --window $$window \
 				--out $(POWER_OUT)/$$level.$$window --threads $(POWER_THREADS) \

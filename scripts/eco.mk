@@ -98,13 +98,13 @@ signoff-eco: eco-src eco-synth eco-layout
 	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_top_eco
 
 flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing TOP_RESULTS=$(ECO_RESULTS) FLAT_BUILD=$(ECO_CHECKS)/flat
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_BUILD=$(ECO_CHECKS)/flat
 
 clock-figures-eco:
-	$(MAKE) --no-print-directory clock-figures TOP_RESULTS=$(ECO_RESULTS) CLOCK_BUILD=$(ECO_CHECKS)/clock
+	$(MAKE) --no-print-directory clock-figures CLOCK_TOP_RESULTS=$(ECO_RESULTS) CLOCK_BUILD=$(ECO_CHECKS)/clock
 
 tile-ports-eco:
-	$(MAKE) --no-print-directory tile-ports TOP_RESULTS=$(ECO_RESULTS) PORTS_BUILD=$(ECO_CHECKS)/tile_ports
+	$(MAKE) --no-print-directory tile-ports PORTS_TOP_RESULTS=$(ECO_RESULTS) PORTS_BUILD=$(ECO_CHECKS)/tile_ports
 
 ir-split-eco:
 	$(MAKE) --no-print-directory ir-split IR_TOP_REPORT=$(SIGNOFF_OUT)/pmd_top_eco/report.json
@@ -114,15 +114,6 @@ scan-shift-eco:
 
 reset-x-eco: eco-src
 	$(MAKE) --no-print-directory reset-x TOP_RTL="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS)
-
-# Hand-off views of the ECO's top are not written yet. The hand-off rules take the top's results
-# by TOP_RESULTS, which also names the ECO's start and the base flow's own stages, so that pointing
-# it at the ECO rebuilds the ECO from a missing start (seen in the release run of 1.2). Until the
-# rules take the ECO's results by a name of their own, these targets stop at once.
-.PHONY: handoff-eco handoff-eco-pins handoff-eco-notes
-
-handoff-eco handoff-eco-pins handoff-eco-notes:
-	@echo "$@: the hand-off of the ECO's top is not built yet; see scripts/eco.mk"; exit 1
 
 # the new cells on the routed top: all of them, and the readout's channel between u_tile5 and u_tile6
 ECO_PICTURE_AREA = 118 20 152 100
@@ -172,18 +163,6 @@ max-gates-eco: $(ECO_RESULTS)/6_final.gds
 	$(call max_gates,FF,fast,$(ECO_RESULTS),eco)
 	@for run in base eco; do echo "== $$run"; cat $(ECO_CHECKS)/max_gates/$${run}_SS.rpt $(ECO_CHECKS)/max_gates/$${run}_FF.rpt; done
 
-# the ECO top's power over the whole run and in the quiet window, as make power-windows gives 1.1's
-.PHONY: power-windows-eco
-
-power-windows-eco:
-	@failed=0; \
-	for window in whole quiet; do \
-		python3 scripts/power_windows.py --config signoff/pmd_top_eco.toml --window $$window \
-			--out $(POWER_OUT)/pmd_top_eco.$$window --threads $(POWER_THREADS) \
-			$(addprefix --define ,$(POWER_DEFINES)) || failed=1; \
-	done; \
-	test $$failed -eq 0
-
 # worst paths into the added and rewired registers, on 1.1's top and on the ECO
 .PHONY: paths-eco
 
@@ -200,3 +179,26 @@ paths-eco: $(ECO_RESULTS)/6_final.gds
 	$(call eco_paths,SS,slow,$(ECO_RESULTS),eco,1)
 	$(call eco_paths,FF,fast,$(ECO_RESULTS),eco,1)
 	@cat $(addprefix $(ECO_CHECKS)/paths/,base_SS.rpt base_FF.rpt eco_SS.rpt eco_FF.rpt)
+
+# Paths through the ports whose Liberty arcs moved most between 1.1's top and the ECO, at SS on both
+# layouts, with the clock expanded, under the constraints of the timing views: the evidence for the
+# causes that the integration notes give
+PORT_PATHS_OUT = rd_data[80] rd_data[99] rd_valid rd_last scan_out[24]
+PORT_PATHS_SETUP = rst_n scan_apb_in rd_ready
+PORT_PATHS_HOLD = scan_apb_in rd_ready scan_en
+
+.PHONY: port-paths-eco
+
+port_paths = PORTS_PLATFORM=$(FLOW_HOME)/platforms/asap7 PORTS_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_slow.lib \
+	PORTS_RESULTS=$(1) PORTS_SDC=$(ECO_CHECKS)/port_paths/views.sdc PORTS_OUT="$(PORT_PATHS_OUT)" \
+	PORTS_SETUP="$(PORT_PATHS_SETUP)" PORTS_HOLD="$(PORT_PATHS_HOLD)" SCAN_EN_FREE=1 $(call layout_script,scripts/port_paths.tcl,$(ECO_CHECKS)/port_paths/$(2).log)
+
+port-paths-eco: THREADS = 2
+port-paths-eco:
+	mkdir -p $(ECO_CHECKS)/port_paths
+	sed '/^set_driving_cell/d' constraints/pmd_top.func.sdc > $(ECO_CHECKS)/port_paths/views.sdc
+	$(call port_paths,$(TOP_RESULTS),base)
+	$(call port_paths,$(ECO_RESULTS),eco)
+	@grep -h 'slack\|^Startpoint\|^Endpoint' $(ECO_CHECKS)/port_paths/base.log > $(ECO_CHECKS)/port_paths/base.txt
+	@grep -h 'slack\|^Startpoint\|^Endpoint' $(ECO_CHECKS)/port_paths/eco.log > $(ECO_CHECKS)/port_paths/eco.txt
+	@paste -d'|' $(ECO_CHECKS)/port_paths/base.txt $(ECO_CHECKS)/port_paths/eco.txt

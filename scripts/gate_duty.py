@@ -5,6 +5,7 @@ scripts/power_windows.py are the testbench's.
 
 Gates of one group (the same instance path with indices and copies wildcarded) are summed.
 Usage: gate_duty.py LOG CONFIG...
+       gate_duty.py --beside LABEL=TABLE LABEL=TABLE   (two tables of the first form, side by side)
 """
 
 import collections
@@ -36,7 +37,44 @@ def check_windows(text, configs):
         printed["deposit_from_ns"], printed["deposit_to_ns"], printed["quiet_from_ns"], printed["quiet_to_ns"]))
 
 
+def read_table(path):
+    rows = {}
+    lines = open(path).read().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("gate group")), None)
+    if start is None:
+        sys.exit("gate_duty: %s holds no table" % path)
+    for line in lines[start + 1:]:
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit("gate_duty: unreadable line in %s: %s" % (path, line))
+        rows[fields[0]] = fields[1:]
+    return rows
+
+
+def beside(first, second):
+    labels = []
+    for argument in (first, second):
+        if "=" not in argument:
+            sys.exit("gate_duty: --beside takes LABEL=TABLE, not %s" % argument)
+        labels.append(argument.split("=", 1))
+    (first_label, first), (second_label, second) = labels
+    one, two = read_table(first), read_table(second)
+    print("%-58s %13s %15s %15s" % ("", "gates", "whole", "deposit"))
+    print("%-58s %6s %6s %7s %7s %7s %7s" % ("gate group", first_label, second_label, first_label, second_label,
+                                             first_label, second_label))
+    for name in sorted(set(one) | set(two)):
+        a = one.get(name, ["-"] * 3)
+        b = two.get(name, ["-"] * 3)
+        print("%-58s %6s %6s %7s %7s %7s %7s" % (name, a[0], b[0], a[1], b[1], a[2], b[2]))
+    print("%s: %s; %s: %s" % (first_label, first, second_label, second))
+
+
 def main():
+    if sys.argv[1:2] == ["--beside"]:
+        if len(sys.argv) != 4:
+            sys.exit("gate_duty: --beside takes two tables")
+        beside(sys.argv[2], sys.argv[3])
+        return
     text = open(sys.argv[1]).read()
     if not re.search(r"^BENCH PASS$", text, re.M):
         sys.exit("gate_duty: the run did not pass")

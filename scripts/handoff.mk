@@ -5,7 +5,6 @@ ifneq ($(findstring ',$(HANDOFF_RUN)),)
 $(error HANDOFF_RUN holds a single quote: $(HANDOFF_RUN))
 endif
 HANDOFF_TILE = $(HANDOFF_DIR)/pmd_tile
-HANDOFF_TOP = $(HANDOFF_DIR)/pmd_top
 HANDOFF_NOTES = $(HANDOFF_DIR)/notes
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_DOC = doc/integration
@@ -15,16 +14,9 @@ HANDOFF_TECH_LEF = $(KIT_LEFS)/asap7_tech_1x_201209.lef
 HANDOFF_MEMORY_LIBS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
 HANDOFF_TILE_SPEFS = $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TILE)/pmd_tile_$(corner).spef)
-HANDOFF_TOP_LIBS = $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TOP)/pmd_top_$(corner).lib)
-HANDOFF_TOP_SPEFS = $(HANDOFF_TOP_LIBS:.lib=.spef)
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE)/pmd_tile.lef $(HANDOFF_TILE)/pmd_tile.v $(HANDOFF_TILE)/pmd_tile.gds \
 	$(foreach corner,$(TILE_CORNERS),$(HANDOFF_TILE)/pmd_tile_$(corner).lib) $(HANDOFF_TILE_SPEFS) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/pmd_tile.$(mode).sdc)
-HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/pmd_top.lef $(HANDOFF_TOP)/pmd_top.v $(HANDOFF_TOP)/pmd_top.gds \
-	$(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEFS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/pmd_top.$(mode).sdc)
-HANDOFF_TABLES = $(addprefix $(HANDOFF_NOTES)/,field_bus_pins.rst port_figures.rst clock_figures.rst)
-
-.PHONY: handoff handoff-notes
 
 # read-back in the timer: $(call handoff_timer,SETTINGS,LOG)
 handoff_timer = mkdir -p $(HANDOFF_LOGS) && env CHECK_PLATFORM=$(HANDOFF_PLATFORM) $(1) \
@@ -38,10 +30,6 @@ handoff_lef = mkdir -p $(HANDOFF_LOGS) && env CHECK_TECH_LEF=$(HANDOFF_TECH_LEF)
 # read-back of a GDS in KLayout: $(call handoff_gds,GDS,TOP,LEF,MORE,LOG)
 handoff_gds = mkdir -p $(HANDOFF_LOGS) && $(PYTHON_EXE) scripts/handoff_gds.py check --gds $(1) --top $(2) --lef $(3) $(4) \
 	> $(5) 2>&1 || { tail -20 $(5); exit 1; }; tail -1 $(5)
-
-handoff: $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TABLES)
-	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > manifest.sha256
-	cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^) | awk '{ printf "%12d  %s\n", $$5, $$9 }' | tee manifest.txt
 
 # tile: the views of views-tile, each read back where it lands
 $(HANDOFF_TILE)/pmd_tile.lef: $(TILE_VIEWS)/pmd_tile.lef $(TILE_VIEWS)/pmd_tile_typical.lib scripts/handoff_read_lef.tcl
@@ -79,83 +67,139 @@ $(HANDOFF_TILE)/pmd_tile.gds: $(TILE_FINAL) $(HANDOFF_TILE)/pmd_tile.lef scripts
 	cp $< $@
 	$(call handoff_gds,$@,pmd_tile,$(HANDOFF_TILE)/pmd_tile.lef,,$(HANDOFF_LOGS)/pmd_tile.gds.log)
 
-# top: timing model, parasitics and, at the typical corner, the abstract, one corner a session
-# As for the tile, the views' constraints drop the ports' driving cell and leave scan_en free.
-$(HANDOFF_TOP)/pmd_top.views.sdc: constraints/pmd_top.func.sdc
-	mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' $< > $@
+# Views of a routed top, one set a layout, each in a folder of its own: $(call top_handoff,NAME,RESULTS,INPUT)
+# NAME names the folder (pmd_top for release 1.1's layout, pmd_top_eco for the ECO's), RESULTS is the
+# folder of the layout's 6_final files, and INPUT the one prerequisite that stands for them. The cell
+# is pmd_top in every set, so that the chip takes either set without a change.
+# The timing model, parasitics and, at the typical corner, the abstract are written one corner a
+# session. As for the tile, the views' constraints drop the ports' driving cell and leave scan_en free.
+define top_handoff
+HANDOFF_$(1) = $(HANDOFF_DIR)/$(1)
+HANDOFF_$(1)_LIBS = $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/$(1)/pmd_top_$(corner).lib)
+HANDOFF_$(1)_SPEFS = $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/$(1)/pmd_top_$(corner).spef)
+HANDOFF_$(1)_VIEWS = $(addprefix $(HANDOFF_DIR)/$(1)/,pmd_top.lef pmd_top.v pmd_top.gds) \
+	$$(HANDOFF_$(1)_LIBS) $$(HANDOFF_$(1)_SPEFS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/pmd_top.$(mode).sdc)
+HANDOFF_$(1)_NOTES = $(HANDOFF_NOTES)/$(1)
+HANDOFF_$(1)_PORTS = $(foreach kind,model bare flat,$(foreach corner,slow fast,$(HANDOFF_NOTES)/$(1)/ports/$(kind)_$(corner).tsv))
+HANDOFF_$(1)_TABLES = $(addprefix $(HANDOFF_NOTES)/$(1)/,$(HANDOFF_TABLE_NAMES))
 
-$(HANDOFF_TOP)/pmd_top.v: $(TOP_FINAL) scripts/handoff_read_back.tcl
-	mkdir -p $(dir $@)
-	cp $(TOP_RESULTS)/6_final.v $@
-	$(call handoff_timer,CHECK_CORNER=slow CHECK_LIBS="$(HANDOFF_MEMORY_LIBS) $(TILE_VIEWS)/pmd_tile_slow.lib" \
-		CHECK_NETLIST=$@ CHECK_TOP=pmd_top,$(HANDOFF_LOGS)/pmd_top.v.log)
+$(HANDOFF_DIR)/$(1)/pmd_top.views.sdc: constraints/pmd_top.func.sdc
+	mkdir -p $$(dir $$@)
+	sed '/^set_driving_cell/d' $$< > $$@
 
-$(HANDOFF_TOP)/pmd_top_%.lib: $(TOP_FINAL) $(HANDOFF_TOP)/pmd_top.views.sdc $(TILE_VIEWS)/pmd_tile_%.lib \
-		$(HANDOFF_TOP)/pmd_top.v \
+$(HANDOFF_DIR)/$(1)/pmd_top.v: $(3) scripts/handoff_read_back.tcl
+	mkdir -p $$(dir $$@)
+	cp $(2)/6_final.v $$@
+	$$(call handoff_timer,CHECK_CORNER=slow CHECK_LIBS="$$(HANDOFF_MEMORY_LIBS) $$(TILE_VIEWS)/pmd_tile_slow.lib" \
+		CHECK_NETLIST=$$@ CHECK_TOP=pmd_top,$$(HANDOFF_LOGS)/$(1).v.log)
+
+$(HANDOFF_DIR)/$(1)/pmd_top_%.lib: $(3) $(HANDOFF_DIR)/$(1)/pmd_top.views.sdc $$(TILE_VIEWS)/pmd_tile_%.lib \
+		$(HANDOFF_DIR)/$(1)/pmd_top.v \
 		flow/handoff/top_views.tcl scripts/handoff_read_back.tcl scripts/handoff_read_lef.tcl
-	mkdir -p $(HANDOFF_LOGS)
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(HANDOFF_TOP)/pmd_top.views.sdc \
-		VIEW_PLATFORM=$(HANDOFF_PLATFORM) VIEW_TILE_LIB=$(TILE_VIEWS)/pmd_tile_$*.lib SCAN_EN_FREE=1 \
-		$(call layout_script,flow/handoff/top_views.tcl,$(HANDOFF_LOGS)/pmd_top_$*.write.log)
-	$(call handoff_timer,CHECK_CORNER=$* CHECK_LIBS=$@ CHECK_CELL=pmd_top,$(HANDOFF_LOGS)/pmd_top_$*.lib.log)
-	$(call handoff_timer,CHECK_CORNER=$* CHECK_LIBS="$(HANDOFF_MEMORY_LIBS) $(TILE_VIEWS)/pmd_tile_$*.lib" \
-		CHECK_NETLIST=$(HANDOFF_TOP)/pmd_top.v CHECK_TOP=pmd_top CHECK_SPEF=$(HANDOFF_TOP)/pmd_top_$*.spef,\
-		$(HANDOFF_LOGS)/pmd_top_$*.spef.log)
-	$(if $(filter typical,$*),$(call handoff_lef,$(HANDOFF_TOP)/pmd_top.lef,$@,pmd_top,$(HANDOFF_LOGS)/pmd_top.lef.log))
-	touch $(HANDOFF_TOP)/pmd_top_$*.spef $(if $(filter typical,$*),$(HANDOFF_TOP)/pmd_top.lef)
+	mkdir -p $$(HANDOFF_LOGS)
+	VIEW_CORNER=$$* VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_SDC=$(HANDOFF_DIR)/$(1)/pmd_top.views.sdc \
+		VIEW_PLATFORM=$$(HANDOFF_PLATFORM) VIEW_TILE_LIB=$$(TILE_VIEWS)/pmd_tile_$$*.lib SCAN_EN_FREE=1 \
+		$$(call layout_script,flow/handoff/top_views.tcl,$$(HANDOFF_LOGS)/$(1)_$$*.write.log)
+	$$(call handoff_timer,CHECK_CORNER=$$* CHECK_LIBS=$$@ CHECK_CELL=pmd_top,$$(HANDOFF_LOGS)/$(1)_$$*.lib.log)
+	$$(call handoff_timer,CHECK_CORNER=$$* CHECK_LIBS="$$(HANDOFF_MEMORY_LIBS) $$(TILE_VIEWS)/pmd_tile_$$*.lib" \
+		CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/pmd_top.v CHECK_TOP=pmd_top CHECK_SPEF=$(HANDOFF_DIR)/$(1)/pmd_top_$$*.spef,\
+		$$(HANDOFF_LOGS)/$(1)_$$*.spef.log)
+	$$(if $$(filter typical,$$*),$$(call handoff_lef,$(HANDOFF_DIR)/$(1)/pmd_top.lef,$$@,pmd_top,$$(HANDOFF_LOGS)/$(1).lef.log))
+	touch $(HANDOFF_DIR)/$(1)/pmd_top_$$*.spef $$(if $$(filter typical,$$*),$(HANDOFF_DIR)/$(1)/pmd_top.lef)
 
-$(HANDOFF_TOP)/pmd_top.lef: $(HANDOFF_TOP)/pmd_top_typical.lib
-	test -s $@
+$(HANDOFF_DIR)/$(1)/pmd_top.lef: $(HANDOFF_DIR)/$(1)/pmd_top_typical.lib
+	test -s $$@
 
-$(HANDOFF_TOP_SPEFS): $(HANDOFF_TOP)/pmd_top_%.spef: $(HANDOFF_TOP)/pmd_top_%.lib
-	test -s $@
+$$(HANDOFF_$(1)_SPEFS): $(HANDOFF_DIR)/$(1)/pmd_top_%.spef: $(HANDOFF_DIR)/$(1)/pmd_top_%.lib
+	test -s $$@
 
-$(HANDOFF_TOP)/pmd_top.%.sdc: constraints/pmd_top.%.sdc $(TOP_FINAL) $(HANDOFF_TOP_LIBS) \
+$(HANDOFF_DIR)/$(1)/pmd_top.%.sdc: constraints/pmd_top.%.sdc $(3) $$(HANDOFF_$(1)_LIBS) \
 		flow/handoff/mode_sdc.tcl scripts/handoff_read_back.tcl
-	SDC_PLATFORM=$(HANDOFF_PLATFORM) SDC_MACRO_LIBS="$(HANDOFF_MEMORY_LIBS) $(TILE_VIEWS)/pmd_tile_@.lib" \
-		SDC_DB=$(TOP_RESULTS)/6_final.odb SDC_SPEF=$(HANDOFF_TOP)/pmd_top_@.spef SDC_IN=$< SDC_OUT=$@ \
-		$(call layout_script,flow/handoff/mode_sdc.tcl,$(HANDOFF_LOGS)/pmd_top.$*.sdc.write.log)
-	$(call handoff_timer,CHECK_CORNER=slow CHECK_LIBS="$(HANDOFF_MEMORY_LIBS) $(TILE_VIEWS)/pmd_tile_slow.lib" \
-		CHECK_NETLIST=$(HANDOFF_TOP)/pmd_top.v CHECK_TOP=pmd_top CHECK_SDC=$@,$(HANDOFF_LOGS)/pmd_top.$*.sdc.log)
+	SDC_PLATFORM=$$(HANDOFF_PLATFORM) SDC_MACRO_LIBS="$$(HANDOFF_MEMORY_LIBS) $$(TILE_VIEWS)/pmd_tile_@.lib" \
+		SDC_DB=$(2)/6_final.odb SDC_SPEF=$(HANDOFF_DIR)/$(1)/pmd_top_@.spef SDC_IN=$$< SDC_OUT=$$@ \
+		$$(call layout_script,flow/handoff/mode_sdc.tcl,$$(HANDOFF_LOGS)/$(1).$$*.sdc.write.log)
+	$$(call handoff_timer,CHECK_CORNER=slow CHECK_LIBS="$$(HANDOFF_MEMORY_LIBS) $$(TILE_VIEWS)/pmd_tile_slow.lib" \
+		CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/pmd_top.v CHECK_TOP=pmd_top CHECK_SDC=$$@,$$(HANDOFF_LOGS)/$(1).$$*.sdc.log)
 
-# The flow's GDS already holds the tile. The merge replaces it with the tile's own GDS, so that
+# The layout's GDS already holds the tile. The merge replaces it with the tile's own GDS, so that
 # the hand-off never carries an older tile. The kit has no layout of the SRAMs, which stay empty.
-$(HANDOFF_TOP)/pmd_top.gds: $(TOP_FINAL) $(TILE_FINAL) $(HANDOFF_TOP)/pmd_top.lef scripts/handoff_gds.py scripts/gds_fixed_date.py
-	mkdir -p $(HANDOFF_LOGS)
-	$(PYTHON_EXE) scripts/handoff_gds.py merge --gds $(TOP_FINAL) --block $(TILE_FINAL) --out $@ \
-		> $(HANDOFF_LOGS)/pmd_top.gds.merge.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/pmd_top.gds.merge.log; exit 1; }
-	python3 scripts/gds_fixed_date.py $@
-	$(call handoff_gds,$@,pmd_top,$(HANDOFF_TOP)/pmd_top.lef,--block pmd_tile=$(TILE_FINAL) --allow-empty 'fakeram*',\
-		$(HANDOFF_LOGS)/pmd_top.gds.log)
+$(HANDOFF_DIR)/$(1)/pmd_top.gds: $(3) $$(TILE_FINAL) $(HANDOFF_DIR)/$(1)/pmd_top.lef scripts/handoff_gds.py scripts/gds_fixed_date.py
+	mkdir -p $$(HANDOFF_LOGS)
+	$$(PYTHON_EXE) scripts/handoff_gds.py merge --gds $(2)/6_final.gds --block $$(TILE_FINAL) --out $$@ \
+		> $$(HANDOFF_LOGS)/$(1).gds.merge.log 2>&1 || { tail -20 $$(HANDOFF_LOGS)/$(1).gds.merge.log; exit 1; }
+	python3 scripts/gds_fixed_date.py $$@
+	$$(call handoff_gds,$$@,pmd_top,$(HANDOFF_DIR)/$(1)/pmd_top.lef,--block pmd_tile=$$(TILE_FINAL) --allow-empty 'fakeram*',\
+		$$(HANDOFF_LOGS)/$(1).gds.log)
 
 # tables of the integration notes
-$(HANDOFF_NOTES)/field_bus_pins.rst: $(TOP_FINAL) scripts/field_bus_pins.py
-	mkdir -p $(dir $@)
-	python3 scripts/field_bus_pins.py --def $(TOP_RESULTS)/6_final.def --run '$(HANDOFF_RUN)' --out $@
+$(HANDOFF_NOTES)/$(1)/field_bus_pins.rst: $(3) scripts/field_bus_pins.py
+	mkdir -p $$(dir $$@)
+	python3 scripts/field_bus_pins.py --def $(2)/6_final.def --run '$$(HANDOFF_RUN), $(1)' --out $$@
 
 # port figures of the top's timing model beside flat timing, setup at SS and hold at FF
-HANDOFF_PORTS = $(foreach kind,model bare flat,$(foreach corner,slow fast,$(HANDOFF_NOTES)/ports/$(kind)_$(corner).tsv))
+$(HANDOFF_NOTES)/$(1)/ports/%.tsv: $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_TILE_SPEFS) scripts/handoff_ports.tcl
+	mkdir -p $$(dir $$@)
+	PORTS_KIND=$$(word 1,$$(subst _, ,$$*)) PORTS_CORNER=$$(word 2,$$(subst _, ,$$*)) PORTS_PLATFORM=$$(HANDOFF_PLATFORM) \
+		PORTS_DIR=$$(dir $$@) PORTS_MODEL=$(HANDOFF_DIR)/$(1)/pmd_top_$$(word 2,$$(subst _, ,$$*)).lib \
+		PORTS_SDC=$(HANDOFF_DIR)/$(1)/pmd_top.views.sdc PORTS_TOP_NETLIST=$(2)/6_final.v \
+		PORTS_TOP_SPEF=$(HANDOFF_DIR)/$(1)/pmd_top_$$(word 2,$$(subst _, ,$$*)).spef PORTS_TILE_NETLIST=$$(TILE_RESULTS)/6_final.v \
+		PORTS_TILE_SPEF=$$(HANDOFF_TILE)/pmd_tile_$$(word 2,$$(subst _, ,$$*)).spef PORTS_OUT=$$@ \
+		$$(call layout_script,scripts/handoff_ports.tcl,$$(dir $$@)/$$*.log)
 
-$(HANDOFF_NOTES)/ports/%.tsv: $(HANDOFF_TOP_SPEFS) $(HANDOFF_TILE_SPEFS) scripts/handoff_ports.tcl
-	mkdir -p $(dir $@)
-	PORTS_KIND=$(word 1,$(subst _, ,$*)) PORTS_CORNER=$(word 2,$(subst _, ,$*)) PORTS_PLATFORM=$(HANDOFF_PLATFORM) \
-		PORTS_DIR=$(dir $@) PORTS_MODEL=$(HANDOFF_TOP)/pmd_top_$(word 2,$(subst _, ,$*)).lib \
-		PORTS_SDC=$(HANDOFF_TOP)/pmd_top.views.sdc PORTS_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-		PORTS_TOP_SPEF=$(HANDOFF_TOP)/pmd_top_$(word 2,$(subst _, ,$*)).spef PORTS_TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
-		PORTS_TILE_SPEF=$(HANDOFF_TILE)/pmd_tile_$(word 2,$(subst _, ,$*)).spef PORTS_OUT=$@ \
-		$(call layout_script,scripts/handoff_ports.tcl,$(dir $@)/$*.log)
+$(HANDOFF_NOTES)/$(1)/port_figures.rst: $$(HANDOFF_$(1)_PORTS) scripts/handoff_tables.py
+	python3 scripts/handoff_tables.py ports --run '$$(HANDOFF_RUN), $(1)' --out $$@ $$(HANDOFF_$(1)_PORTS)
 
-$(HANDOFF_NOTES)/port_figures.rst: $(HANDOFF_PORTS) scripts/handoff_tables.py
-	python3 scripts/handoff_tables.py ports --run '$(HANDOFF_RUN)' --out $@ $(HANDOFF_PORTS)
+# clock insertion of each level at each corner, from the clock figures of the check scripts; the
+# check reads the layout's files and builds nothing
+$(HANDOFF_NOTES)/$(1)/clock_figures.rst: $(3) $$(HANDOFF_TILE_SPEFS) scripts/clock_figures.tcl scripts/handoff_tables.py
+	$$(MAKE) --no-print-directory clock-figures CLOCK_BUILD=$(HANDOFF_NOTES)/$(1)/clock CLOCK_TOP_RESULTS=$(2)
+	python3 scripts/handoff_tables.py clock --run '$$(HANDOFF_RUN), $(1)' --out $$@ $(HANDOFF_NOTES)/$(1)/clock/clock_figures.txt
 
-# clock insertion of each level at each corner, from the clock figures of the check scripts
-$(HANDOFF_NOTES)/clock_figures.rst: $(TOP_FINAL) $(HANDOFF_TILE_SPEFS) \
-		scripts/clock_figures.tcl scripts/handoff_tables.py
-	$(MAKE) --no-print-directory clock-figures CLOCK_BUILD=$(HANDOFF_NOTES)/clock
-	python3 scripts/handoff_tables.py clock --run '$(HANDOFF_RUN)' --out $@ $(HANDOFF_NOTES)/clock/clock_figures.txt
+# scan chains, their lengths and output parities, as the shift run through the routed top traces them
+$(HANDOFF_NOTES)/$(1)/scan_chains.rst: $(3) $$(TILE_FINAL) scripts/scan_shift.py scripts/handoff_tables.py
+	$$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(2)/6_final.v CHECKS_BUILD=$(HANDOFF_NOTES)/$(1)/scan
+	python3 scripts/handoff_tables.py scan --run '$$(HANDOFF_RUN), $(1)' --out $$@ \
+		$(HANDOFF_NOTES)/$(1)/scan/scan_shift_top/scan_shift.log
+endef
 
-# the tables as committed beside the integration notes
-handoff-notes: $(HANDOFF_TABLES)
+HANDOFF_TABLE_NAMES = field_bus_pins.rst port_figures.rst clock_figures.rst scan_chains.rst
+
+# Release 1.1's top comes from its own flow. The ECO's top is read as make eco-layout left it: the
+# hand-off runs no layout step of its own, and stops on a missing file, naming it.
+HANDOFF_ECO_FILES = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v def spef)
+
+$(HANDOFF_DIR)/pmd_top_eco/inputs.sum: FORCE
+	@for file in $(HANDOFF_ECO_FILES); do \
+		test -s $$file || { echo "handoff: $$file is missing; make eco-layout builds it"; exit 1; }; done
+	$(call write_stamp,$(HANDOFF_ECO_FILES),)
+
+$(eval $(call top_handoff,pmd_top,$(TOP_RESULTS),$(TOP_FINAL)))
+$(eval $(call top_handoff,pmd_top_eco,$(ECO_RESULTS),$(HANDOFF_DIR)/pmd_top_eco/inputs.sum))
+
+# the ECO's views against release 1.1's: LEF pins and shapes, field bus pin order, netlist ports,
+# and the Liberty arcs at each corner
+HANDOFF_COMPARE = $(HANDOFF_NOTES)/eco_against_1_1.rst
+
+$(HANDOFF_COMPARE): $(HANDOFF_pmd_top_VIEWS) $(HANDOFF_pmd_top_eco_VIEWS) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --run '$(HANDOFF_RUN)' --base $(HANDOFF_pmd_top) --new $(HANDOFF_pmd_top_eco) \
+		$(addprefix --corner ,$(TILE_CORNERS)) --out $@ > $(HANDOFF_LOGS)/compare.log 2>&1 \
+		|| { cat $(HANDOFF_LOGS)/compare.log; exit 1; }
+	cat $(HANDOFF_LOGS)/compare.log
+
+.PHONY: handoff handoff-notes handoff-eco
+
+HANDOFF_ALL = $(HANDOFF_TILE_VIEWS) $(HANDOFF_pmd_top_VIEWS) $(HANDOFF_pmd_top_eco_VIEWS) \
+	$(HANDOFF_pmd_top_TABLES) $(HANDOFF_pmd_top_eco_TABLES) $(HANDOFF_COMPARE)
+
+handoff: $(HANDOFF_ALL)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > manifest.sha256
+	cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^) | awk '{ printf "%12d  %s\n", $$5, $$9 }' | tee manifest.txt
+
+# the ECO's views and tables alone
+handoff-eco: $(HANDOFF_pmd_top_eco_VIEWS) $(HANDOFF_pmd_top_eco_TABLES) $(HANDOFF_COMPARE)
+
+# the tables as committed beside the integration notes: those of the ECO's top, which the chip
+# integrates, and its views against 1.1's
+handoff-notes: $(HANDOFF_pmd_top_eco_TABLES) $(HANDOFF_COMPARE)
 	mkdir -p $(HANDOFF_DOC)
-	cp $(HANDOFF_TABLES) $(HANDOFF_DOC)/
+	cp $^ $(HANDOFF_DOC)/

@@ -3,6 +3,7 @@
 
     handoff_tables.py ports --run R3 --out port_figures.rst FIGURES.tsv ...
     handoff_tables.py clock --run R3 --out clock_figures.rst clock_figures.txt
+    handoff_tables.py scan --run R3 --out scan_chains.rst scan_shift.log
 """
 
 import argparse
@@ -96,14 +97,71 @@ def clock(arguments):
     print(f"{arguments.out}: {len(rows)} rows")
 
 
+# the chains' clocks, by their input port
+SCAN_CLOCKS = [(r"scan_apb_in", "pclk"), (r"scan_in\[\d+\]", "clk")]
+
+
+def scan(arguments):
+    """Chains of one shift run, grouped by clock, length and output parity."""
+    if len(arguments.figures) != 1:
+        sys.exit("ERROR scan takes one log of the shift run")
+    path = arguments.figures[0]
+    text = open(path).read()
+    passed = re.search(r"^scan_shift: (\d+) chains shifted (\d+) bits each without error$", text, re.M)
+    if not passed:
+        sys.exit(f"ERROR {path}: the shift run did not pass")
+    groups = {}
+    chains = 0
+    for line in text.splitlines():
+        if not line.startswith("chain ") or " to " not in line:
+            continue
+        found = re.fullmatch(r"chain (\S+)\s+to (\S+)\s+(\d+) flops, output (true|inverted)", line.strip())
+        if not found:
+            sys.exit(f"ERROR {path}: unreadable line {line!r}")
+        port_in, port_out, flops, output = found.groups()
+        clock = next((name for pattern, name in SCAN_CLOCKS if re.fullmatch(pattern, port_in)), None)
+        if clock is None:
+            sys.exit(f"ERROR {path}: no clock known for chain {port_in}")
+        index = re.search(r"\[(\d+)\]", port_in)
+        key = (clock, int(flops), output, re.sub(r"\[\d+\]", "", port_in), re.sub(r"\[\d+\]", "", port_out))
+        groups.setdefault(key, []).append(int(index.group(1)) if index else None)
+        chains += 1
+    if chains != int(passed.group(1)):
+        sys.exit(f"ERROR {path}: {chains} chains traced, {passed.group(1)} shifted")
+    rows = []
+    for (clock, flops, output, port_in, port_out), indices in sorted(groups.items(), key=lambda item: (item[0][0], -item[0][1])):
+        if indices == [None]:
+            name = f"``{port_in}`` to ``{port_out}``"
+        else:
+            name = f"``{port_in}[k]`` to ``{port_out}[k]``, k = {ranges(sorted(indices))}"
+        rows.append([name, f"``{clock}``", f"{flops:,}", output])
+    lines = header("scan", arguments.run) + table(["chains", "clock", "flops", "output"], rows)
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print(f"{arguments.out}: {chains} chains in {len(rows)} rows")
+
+
+def ranges(values):
+    """1, 2, 3, 5 as '1 to 3 and 5'."""
+    spans = []
+    for value in values:
+        if spans and value == spans[-1][1] + 1:
+            spans[-1][1] = value
+        else:
+            spans.append([value, value])
+    words = []
+    for low, high in spans:
+        words += [str(low)] if low == high else [str(low), str(high)] if high == low + 1 else [f"{low} to {high}"]
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description="tables of the integration notes")
-    parser.add_argument("table", choices=["ports", "clock"])
+    parser.add_argument("table", choices=["ports", "clock", "scan"])
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("figures", nargs="+")
     arguments = parser.parse_args()
-    {"ports": ports, "clock": clock}[arguments.table](arguments)
+    {"ports": ports, "clock": clock, "scan": scan}[arguments.table](arguments)
 
 
 if __name__ == "__main__":
