@@ -13,18 +13,32 @@ NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS = $(foreach vt,RVT LVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
 	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# levels, the base's unless a grade's targets name their own
+TILE_LEVEL ?= pmd_tile
+TOP_LEVEL ?= pmd_top
+TILE_DESIGN ?= designs/pmd_tile.json
+TOP_DESIGN ?= design.json
+
 # sources
-TILE_RTL = $(call json_list,designs/pmd_tile.json,["files"])
-TOP_RTL = $(call json_list,design.json,["files"])
+TILE_RTL = $(call json_list,$(TILE_DESIGN),["files"])
+TOP_RTL = $(call json_list,$(TOP_DESIGN),["files"])
 BENCH_TOP = $(call json_list,design.json,["bench"]["top"])
 BENCH_FILES = $(call json_list,design.json,["bench"]["files"])
 MEMORY_MODELS = sim/fakeram_256x128.v sim/fakeram7_256x32.v
 CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_BUILD ?= build/bench
 
-# builds
-TILE_BUILD ?= build/pmd_tile
-TOP_BUILD ?= build/pmd_top
+# builds, settings and constraints of each level
+# A grade's configuration includes the base's, so its stamp hashes both.
+TILE_BUILD ?= build/$(TILE_LEVEL)
+TOP_BUILD ?= build/$(TOP_LEVEL)
+TILE_CONFIG = flow/$(TILE_LEVEL)/config.mk
+TOP_CONFIG = flow/$(TOP_LEVEL)/config.mk
+TILE_SETTINGS = $(sort flow/pmd_tile/config.mk $(TILE_CONFIG))
+TOP_SETTINGS = $(sort flow/pmd_top/config.mk $(TOP_CONFIG))
+TILE_SDC = constraints/$(TILE_LEVEL).func.sdc
+TOP_SDC = constraints/$(TOP_LEVEL).func.sdc
+TILE_VIEWS = $(TILE_BUILD)/views
 TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/pmd_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 
@@ -54,11 +68,11 @@ bench:
 # tile synthesis
 TILE_SYNTH_WORDS = reset=rst lanes=$(LANES)
 $(TILE_BUILD)/synth/inputs.sum: FORCE
-	$(call write_stamp,$(TILE_RTL) constraints/pmd_tile.func.sdc tools/synth.tcl tools/tools.mk,$(TILE_SYNTH_WORDS))
+	$(call write_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk,$(TILE_SYNTH_WORDS))
 
 $(TILE_BUILD)/synth/pmd_tile.v: $(TILE_BUILD)/synth/inputs.sum
 	printf '%s\n' $(TILE_RTL) > $(TILE_BUILD)/synth/files.f
-	$(call synthesize,pmd_tile,$(TILE_BUILD)/synth/files.f,constraints/pmd_tile.func.sdc,$(TILE_BUILD)/synth,$(TILE_SYNTH_WORDS))
+	$(call synthesize,pmd_tile,$(TILE_BUILD)/synth/files.f,$(TILE_SDC),$(TILE_BUILD)/synth,$(TILE_SYNTH_WORDS))
 
 synth-tile: $(TILE_BUILD)/synth/pmd_tile.v
 
@@ -66,12 +80,13 @@ synth-tile: $(TILE_BUILD)/synth/pmd_tile.v
 TILE_BOX_VIEWS = $(TILE_VIEWS)/pmd_tile_slow.lib $(TILE_VIEWS)/pmd_tile.lef
 TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn lanes=$(LANES) blackbox=pmd_tile \
 	box_lib=$(TILE_VIEWS)/pmd_tile_slow.lib box_lef=$(TILE_VIEWS)/pmd_tile.lef
-$(TOP_BUILD)/synth/inputs.sum: FORCE | views-tile
-	$(call write_stamp,$(TOP_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+# Views given from another build (TILE_VIEWS=FOLDER) are taken as they stand.
+$(TOP_BUILD)/synth/inputs.sum: FORCE | $(if $(filter $(TILE_BUILD)/views,$(TILE_VIEWS)),views-tile)
+	$(call write_stamp,$(TOP_RTL) $(TILE_BOX_VIEWS) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
 
 $(TOP_BUILD)/synth/pmd_top.v: $(TOP_BUILD)/synth/inputs.sum
 	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.f
-	$(call synthesize,pmd_top,$(TOP_BUILD)/synth/files.f,constraints/pmd_top.func.sdc,$(TOP_BUILD)/synth,$(TOP_SYNTH_WORDS))
+	$(call synthesize,pmd_top,$(TOP_BUILD)/synth/files.f,$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_SYNTH_WORDS))
 
 synth-top: $(TOP_BUILD)/synth/pmd_top.v
 
@@ -79,12 +94,12 @@ synth-top: $(TOP_BUILD)/synth/pmd_top.v
 TILE_FLOW_ENV = WORK_HOME=$(abspath $(TILE_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD))/synth/pmd_tile.v
 
 $(TILE_BUILD)/flow.sum: FORCE
-	$(call write_stamp,flow/pmd_tile/config.mk flow/common/*.tcl constraints/pmd_tile.*.sdc tools/tools.mk,$(FLOW_HOME))
+	$(call write_stamp,$(TILE_SETTINGS) flow/common/*.tcl constraints/$(TILE_LEVEL).*.sdc tools/tools.mk,$(FLOW_HOME))
 
 $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 	rm -rf $(TILE_BUILD)/flow
 	mkdir -p $(TILE_BUILD)/flow
-	$(TILE_FLOW_ENV) $(call layout,flow/pmd_tile/config.mk,$(TILE_RESULTS)/3_3_place_gp.odb) > $(TILE_BUILD)/flow/flow.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout,$(TILE_CONFIG),$(TILE_RESULTS)/3_3_place_gp.odb) > $(TILE_BUILD)/flow/flow.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/flow.log; exit 1; }
 	test -s $@
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/3_3_place_gp_figures.rpt
@@ -106,13 +121,13 @@ TOP_PLACE_SCRIPTS = $(addprefix flow/pmd_top/,plan.tcl outline.tcl pins.tcl macr
 	post_synth.tcl post_place.tcl scan_stitch.tcl checks.tcl final_rc.tcl)
 
 $(TOP_BUILD)/flow.sum: FORCE
-	$(call write_stamp,flow/pmd_top/config.mk $(TOP_PLACE_SCRIPTS) flow/common/*.tcl constraints/pmd_top.*.sdc \
+	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
 		$(TILE_BOX_VIEWS) tools/tools.mk,$(FLOW_HOME))
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
 	rm -rf $(TOP_BUILD)/flow
 	mkdir -p $(TOP_BUILD)/flow
-	$(TOP_FLOW_ENV) $(call layout,flow/pmd_top/config.mk,$(TOP_RESULTS)/3_3_place_gp.odb) > $(TOP_BUILD)/flow/flow.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call layout,$(TOP_CONFIG),$(TOP_RESULTS)/3_3_place_gp.odb) > $(TOP_BUILD)/flow/flow.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/flow.log; exit 1; }
 	test -s $@
 	cat $(TOP_REPORTS)/3_3_place_gp_figures.rpt
@@ -150,7 +165,7 @@ $(TOP_PICTURE): $(TOP_PLACED) $(TOP_BUILD)/picture.sum
 
 # top clock tree, from resizing and detailed placement on
 TOP_CLOCKED = $(TOP_RESULTS)/4_cts.odb
-TOP_CLOCK_FILES = flow/pmd_top/clock.mk flow/pmd_top/pre_cts.tcl flow/pmd_top/post_cts.tcl tools/top_parts.tcl
+TOP_CLOCK_FILES = flow/$(TOP_LEVEL)/clock.mk flow/pmd_top/pre_cts.tcl flow/pmd_top/post_cts.tcl tools/top_parts.tcl
 
 $(TOP_BUILD)/clock.sum: FORCE
 	$(call write_stamp,$(TOP_CLOCK_FILES) $(TILE_VIEWS)/pmd_tile_fast.lib,)
@@ -158,7 +173,7 @@ $(TOP_BUILD)/clock.sum: FORCE
 $(TOP_CLOCKED): $(TOP_PLACED) $(TOP_BUILD)/clock.sum
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_* \
 		$(TOP_RESULTS)/route.guide
-	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/clock.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/clock.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/$(TOP_LEVEL)/clock.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/clock.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/clock.log; exit 1; }
 
 clock-top: $(TOP_CLOCKED)
@@ -166,14 +181,14 @@ clock-top: $(TOP_CLOCKED)
 # top routing, fill, final report and GDS with the tile's
 TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.gds
-TOP_ROUTE_FILES = flow/pmd_top/route.mk flow/pmd_top/constraints_built.tcl flow/pmd_top/final_rc.tcl
+TOP_ROUTE_FILES = flow/$(TOP_LEVEL)/route.mk flow/pmd_top/constraints_built.tcl flow/pmd_top/final_rc.tcl
 
 $(TOP_BUILD)/route.sum: FORCE
 	$(call write_stamp,$(TOP_ROUTE_FILES) $(TILE_FINAL),)
 
 $(TOP_ROUTED): $(TOP_CLOCKED) $(TOP_BUILD)/route.sum
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide
-	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/route.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/$(TOP_LEVEL)/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/route.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/route.log; exit 1; }
 
 $(TOP_BUILD)/final.sum: FORCE
@@ -181,7 +196,7 @@ $(TOP_BUILD)/final.sum: FORCE
 
 $(TOP_FINAL): $(TOP_ROUTED) $(TOP_BUILD)/final.sum
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/pmd_top/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/final.log 2>&1 \
+	$(TOP_FLOW_ENV) $(call top_layout_from_placement,flow/$(TOP_LEVEL)/route.mk,$(TOP_RESULTS),$@) $(TOP_PLACED_AS_IS) > $(TOP_BUILD)/flow/final.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TOP_BUILD)/flow/final.log; exit 1; }
 	python3 scripts/gds_fixed_date.py $@
 	cat $(TOP_REPORTS)/6_final_figures.rpt
@@ -213,7 +228,7 @@ signoff-top: route-top
 
 # tile clock tree, from resizing and detailed placement on
 TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
-TILE_CLOCK_FILES = flow/pmd_tile/clock.mk flow/pmd_tile/scan_outputs.tcl flow/pmd_tile/pre_cts.tcl \
+TILE_CLOCK_FILES = flow/$(TILE_LEVEL)/clock.mk flow/pmd_tile/scan_outputs.tcl flow/pmd_tile/pre_cts.tcl \
 	flow/pmd_tile/post_cts.tcl
 
 $(TILE_BUILD)/clock.sum: FORCE
@@ -221,7 +236,7 @@ $(TILE_BUILD)/clock.sum: FORCE
 
 $(TILE_CLOCKED): $(TILE_PLACED) $(TILE_BUILD)/clock.sum
 	rm -f $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* $(TILE_RESULTS)/[456]_*
-	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/clock.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/clock.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/$(TILE_LEVEL)/clock.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/clock.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/clock.log; exit 1; }
 
 clock-tile: $(TILE_CLOCKED)
@@ -229,14 +244,14 @@ clock-tile: $(TILE_CLOCKED)
 # tile routing, fill and final report
 TILE_ROUTED = $(TILE_RESULTS)/5_route.odb
 TILE_FINAL = $(TILE_RESULTS)/6_final.gds
-TILE_ROUTE_FILES = flow/pmd_tile/route.mk flow/pmd_tile/constraints_built.tcl
+TILE_ROUTE_FILES = flow/$(TILE_LEVEL)/route.mk flow/pmd_tile/constraints_built.tcl
 
 $(TILE_BUILD)/route.sum: FORCE
 	$(call write_stamp,$(TILE_ROUTE_FILES),)
 
 $(TILE_ROUTED): $(TILE_CLOCKED) $(TILE_BUILD)/route.sum
 	rm -f $(TILE_RESULTS)/[56]_* $(TILE_RESULTS)/route.guide
-	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/route.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/$(TILE_LEVEL)/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/route.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/route.log; exit 1; }
 
 $(TILE_BUILD)/final.sum: FORCE
@@ -244,7 +259,7 @@ $(TILE_BUILD)/final.sum: FORCE
 
 $(TILE_FINAL): $(TILE_ROUTED) $(TILE_BUILD)/final.sum
 	rm -f $(TILE_RESULTS)/6_*
-	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/pmd_tile/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
+	$(TILE_FLOW_ENV) $(call layout_from_placement,flow/$(TILE_LEVEL)/route.mk,$(TILE_RESULTS),$@) > $(TILE_BUILD)/flow/final.log 2>&1 \
 		|| { grep -B2 -A8 -m3 'rror' $(TILE_BUILD)/flow/final.log; exit 1; }
 	python3 scripts/gds_fixed_date.py $@
 	cat $(TILE_BUILD)/flow/reports/asap7/pmd_tile/base/6_final_figures.rpt
@@ -254,14 +269,13 @@ route-tile: $(TILE_FINAL)
 # hand-off views of the routed tile, one corner a session
 # The views' SDC drops the ports' driving cell, which the timing model would otherwise count into
 # every arc of the tile. scan_en is left free, so the models keep the shift arcs.
-TILE_VIEWS = $(TILE_BUILD)/views
 TILE_CORNERS = slow typical fast
 
 $(TILE_VIEWS)/inputs.sum: FORCE
-	$(call write_stamp,constraints/pmd_tile.func.sdc flow/pmd_tile/views.tcl,)
+	$(call write_stamp,$(TILE_SDC) flow/pmd_tile/views.tcl,)
 
 $(TILE_VIEWS)/pmd_tile.views.sdc: $(TILE_VIEWS)/inputs.sum
-	sed '/^set_driving_cell/d' constraints/pmd_tile.func.sdc > $@
+	sed '/^set_driving_cell/d' $(TILE_SDC) > $@
 
 $(TILE_VIEWS)/pmd_tile_%.lib: $(TILE_FINAL) $(TILE_VIEWS)/pmd_tile.views.sdc
 	VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS) VIEW_DB=$(TILE_RESULTS)/6_final.odb \
@@ -369,3 +383,4 @@ ci:
 include scripts/eco.mk
 include scripts/eco_bench.mk
 include scripts/handoff.mk
+include scripts/grade.mk

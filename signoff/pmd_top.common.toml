@@ -36,14 +36,6 @@ output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pmd_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pmd_top.shift.sdc"]
-
 # resets
 [[crossing]]
 scheme = "reset"
@@ -99,13 +91,11 @@ ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and the RTL drives the scan outputs low"
 
-# Static drop. Each tile draws its own sign-off power in the deposit window, rounded up to the next
-# 0.5 mW as the specification asks (9.51 mW in the gated tile's sign-off). The bumps are
-# an assumption until the processor's package is known: each rail on a 50 um square pitch, VSS offset
-# by a full pitch from VDD, 16 um pads, each pad feeding the M9 straps of its net that run under it.
-# The sources below are written by scripts/top_bumps.py from the placed DEF (make bumps-top).
+# Static drop. Each top's configuration charges the tile's own load. The bumps are an assumption until
+# the processor's package is known: each rail on a 50 um square pitch, VSS offset by a full pitch from
+# VDD, 16 um pads, each pad feeding the M9 straps of its net that run under it. The sources below are
+# written by scripts/top_bumps.py from the placed DEF (make bumps-top).
 [power]
-macro_mw.pmd_tile = 10.0
 # VDD: 35 bumps, 16 um pads, 50 um pitch
 sources.VDD = [["M9", 28.000, 17.000], ["M9", 28.000, 19.000], ["M9", 28.000, 21.000], ["M9", 28.000, 23.000], ["M9", 28.000, 25.000], ["M9", 28.000, 27.000], ["M9", 28.000, 29.000], ["M9", 28.000, 31.000], ["M9", 28.000, 33.000], ["M9", 22.000, 17.000], ["M9", 22.000, 19.000], ["M9", 22.000, 21.000], ["M9", 22.000, 23.000], ["M9", 22.000, 25.000], ["M9", 22.000, 27.000], ["M9", 22.000, 29.000], ["M9", 22.000, 31.000], ["M9", 22.000, 33.000], ["M9", 82.000, 17.000], ["M9", 82.000, 19.000], ["M9", 82.000, 21.000], ["M9", 82.000, 23.000], ["M9", 82.000, 25.000], ["M9", 82.000, 27.000], ["M9", 82.000, 29.000], ["M9", 82.000, 31.000], ["M9", 82.000, 33.000], ["M9", 76.000, 17.000], ["M9", 76.000, 19.000], ["M9", 76.000, 21.000], ["M9", 76.000, 23.000], ["M9", 76.000, 25.000], ["M9", 76.000, 27.000], ["M9", 76.000, 29.000], ["M9", 76.000, 31.000], ["M9", 76.000, 33.000], ["M9", 70.000, 17.000], ["M9", 70.000, 19.000], ["M9", 70.000, 21.000], ["M9", 70.000, 23.000], ["M9", 70.000, 25.000], ["M9", 70.000, 27.000], ["M9", 70.000, 29.000], ["M9", 70.000, 31.000], ["M9", 70.000, 33.000], ["M9", 130.000, 17.000], ["M9", 130.000, 19.000], ["M9", 130.000, 21.000], ["M9", 130.000, 23.000], ["M9", 130.000, 25.000], ["M9", 130.000, 27.000], ["M9", 130.000, 29.000], ["M9", 130.000, 31.000], ["M9", 130.000, 33.000], ["M9", 124.000, 17.000], ["M9", 124.000, 19.000], ["M9", 124.000, 21.000], ["M9", 124.000, 23.000], ["M9", 124.000, 25.000], ["M9", 124.000, 27.000], ["M9", 124.000, 29.000], ["M9", 124.000, 31.000], ["M9", 124.000, 33.000], ["M9", 118.000, 17.000], ["M9", 118.000, 19.000], ["M9", 118.000, 21.000], ["M9", 118.000, 23.000], ["M9", 118.000, 25.000], ["M9", 118.000, 27.000], ["M9", 118.000, 29.000], ["M9", 118.000, 31.000], ["M9", 118.000, 33.000], ["M9", 178.000, 17.000], ["M9", 178.000, 19.000], ["M9", 178.000, 21.000], ["M9", 178.000, 23.000], ["M9", 178.000, 25.000], ["M9", 178.000, 27.000], ["M9", 178.000, 29.000], ["M9", 178.000, 31.000], ["M9", 178.000, 33.000], ["M9", 172.000, 17.000], ["M9", 172.000, 19.000], ["M9", 172.000, 21.000], ["M9", 172.000, 23.000], ["M9", 172.000, 25.000], ["M9", 172.000, 27.000], ["M9", 172.000, 29.000], ["M9", 172.000, 31.000], ["M9", 172.000, 33.000], ["M9", 232.000, 17.000], ["M9", 232.000, 19.000], ["M9", 232.000, 21.000], ["M9", 232.000, 23.000], ["M9", 232.000, 25.000], ["M9", 232.000, 27.000], ["M9", 232.000, 29.000], ["M9", 232.000, 31.000], ["M9", 232.000, 33.000], ["M9", 226.000, 17.000], ["M9", 226.000, 19.000], ["M9", 226.000, 21.000], ["M9", 226.000, 23.000], ["M9", 226.000, 25.000], ["M9", 226.000, 27.000], ["M9", 226.000, 29.000], ["M9", 226.000, 31.000], ["M9", 226.000, 33.000], ["M9", 220.000, 17.000], ["M9", 220.000, 19.000], ["M9", 220.000, 21.000], ["M9", 220.000, 23.000], ["M9", 220.000, 25.000], ["M9", 220.000, 27.000], ["M9", 220.000, 29.000], ["M9", 220.000, 31.000], ["M9", 220.000, 33.000], ["M9", 28.000, 67.000], ["M9", 28.000, 69.000], ["M9", 28.000, 71.000], ["M9", 28.000, 73.000], ["M9", 28.000, 75.000], ["M9", 28.000, 77.000], ["M9", 28.000, 79.000], ["M9", 28.000, 81.000], ["M9", 28.000, 83.000], ["M9", 22.000, 67.000], ["M9", 22.000, 69.000], ["M9", 22.000, 71.000], ["M9", 22.000, 73.000], ["M9", 22.000, 75.000], ["M9", 22.000, 77.000], ["M9", 22.000, 79.000], ["M9", 22.000, 81.000], ["M9", 22.000, 83.000], ["M9", 82.000, 67.000], ["M9", 82.000, 69.000], ["M9", 82.000, 71.000], ["M9", 82.000, 73.000], ["M9", 82.000, 75.000], ["M9", 82.000, 77.000], ["M9", 82.000, 79.000], ["M9", 82.000, 81.000], ["M9", 82.000, 83.000], ["M9", 76.000, 67.000], ["M9", 76.000, 69.000], ["M9", 76.000, 71.000], ["M9", 76.000, 73.000], ["M9", 76.000, 75.000], ["M9", 76.000, 77.000], ["M9", 76.000, 79.000], ["M9", 76.000, 81.000], ["M9", 76.000, 83.000], ["M9", 70.000, 67.000], ["M9", 70.000, 69.000], ["M9", 70.000, 71.000], ["M9", 70.000, 73.000], ["M9", 70.000, 75.000], ["M9", 70.000, 77.000], ["M9", 70.000, 79.000], ["M9", 70.000, 81.000], ["M9", 70.000, 83.000], ["M9", 130.000, 67.000], ["M9", 130.000, 69.000], ["M9", 130.000, 71.000], ["M9", 130.000, 73.000], ["M9", 130.000, 75.000], ["M9", 130.000, 77.000], ["M9", 130.000, 79.000], ["M9", 130.000, 81.000], ["M9", 130.000, 83.000], ["M9", 124.000, 67.000], ["M9", 124.000, 69.000], ["M9", 124.000, 71.000], ["M9", 124.000, 73.000], ["M9", 124.000, 75.000], ["M9", 124.000, 77.000], ["M9", 124.000, 79.000], ["M9", 124.000, 81.000], ["M9", 124.000, 83.000], ["M9", 118.000, 67.000], ["M9", 118.000, 69.000], ["M9", 118.000, 71.000], ["M9", 118.000, 73.000], ["M9", 118.000, 75.000], ["M9", 118.000, 77.000], ["M9", 118.000, 79.000], ["M9", 118.000, 81.000], ["M9", 118.000, 83.000], ["M9", 178.000, 67.000], ["M9", 178.000, 69.000], ["M9", 178.000, 71.000], ["M9", 178.000, 73.000], ["M9", 178.000, 75.000], ["M9", 178.000, 77.000], ["M9", 178.000, 79.000], ["M9", 178.000, 81.000], ["M9", 178.000, 83.000], ["M9", 172.000, 67.000], ["M9", 172.000, 69.000], ["M9", 172.000, 71.000], ["M9", 172.000, 73.000], ["M9", 172.000, 75.000], ["M9", 172.000, 77.000], ["M9", 172.000, 79.000], ["M9", 172.000, 81.000], ["M9", 172.000, 83.000], ["M9", 232.000, 67.000], ["M9", 232.000, 69.000], ["M9", 232.000, 71.000], ["M9", 232.000, 73.000], ["M9", 232.000, 75.000], ["M9", 232.000, 77.000], ["M9", 232.000, 79.000], ["M9", 232.000, 81.000], ["M9", 232.000, 83.000], ["M9", 226.000, 67.000], ["M9", 226.000, 69.000], ["M9", 226.000, 71.000], ["M9", 226.000, 73.000], ["M9", 226.000, 75.000], ["M9", 226.000, 77.000], ["M9", 226.000, 79.000], ["M9", 226.000, 81.000], ["M9", 226.000, 83.000], ["M9", 220.000, 67.000], ["M9", 220.000, 69.000], ["M9", 220.000, 71.000], ["M9", 220.000, 73.000], ["M9", 220.000, 75.000], ["M9", 220.000, 77.000], ["M9", 220.000, 79.000], ["M9", 220.000, 81.000], ["M9", 220.000, 83.000], ["M9", 28.000, 117.000], ["M9", 28.000, 119.000], ["M9", 28.000, 121.000], ["M9", 28.000, 123.000], ["M9", 28.000, 125.000], ["M9", 28.000, 127.000], ["M9", 28.000, 129.000], ["M9", 28.000, 131.000], ["M9", 28.000, 133.000], ["M9", 22.000, 117.000], ["M9", 22.000, 119.000], ["M9", 22.000, 121.000], ["M9", 22.000, 123.000], ["M9", 22.000, 125.000], ["M9", 22.000, 127.000], ["M9", 22.000, 129.000], ["M9", 22.000, 131.000], ["M9", 22.000, 133.000], ["M9", 82.000, 117.000], ["M9", 82.000, 119.000], ["M9", 82.000, 121.000], ["M9", 82.000, 123.000], ["M9", 82.000, 125.000], ["M9", 82.000, 127.000], ["M9", 82.000, 129.000], ["M9", 82.000, 131.000], ["M9", 82.000, 133.000], ["M9", 76.000, 117.000], ["M9", 76.000, 119.000], ["M9", 76.000, 121.000], ["M9", 76.000, 123.000], ["M9", 76.000, 125.000], ["M9", 76.000, 127.000], ["M9", 76.000, 129.000], ["M9", 76.000, 131.000], ["M9", 76.000, 133.000], ["M9", 70.000, 117.000], ["M9", 70.000, 119.000], ["M9", 70.000, 121.000], ["M9", 70.000, 123.000], ["M9", 70.000, 125.000], ["M9", 70.000, 127.000], ["M9", 70.000, 129.000], ["M9", 70.000, 131.000], ["M9", 70.000, 133.000], ["M9", 130.000, 117.000], ["M9", 130.000, 119.000], ["M9", 130.000, 121.000], ["M9", 130.000, 123.000], ["M9", 130.000, 125.000], ["M9", 130.000, 127.000], ["M9", 130.000, 129.000], ["M9", 130.000, 131.000], ["M9", 130.000, 133.000], ["M9", 124.000, 117.000], ["M9", 124.000, 119.000], ["M9", 124.000, 121.000], ["M9", 124.000, 123.000], ["M9", 124.000, 125.000], ["M9", 124.000, 127.000], ["M9", 124.000, 129.000], ["M9", 124.000, 131.000], ["M9", 124.000, 133.000], ["M9", 118.000, 117.000], ["M9", 118.000, 119.000], ["M9", 118.000, 121.000], ["M9", 118.000, 123.000], ["M9", 118.000, 125.000], ["M9", 118.000, 127.000], ["M9", 118.000, 129.000], ["M9", 118.000, 131.000], ["M9", 118.000, 133.000], ["M9", 178.000, 117.000], ["M9", 178.000, 119.000], ["M9", 178.000, 121.000], ["M9", 178.000, 123.000], ["M9", 178.000, 125.000], ["M9", 178.000, 127.000], ["M9", 178.000, 129.000], ["M9", 178.000, 131.000], ["M9", 178.000, 133.000], ["M9", 172.000, 117.000], ["M9", 172.000, 119.000], ["M9", 172.000, 121.000], ["M9", 172.000, 123.000], ["M9", 172.000, 125.000], ["M9", 172.000, 127.000], ["M9", 172.000, 129.000], ["M9", 172.000, 131.000], ["M9", 172.000, 133.000], ["M9", 232.000, 117.000], ["M9", 232.000, 119.000], ["M9", 232.000, 121.000], ["M9", 232.000, 123.000], ["M9", 232.000, 125.000], ["M9", 232.000, 127.000], ["M9", 232.000, 129.000], ["M9", 232.000, 131.000], ["M9", 232.000, 133.000], ["M9", 226.000, 117.000], ["M9", 226.000, 119.000], ["M9", 226.000, 121.000], ["M9", 226.000, 123.000], ["M9", 226.000, 125.000], ["M9", 226.000, 127.000], ["M9", 226.000, 129.000], ["M9", 226.000, 131.000], ["M9", 226.000, 133.000], ["M9", 220.000, 117.000], ["M9", 220.000, 119.000], ["M9", 220.000, 121.000], ["M9", 220.000, 123.000], ["M9", 220.000, 125.000], ["M9", 220.000, 127.000], ["M9", 220.000, 129.000], ["M9", 220.000, 131.000], ["M9", 220.000, 133.000], ["M9", 28.000, 167.000], ["M9", 28.000, 169.000], ["M9", 28.000, 171.000], ["M9", 28.000, 173.000], ["M9", 28.000, 175.000], ["M9", 28.000, 177.000], ["M9", 28.000, 179.000], ["M9", 28.000, 181.000], ["M9", 28.000, 183.000], ["M9", 22.000, 167.000], ["M9", 22.000, 169.000], ["M9", 22.000, 171.000], ["M9", 22.000, 173.000], ["M9", 22.000, 175.000], ["M9", 22.000, 177.000], ["M9", 22.000, 179.000], ["M9", 22.000, 181.000], ["M9", 22.000, 183.000], ["M9", 82.000, 167.000], ["M9", 82.000, 169.000], ["M9", 82.000, 171.000], ["M9", 82.000, 173.000], ["M9", 82.000, 175.000], ["M9", 82.000, 177.000], ["M9", 82.000, 179.000], ["M9", 82.000, 181.000], ["M9", 82.000, 183.000], ["M9", 76.000, 167.000], ["M9", 76.000, 169.000], ["M9", 76.000, 171.000], ["M9", 76.000, 173.000], ["M9", 76.000, 175.000], ["M9", 76.000, 177.000], ["M9", 76.000, 179.000], ["M9", 76.000, 181.000], ["M9", 76.000, 183.000], ["M9", 70.000, 167.000], ["M9", 70.000, 169.000], ["M9", 70.000, 171.000], ["M9", 70.000, 173.000], ["M9", 70.000, 175.000], ["M9", 70.000, 177.000], ["M9", 70.000, 179.000], ["M9", 70.000, 181.000], ["M9", 70.000, 183.000], ["M9", 130.000, 167.000], ["M9", 130.000, 169.000], ["M9", 130.000, 171.000], ["M9", 130.000, 173.000], ["M9", 130.000, 175.000], ["M9", 130.000, 177.000], ["M9", 130.000, 179.000], ["M9", 130.000, 181.000], ["M9", 130.000, 183.000], ["M9", 124.000, 167.000], ["M9", 124.000, 169.000], ["M9", 124.000, 171.000], ["M9", 124.000, 173.000], ["M9", 124.000, 175.000], ["M9", 124.000, 177.000], ["M9", 124.000, 179.000], ["M9", 124.000, 181.000], ["M9", 124.000, 183.000], ["M9", 118.000, 167.000], ["M9", 118.000, 169.000], ["M9", 118.000, 171.000], ["M9", 118.000, 173.000], ["M9", 118.000, 175.000], ["M9", 118.000, 177.000], ["M9", 118.000, 179.000], ["M9", 118.000, 181.000], ["M9", 118.000, 183.000], ["M9", 178.000, 167.000], ["M9", 178.000, 169.000], ["M9", 178.000, 171.000], ["M9", 178.000, 173.000], ["M9", 178.000, 175.000], ["M9", 178.000, 177.000], ["M9", 178.000, 179.000], ["M9", 178.000, 181.000], ["M9", 178.000, 183.000], ["M9", 172.000, 167.000], ["M9", 172.000, 169.000], ["M9", 172.000, 171.000], ["M9", 172.000, 173.000], ["M9", 172.000, 175.000], ["M9", 172.000, 177.000], ["M9", 172.000, 179.000], ["M9", 172.000, 181.000], ["M9", 172.000, 183.000], ["M9", 232.000, 167.000], ["M9", 232.000, 169.000], ["M9", 232.000, 171.000], ["M9", 232.000, 173.000], ["M9", 232.000, 175.000], ["M9", 232.000, 177.000], ["M9", 232.000, 179.000], ["M9", 232.000, 181.000], ["M9", 232.000, 183.000], ["M9", 226.000, 167.000], ["M9", 226.000, 169.000], ["M9", 226.000, 171.000], ["M9", 226.000, 173.000], ["M9", 226.000, 175.000], ["M9", 226.000, 177.000], ["M9", 226.000, 179.000], ["M9", 226.000, 181.000], ["M9", 226.000, 183.000], ["M9", 220.000, 167.000], ["M9", 220.000, 169.000], ["M9", 220.000, 171.000], ["M9", 220.000, 173.000], ["M9", 220.000, 175.000], ["M9", 220.000, 177.000], ["M9", 220.000, 179.000], ["M9", 220.000, 181.000], ["M9", 220.000, 183.000], ["M9", 28.000, 217.000], ["M9", 28.000, 219.000], ["M9", 28.000, 221.000], ["M9", 28.000, 223.000], ["M9", 28.000, 225.000], ["M9", 28.000, 227.000], ["M9", 28.000, 229.000], ["M9", 28.000, 231.000], ["M9", 28.000, 233.000], ["M9", 22.000, 217.000], ["M9", 22.000, 219.000], ["M9", 22.000, 221.000], ["M9", 22.000, 223.000], ["M9", 22.000, 225.000], ["M9", 22.000, 227.000], ["M9", 22.000, 229.000], ["M9", 22.000, 231.000], ["M9", 22.000, 233.000], ["M9", 82.000, 217.000], ["M9", 82.000, 219.000], ["M9", 82.000, 221.000], ["M9", 82.000, 223.000], ["M9", 82.000, 225.000], ["M9", 82.000, 227.000], ["M9", 82.000, 229.000], ["M9", 82.000, 231.000], ["M9", 82.000, 233.000], ["M9", 76.000, 217.000], ["M9", 76.000, 219.000], ["M9", 76.000, 221.000], ["M9", 76.000, 223.000], ["M9", 76.000, 225.000], ["M9", 76.000, 227.000], ["M9", 76.000, 229.000], ["M9", 76.000, 231.000], ["M9", 76.000, 233.000], ["M9", 70.000, 217.000], ["M9", 70.000, 219.000], ["M9", 70.000, 221.000], ["M9", 70.000, 223.000], ["M9", 70.000, 225.000], ["M9", 70.000, 227.000], ["M9", 70.000, 229.000], ["M9", 70.000, 231.000], ["M9", 70.000, 233.000], ["M9", 130.000, 217.000], ["M9", 130.000, 219.000], ["M9", 130.000, 221.000], ["M9", 130.000, 223.000], ["M9", 130.000, 225.000], ["M9", 130.000, 227.000], ["M9", 130.000, 229.000], ["M9", 130.000, 231.000], ["M9", 130.000, 233.000], ["M9", 124.000, 217.000], ["M9", 124.000, 219.000], ["M9", 124.000, 221.000], ["M9", 124.000, 223.000], ["M9", 124.000, 225.000], ["M9", 124.000, 227.000], ["M9", 124.000, 229.000], ["M9", 124.000, 231.000], ["M9", 124.000, 233.000], ["M9", 118.000, 217.000], ["M9", 118.000, 219.000], ["M9", 118.000, 221.000], ["M9", 118.000, 223.000], ["M9", 118.000, 225.000], ["M9", 118.000, 227.000], ["M9", 118.000, 229.000], ["M9", 118.000, 231.000], ["M9", 118.000, 233.000], ["M9", 178.000, 217.000], ["M9", 178.000, 219.000], ["M9", 178.000, 221.000], ["M9", 178.000, 223.000], ["M9", 178.000, 225.000], ["M9", 178.000, 227.000], ["M9", 178.000, 229.000], ["M9", 178.000, 231.000], ["M9", 178.000, 233.000], ["M9", 172.000, 217.000], ["M9", 172.000, 219.000], ["M9", 172.000, 221.000], ["M9", 172.000, 223.000], ["M9", 172.000, 225.000], ["M9", 172.000, 227.000], ["M9", 172.000, 229.000], ["M9", 172.000, 231.000], ["M9", 172.000, 233.000], ["M9", 232.000, 217.000], ["M9", 232.000, 219.000], ["M9", 232.000, 221.000], ["M9", 232.000, 223.000], ["M9", 232.000, 225.000], ["M9", 232.000, 227.000], ["M9", 232.000, 229.000], ["M9", 232.000, 231.000], ["M9", 232.000, 233.000], ["M9", 226.000, 217.000], ["M9", 226.000, 219.000], ["M9", 226.000, 221.000], ["M9", 226.000, 223.000], ["M9", 226.000, 225.000], ["M9", 226.000, 227.000], ["M9", 226.000, 229.000], ["M9", 226.000, 231.000], ["M9", 226.000, 233.000], ["M9", 220.000, 217.000], ["M9", 220.000, 219.000], ["M9", 220.000, 221.000], ["M9", 220.000, 223.000], ["M9", 220.000, 225.000], ["M9", 220.000, 227.000], ["M9", 220.000, 229.000], ["M9", 220.000, 231.000], ["M9", 220.000, 233.000], ["M9", 28.000, 267.000], ["M9", 28.000, 269.000], ["M9", 28.000, 271.000], ["M9", 28.000, 273.000], ["M9", 28.000, 275.000], ["M9", 28.000, 277.000], ["M9", 28.000, 279.000], ["M9", 28.000, 281.000], ["M9", 28.000, 283.000], ["M9", 22.000, 267.000], ["M9", 22.000, 269.000], ["M9", 22.000, 271.000], ["M9", 22.000, 273.000], ["M9", 22.000, 275.000], ["M9", 22.000, 277.000], ["M9", 22.000, 279.000], ["M9", 22.000, 281.000], ["M9", 22.000, 283.000], ["M9", 82.000, 267.000], ["M9", 82.000, 269.000], ["M9", 82.000, 271.000], ["M9", 82.000, 273.000], ["M9", 82.000, 275.000], ["M9", 82.000, 277.000], ["M9", 82.000, 279.000], ["M9", 82.000, 281.000], ["M9", 82.000, 283.000], ["M9", 76.000, 267.000], ["M9", 76.000, 269.000], ["M9", 76.000, 271.000], ["M9", 76.000, 273.000], ["M9", 76.000, 275.000], ["M9", 76.000, 277.000], ["M9", 76.000, 279.000], ["M9", 76.000, 281.000], ["M9", 76.000, 283.000], ["M9", 70.000, 267.000], ["M9", 70.000, 269.000], ["M9", 70.000, 271.000], ["M9", 70.000, 273.000], ["M9", 70.000, 275.000], ["M9", 70.000, 277.000], ["M9", 70.000, 279.000], ["M9", 70.000, 281.000], ["M9", 70.000, 283.000], ["M9", 130.000, 267.000], ["M9", 130.000, 269.000], ["M9", 130.000, 271.000], ["M9", 130.000, 273.000], ["M9", 130.000, 275.000], ["M9", 130.000, 277.000], ["M9", 130.000, 279.000], ["M9", 130.000, 281.000], ["M9", 130.000, 283.000], ["M9", 124.000, 267.000], ["M9", 124.000, 269.000], ["M9", 124.000, 271.000], ["M9", 124.000, 273.000], ["M9", 124.000, 275.000], ["M9", 124.000, 277.000], ["M9", 124.000, 279.000], ["M9", 124.000, 281.000], ["M9", 124.000, 283.000], ["M9", 118.000, 267.000], ["M9", 118.000, 269.000], ["M9", 118.000, 271.000], ["M9", 118.000, 273.000], ["M9", 118.000, 275.000], ["M9", 118.000, 277.000], ["M9", 118.000, 279.000], ["M9", 118.000, 281.000], ["M9", 118.000, 283.000], ["M9", 178.000, 267.000], ["M9", 178.000, 269.000], ["M9", 178.000, 271.000], ["M9", 178.000, 273.000], ["M9", 178.000, 275.000], ["M9", 178.000, 277.000], ["M9", 178.000, 279.000], ["M9", 178.000, 281.000], ["M9", 178.000, 283.000], ["M9", 172.000, 267.000], ["M9", 172.000, 269.000], ["M9", 172.000, 271.000], ["M9", 172.000, 273.000], ["M9", 172.000, 275.000], ["M9", 172.000, 277.000], ["M9", 172.000, 279.000], ["M9", 172.000, 281.000], ["M9", 172.000, 283.000], ["M9", 232.000, 267.000], ["M9", 232.000, 269.000], ["M9", 232.000, 271.000], ["M9", 232.000, 273.000], ["M9", 232.000, 275.000], ["M9", 232.000, 277.000], ["M9", 232.000, 279.000], ["M9", 232.000, 281.000], ["M9", 232.000, 283.000], ["M9", 226.000, 267.000], ["M9", 226.000, 269.000], ["M9", 226.000, 271.000], ["M9", 226.000, 273.000], ["M9", 226.000, 275.000], ["M9", 226.000, 277.000], ["M9", 226.000, 279.000], ["M9", 226.000, 281.000], ["M9", 226.000, 283.000], ["M9", 220.000, 267.000], ["M9", 220.000, 269.000], ["M9", 220.000, 271.000], ["M9", 220.000, 273.000], ["M9", 220.000, 275.000], ["M9", 220.000, 277.000], ["M9", 220.000, 279.000], ["M9", 220.000, 281.000], ["M9", 220.000, 283.000], ["M9", 28.000, 317.000], ["M9", 28.000, 319.000], ["M9", 28.000, 321.000], ["M9", 28.000, 323.000], ["M9", 28.000, 325.000], ["M9", 28.000, 327.000], ["M9", 28.000, 329.000], ["M9", 28.000, 331.000], ["M9", 28.000, 333.000], ["M9", 22.000, 317.000], ["M9", 22.000, 319.000], ["M9", 22.000, 321.000], ["M9", 22.000, 323.000], ["M9", 22.000, 325.000], ["M9", 22.000, 327.000], ["M9", 22.000, 329.000], ["M9", 22.000, 331.000], ["M9", 22.000, 333.000], ["M9", 82.000, 317.000], ["M9", 82.000, 319.000], ["M9", 82.000, 321.000], ["M9", 82.000, 323.000], ["M9", 82.000, 325.000], ["M9", 82.000, 327.000], ["M9", 82.000, 329.000], ["M9", 82.000, 331.000], ["M9", 82.000, 333.000], ["M9", 76.000, 317.000], ["M9", 76.000, 319.000], ["M9", 76.000, 321.000], ["M9", 76.000, 323.000], ["M9", 76.000, 325.000], ["M9", 76.000, 327.000], ["M9", 76.000, 329.000], ["M9", 76.000, 331.000], ["M9", 76.000, 333.000], ["M9", 70.000, 317.000], ["M9", 70.000, 319.000], ["M9", 70.000, 321.000], ["M9", 70.000, 323.000], ["M9", 70.000, 325.000], ["M9", 70.000, 327.000], ["M9", 70.000, 329.000], ["M9", 70.000, 331.000], ["M9", 70.000, 333.000], ["M9", 130.000, 317.000], ["M9", 130.000, 319.000], ["M9", 130.000, 321.000], ["M9", 130.000, 323.000], ["M9", 130.000, 325.000], ["M9", 130.000, 327.000], ["M9", 130.000, 329.000], ["M9", 130.000, 331.000], ["M9", 130.000, 333.000], ["M9", 124.000, 317.000], ["M9", 124.000, 319.000], ["M9", 124.000, 321.000], ["M9", 124.000, 323.000], ["M9", 124.000, 325.000], ["M9", 124.000, 327.000], ["M9", 124.000, 329.000], ["M9", 124.000, 331.000], ["M9", 124.000, 333.000], ["M9", 118.000, 317.000], ["M9", 118.000, 319.000], ["M9", 118.000, 321.000], ["M9", 118.000, 323.000], ["M9", 118.000, 325.000], ["M9", 118.000, 327.000], ["M9", 118.000, 329.000], ["M9", 118.000, 331.000], ["M9", 118.000, 333.000], ["M9", 178.000, 317.000], ["M9", 178.000, 319.000], ["M9", 178.000, 321.000], ["M9", 178.000, 323.000], ["M9", 178.000, 325.000], ["M9", 178.000, 327.000], ["M9", 178.000, 329.000], ["M9", 178.000, 331.000], ["M9", 178.000, 333.000], ["M9", 172.000, 317.000], ["M9", 172.000, 319.000], ["M9", 172.000, 321.000], ["M9", 172.000, 323.000], ["M9", 172.000, 325.000], ["M9", 172.000, 327.000], ["M9", 172.000, 329.000], ["M9", 172.000, 331.000], ["M9", 172.000, 333.000], ["M9", 232.000, 317.000], ["M9", 232.000, 319.000], ["M9", 232.000, 321.000], ["M9", 232.000, 323.000], ["M9", 232.000, 325.000], ["M9", 232.000, 327.000], ["M9", 232.000, 329.000], ["M9", 232.000, 331.000], ["M9", 232.000, 333.000], ["M9", 226.000, 317.000], ["M9", 226.000, 319.000], ["M9", 226.000, 321.000], ["M9", 226.000, 323.000], ["M9", 226.000, 325.000], ["M9", 226.000, 327.000], ["M9", 226.000, 329.000], ["M9", 226.000, 331.000], ["M9", 226.000, 333.000], ["M9", 220.000, 317.000], ["M9", 220.000, 319.000], ["M9", 220.000, 321.000], ["M9", 220.000, 323.000], ["M9", 220.000, 325.000], ["M9", 220.000, 327.000], ["M9", 220.000, 329.000], ["M9", 220.000, 331.000], ["M9", 220.000, 333.000]]
 # VSS: 30 bumps, 16 um pads, 50 um pitch

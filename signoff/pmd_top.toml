@@ -16,3 +16,15 @@ tile_build = "build/pmd_tile"
 workload = "+test=workload +seed=1"
 from_ns = 510.235
 to_ns = 2437.403
+# Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW as the
+# specification asks (9.51 mW in the gated tile's sign-off).
+macro_mw.pmd_tile = 10.0
+
+# constraints by mode
+[[mode]]
+name = "func"
+sdc = ["constraints/pmd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmd_top.shift.sdc"]

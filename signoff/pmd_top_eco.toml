@@ -17,6 +17,18 @@ tile_build = "build/pmd_tile"
 workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
 from_ns = 510.235
 to_ns = 2437.403
+# Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW as the
+# specification asks (9.51 mW in the gated tile's sign-off).
+macro_mw.pmd_tile = 10.0
+
+# constraints by mode
+[[mode]]
+name = "func"
+sdc = ["constraints/pmd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmd_top.shift.sdc"]
 
 # Ports, pins, outline, every placed cell and the clock tree are those of 1.1's routed top. The ECO
 # adds the node's registers as new sinks of the tree, each on a leaf near it, and removes the gates of

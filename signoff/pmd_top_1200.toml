@@ -1,0 +1,31 @@
+include = ["signoff/pmd_top_1200.limits.toml", "signoff/pmd_top.common.toml"]
+design = "designs/pmd_top_1200.json"
+
+[files]
+synth = "$build/flow/results/asap7/pmd_top/base/1_2_yosys.v"
+def = "$build/flow/results/asap7/pmd_top/base/6_final.def"
+gds = "$build/flow/results/asap7/pmd_top/base/6_final.gds"
+
+[vars]
+build = "build/pmd_top_1200"
+tile_build = "build/pmd_tile_1200"
+
+# sign-off power in the workload's throughput window at 833 ps, 2,048 cycles from the 64th after the
+# first record, as the workload run with the window monitor gave it
+[power]
+workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
+from_ns = 473.357
+to_ns = 2179.341
+# Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW. Until
+# the grade's tile has its own sign-off, the base tile's 9.51 mW is scaled to the faster clock
+# (10.74 mW) and rounded up.
+macro_mw.pmd_tile = 11.0
+
+# constraints by mode
+[[mode]]
+name = "func"
+sdc = ["constraints/pmd_top_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmd_top_1200.shift.sdc"]
