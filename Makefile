@@ -384,3 +384,5 @@ include scripts/eco.mk
 include scripts/eco_bench.mk
 include scripts/handoff.mk
 include scripts/grade.mk
+include scripts/grade_top.mk
+include scripts/grade_checks.mk
