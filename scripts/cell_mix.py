@@ -134,21 +134,22 @@ def main():
     # Tap, filler and decap cells are left out of the share, which makes it larger.
     failures = []
     counted = 0
-    print("%-22s %8s %8s %8s %8s %6s %9s %7s %7s  %s"
-          % ("level", "cells", "RVT", "LVT", "SLVT", "SRAM", "physical", "macros", "blocks", "SLVT share"))
+    print("%-22s %8s %8s %8s %8s %6s %9s %7s %7s %6s %6s %6s  %s"
+          % ("level", "cells", "RVT", "LVT", "SLVT", "SRAM", "physical", "macros", "blocks", "RVT%", "LVT%", "SLVT%",
+             "SLVT limit"))
     for name, counts in levels:
         cells = sum(counts[flavour] for flavour in FLAVOURS.values())
         if cells == 0:
             print("%-22s %8d %44d %7d %7d  -" % (name, 0, counts["physical"], counts["macro"], counts["module"]))
             continue
         counted += 1
-        share = 100.0 * counts["SLVT"] / cells
-        verdict = "ok" if share <= args.limit else "FAIL"
-        print("%-22s %8d %8d %8d %8d %6d %9d %7d %7d  %5.1f%% of at most %.0f%%  %s"
+        shares = {flavour: 100.0 * counts[flavour] / cells for flavour in ("RVT", "LVT", "SLVT")}
+        verdict = "ok" if shares["SLVT"] <= args.limit else "FAIL"
+        print("%-22s %8d %8d %8d %8d %6d %9d %7d %7d %6.1f %6.1f %6.1f  at most %.0f%%  %s"
               % (name, cells, counts["RVT"], counts["LVT"], counts["SLVT"], counts["SRAM"], counts["physical"],
-                 counts["macro"], counts["module"], share, args.limit, verdict))
-        if share > args.limit:
-            failures.append("%s: SLVT %.1f%% above %.0f%%" % (name, share, args.limit))
+                 counts["macro"], counts["module"], shares["RVT"], shares["LVT"], shares["SLVT"], args.limit, verdict))
+        if shares["SLVT"] > args.limit:
+            failures.append("%s: SLVT %.1f%% above %.0f%%" % (name, shares["SLVT"], args.limit))
 
     # utilization of the placed core
     if args.def_path:

@@ -53,8 +53,10 @@ FLAT_BUILD ?= build/checks/flat
 # the routed top to time, release 1.1's unless a caller names another
 FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
 FLAT_STAGE ?= routed
-FLAT_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
-FLAT_TILE_SPEF = $(TILE_VIEWS)/pmd_tile_$(1).spef
+FLAT_TILE_RESULTS ?= $(TILE_RESULTS)
+FLAT_TILE_VIEWS ?= $(TILE_VIEWS)
+FLAT_TILE_NETLIST = $(FLAT_TILE_RESULTS)/6_final.v
+FLAT_TILE_SPEF = $(FLAT_TILE_VIEWS)/pmd_tile_$(1).spef
 FLAT_TOP_NETLIST = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_RESULTS)/3_3_place_gp.v,$(FLAT_TOP_RESULTS)/6_final.v)
 FLAT_TOP_SPEF = $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_BUILD)/placed/pmd_top_estimate.spef,$(FLAT_TOP_RESULTS)/6_final.spef)
 FLAT_SDC ?= constraints/pmd_top.func.sdc
@@ -65,7 +67,7 @@ FLAT_OUT = $(FLAT_BUILD)/$(FLAT_STAGE)
 flat_session = FLAT_STEP=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(2) \
 	FLAT_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLAT_SDC=$(FLAT_SDC) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(3)) \
-	FLAT_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(3).lib FLAT_TOP_DB=$(FLAT_TOP_RESULTS)/3_3_place_gp.odb \
+	FLAT_TILE_VIEW=$(FLAT_TILE_VIEWS)/pmd_tile_$(3).lib FLAT_TOP_DB=$(FLAT_TOP_RESULTS)/3_3_place_gp.odb \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_REPORT=$(FLAT_OUT)/$(4).rpt FLAT_PATHS=$(FLAT_OUT)/$(4)_paths.rpt \
 	$(call layout_script,scripts/flat_timing.tcl,$(FLAT_OUT)/$(4).log)
@@ -90,6 +92,10 @@ flat-timing:
 # into the top, at each corner
 CLOCK_BUILD ?= build/checks/clock
 CLOCK_TOP_RESULTS ?= $(TOP_RESULTS)
+CLOCK_TILE_RESULTS ?= $(TILE_RESULTS)
+CLOCK_TILE_VIEWS ?= $(TILE_VIEWS)
+CLOCK_TILE_SDC ?= constraints/pmd_tile.func.sdc
+CLOCK_TOP_SDC ?= constraints/pmd_top.func.sdc
 CLOCK_CORNERS = SS:slow TT:typical FF:fast
 
 .PHONY: clock-figures
@@ -97,17 +103,17 @@ CLOCK_CORNERS = SS:slow TT:typical FF:fast
 clock-figures: THREADS = 2
 clock-figures:
 	@mkdir -p $(CLOCK_BUILD)
-	@for file in $(TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
-		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef); do \
+	@for file in $(CLOCK_TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
+		$(foreach pair,$(CLOCK_CORNERS),$(CLOCK_TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef); do \
 		test -s $$file || { echo "clock figures: $$file is missing"; exit 1; }; done
-	@sha256sum $(TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
-		$(foreach pair,$(CLOCK_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef) \
+	@sha256sum $(CLOCK_TILE_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.v $(CLOCK_TOP_RESULTS)/6_final.spef \
+		$(foreach pair,$(CLOCK_CORNERS),$(CLOCK_TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef) \
 		> $(CLOCK_BUILD)/inputs.sha256
 	$(foreach pair,$(CLOCK_CORNERS),CLOCK_CORNER=$(word 1,$(subst :, ,$(pair))) \
 		CLOCK_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
-		CLOCK_TILE_NETLIST=$(TILE_RESULTS)/6_final.v CLOCK_TILE_SDC=constraints/pmd_tile.func.sdc \
-		CLOCK_TILE_SPEF=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef \
-		CLOCK_TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v CLOCK_TOP_SDC=constraints/pmd_top.func.sdc \
+		CLOCK_TILE_NETLIST=$(CLOCK_TILE_RESULTS)/6_final.v CLOCK_TILE_SDC=$(CLOCK_TILE_SDC) \
+		CLOCK_TILE_SPEF=$(CLOCK_TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).spef \
+		CLOCK_TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v CLOCK_TOP_SDC=$(CLOCK_TOP_SDC) \
 		CLOCK_TOP_SPEF=$(CLOCK_TOP_RESULTS)/6_final.spef CLOCK_REPORT=$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
 		$(call layout_script,scripts/clock_figures.tcl,$(CLOCK_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
 	@{ printf '%-12s %-4s %9s %10s %9s %9s %9s\n' level corner registers "mean (ps)" earliest latest skew; \
@@ -119,6 +125,8 @@ clock-figures:
 # view as the top's sign-off takes it: setup at SS, hold at FF
 PORTS_BUILD ?= build/checks/tile_ports
 PORTS_TOP_RESULTS ?= $(TOP_RESULTS)
+PORTS_TILE_VIEWS ?= $(TILE_VIEWS)
+PORTS_SDC ?= constraints/pmd_top.func.sdc
 PORTS_CORNERS = SS:slow FF:fast
 
 .PHONY: tile-ports
@@ -127,30 +135,34 @@ tile-ports: THREADS = 2
 tile-ports:
 	@mkdir -p $(PORTS_BUILD)
 	@for file in $(PORTS_TOP_RESULTS)/6_final.v $(PORTS_TOP_RESULTS)/6_final.spef \
-		$(foreach pair,$(PORTS_CORNERS),$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib); do \
+		$(foreach pair,$(PORTS_CORNERS),$(PORTS_TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib); do \
 		test -s $$file || { echo "tile ports: $$file is missing"; exit 1; }; done
 	$(foreach pair,$(PORTS_CORNERS),PORTS_CORNER=$(word 1,$(subst :, ,$(pair))) \
 		PORTS_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
-		PORTS_TILE_VIEW=$(TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib \
+		PORTS_TILE_VIEW=$(PORTS_TILE_VIEWS)/pmd_tile_$(word 2,$(subst :, ,$(pair))).lib \
 		PORTS_TOP_NETLIST=$(PORTS_TOP_RESULTS)/6_final.v PORTS_TOP_SPEF=$(PORTS_TOP_RESULTS)/6_final.spef \
-		PORTS_SDC=constraints/pmd_top.func.sdc PORTS_REPORT=$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
+		PORTS_SDC=$(PORTS_SDC) PORTS_REPORT=$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt \
 		$(call layout_script,scripts/tile_ports.tcl,$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).log);)
 	@cat $(foreach pair,$(PORTS_CORNERS),$(PORTS_BUILD)/$(word 1,$(subst :, ,$(pair))).rpt)
 
-# static drop of both levels against the specification's split and the 3% a rail over both
+# static drop of both levels against each level's share and the 3% a rail over both, and the tile's
+# charge in the top's configuration against the tile's own deposit-window power
 IR_TILE_REPORT ?= $(SIGNOFF_OUT)/pmd_tile/report.json
 IR_TOP_REPORT ?= $(SIGNOFF_OUT)/pmd_top/report.json
+IR_TILE_LIMITS ?= signoff/pmd_tile.limits.toml
+IR_TOP_LIMITS ?= signoff/pmd_top.limits.toml
+IR_TOP_CONFIG ?= signoff/pmd_top.toml
 
 .PHONY: ir-split
 
 ir-split:
 	python3 scripts/ir_split.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT) \
-		--tile-limits signoff/pmd_tile.limits.toml --top-limits signoff/pmd_top.limits.toml --rail 3.0
+		--tile-limits $(IR_TILE_LIMITS) --top-limits $(IR_TOP_LIMITS) --top-config $(IR_TOP_CONFIG) --rail 3.0
 
 # scan shift through the top's chains with the routed tile inside
 # SCAN_TOP_NETLIST=$(TOP_RESULTS)/3_3_place_gp.v shifts the placed top before it is routed.
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-SCAN_TOP_TILE = $(TILE_RESULTS)/6_final.v
+SCAN_TOP_TILE ?= $(TILE_RESULTS)/6_final.v
 SCAN_TOP_CHAINS = 33
 
 .PHONY: scan-shift-top
@@ -170,42 +182,58 @@ $(CHECKS_BUILD)/scan_shift_top/passed: $(CHECKS_BUILD)/scan_shift_top/inputs.sum
 scan-shift-top: $(CHECKS_BUILD)/scan_shift_top/passed
 	@cat $(CHECKS_BUILD)/scan_shift_top/scan_shift.log
 
-# duty of each clock gate's enable on the workload run, in the whole run and the deposit window,
-# and the power windows' times against the testbench: release 1.1's RTL, then the ECO's patched copy
-# with its bench and cases
+# the workload run of a configuration's level, as sign-off makes it, with monitors bound in:
+# $(call workload_run,CONFIG,MONITORS,LOG)
+power_bench = $$(python3 scripts/power_windows.py --config $(1) --bench $(2))
+workload_run = $(call simulate_log,$(call power_bench,$(1),top),$(CELL_MODELS) $(MEMORY_MODELS) \
+	$(call power_bench,$(1),files) $(2),$(call power_bench,$(1),plusargs),$(3))
+
+# duty of each clock gate's enable on the workload run, in the whole run and the deposit window, and
+# the run's clock and windows against each configuration given: release 1.1's RTL, then the ECO's
+# patched copy with its bench and cases
 .PHONY: gate-duty
 
-# $(call gate_duty,BENCH TOP,FILES,PLUSARGS,NAME,CONFIGS)
+GATE_DUTY_OUT = $(CHECKS_BUILD)/gate_duty
+
+# $(call gate_duty,CONFIG,OUT,CONFIGS): the run in OUT.log, its table in OUT.txt
 define gate_duty
-$(call simulate_log,$(1),$(CELL_MODELS) $(MEMORY_MODELS) $(2) scripts/power_window.sv scripts/gate_duty.sv,\
-	+test=workload +seed=1 $(3),$(CHECKS_BUILD)/gate_duty/$(4).log)
-python3 scripts/gate_duty.py $(CHECKS_BUILD)/gate_duty/$(4).log $(5) \
-	> $(CHECKS_BUILD)/gate_duty/$(4).txt || { cat $(CHECKS_BUILD)/gate_duty/$(4).txt; exit 1; }
+$(call workload_run,$(1),scripts/power_window.sv scripts/gate_duty.sv,$(2).log)
+python3 scripts/gate_duty.py $(2).log $(3) > $(2).txt || { cat $(2).txt; exit 1; }
 endef
 
 gate-duty: eco-src
-	mkdir -p $(CHECKS_BUILD)/gate_duty
-	$(call gate_duty,$(BENCH_TOP),$(TOP_RTL) $(BENCH_FILES),,workload,signoff/pmd_tile.toml signoff/pmd_top.toml)
-	$(call gate_duty,$(ECO_BENCH_TOP),$(ECO_TOP_RTL) $(ECO_BENCH_FILES),+cases=$(ECO_SRC)/tests/cases,workload_eco,\
-		signoff/pmd_top_eco.toml)
-	python3 scripts/gate_duty.py --beside 1.1=$(CHECKS_BUILD)/gate_duty/workload.txt ECO=$(CHECKS_BUILD)/gate_duty/workload_eco.txt \
-		> $(CHECKS_BUILD)/gate_duty/duty.txt || { cat $(CHECKS_BUILD)/gate_duty/duty.txt; exit 1; }
-	cat $(CHECKS_BUILD)/gate_duty/duty.txt
+	mkdir -p $(GATE_DUTY_OUT)
+	$(call gate_duty,signoff/pmd_top.toml,$(GATE_DUTY_OUT)/workload,signoff/pmd_tile.toml signoff/pmd_top.toml)
+	$(call gate_duty,signoff/pmd_top_eco.toml,$(GATE_DUTY_OUT)/workload_eco,signoff/pmd_top_eco.toml)
+	python3 scripts/gate_duty.py --beside 1.1=$(GATE_DUTY_OUT)/workload.txt ECO=$(GATE_DUTY_OUT)/workload_eco.txt \
+		> $(GATE_DUTY_OUT)/duty.txt || { cat $(GATE_DUTY_OUT)/duty.txt; exit 1; }
+	cat $(GATE_DUTY_OUT)/duty.txt
 
-# power of each level in the whole run and the quiet window, the ECO's top too, beside sign-off's deposit window
+# power of each level in the whole run and the quiet window, beside sign-off's deposit window, each
+# window taken from the level's configuration and its workload run at the level's clock
 # POWER_DEFINES passes -D settings, such as other build folders, to each level.
 POWER_OUT ?= build/power
 POWER_THREADS ?= 4
 
+# $(call power_windows,LEVELS,OUT)
+define power_windows
+@mkdir -p $(2)
+@failed=0; \
+for level in $(1); do \
+	config=signoff/$$level.toml; \
+	python3 scripts/power_windows.py --config $$config --inputs $(addprefix --define ,$(POWER_DEFINES)) \
+		|| { failed=1; continue; }; \
+	( $(call workload_run,$$config,scripts/power_window.sv,$(2)/$$level.workload.log) ) || { failed=1; continue; }; \
+	for window in whole quiet; do \
+		python3 scripts/power_windows.py --config $$config --figures $(2)/$$level.workload.log --window $$window \
+			--out $(2)/$$level.$$window --threads $(POWER_THREADS) $(addprefix --define ,$(POWER_DEFINES)) \
+			|| failed=1; \
+	done; \
+done; \
+test $$failed -eq 0
+endef
+
 .PHONY: power-windows
 
-power-windows:
-	@failed=0; \
-	for level in pmd_tile pmd_top pmd_top_eco; do \
-		for window in whole quiet; do \
-			python3 scripts/power_windows.py --config signoff/$$level.toml --window $$window \
-				--out $(POWER_OUT)/$$level.$$window --threads $(POWER_THREADS) \
-				$(addprefix --define ,$(POWER_DEFINES)) || failed=1; \
-		done; \
-	done; \
-	test $$failed -eq 0
+power-windows: eco-src
+	$(call power_windows,pmd_tile pmd_top pmd_top_eco,$(POWER_OUT))

@@ -107,7 +107,8 @@ tile-ports-eco:
 	$(MAKE) --no-print-directory tile-ports PORTS_TOP_RESULTS=$(ECO_RESULTS) PORTS_BUILD=$(ECO_CHECKS)/tile_ports
 
 ir-split-eco:
-	$(MAKE) --no-print-directory ir-split IR_TOP_REPORT=$(SIGNOFF_OUT)/pmd_top_eco/report.json
+	$(MAKE) --no-print-directory ir-split IR_TOP_REPORT=$(SIGNOFF_OUT)/pmd_top_eco/report.json \
+		IR_TOP_CONFIG=signoff/pmd_top_eco.toml
 
 scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_BUILD=$(ECO_CHECKS)
@@ -183,7 +184,7 @@ paths-eco: $(ECO_RESULTS)/6_final.gds
 # Paths through the ports whose Liberty arcs moved most between 1.1's top and the ECO, at SS on both
 # layouts, with the clock expanded, under the constraints of the timing views: the evidence for the
 # causes that the integration notes give
-PORT_PATHS_OUT = rd_data[80] rd_data[99] rd_valid rd_last scan_out[24]
+PORT_PATHS_OUT = rd_data[80] rd_data[99] rd_valid rd_last scan_out[4] scan_out[20] scan_out[24]
 PORT_PATHS_SETUP = rst_n scan_apb_in rd_ready
 PORT_PATHS_HOLD = scan_apb_in rd_ready scan_en
 

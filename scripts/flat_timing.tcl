@@ -5,7 +5,7 @@ set platform $::env(FLAT_PLATFORM)
 # The dates are those of the flow's lists. The kit also holds a later SIMPLE_RVT_FF, which the
 # layout was not repaired against.
 set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     dict for {group date} $dated {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date
     }

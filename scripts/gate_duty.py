@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Duty of every clock gate's enable, from a workload run with scripts/gate_duty.sv and
-scripts/power_window.sv bound in, and a check that the power windows of the configurations and of
-scripts/power_windows.py are the testbench's.
+scripts/power_window.sv bound in, and a check that the run's clock and deposit window are those of
+each configuration given, as scripts/power_windows.py checks them.
 
 Gates of one group (the same instance path with indices and copies wildcarded) are summed.
 Usage: gate_duty.py LOG CONFIG...
-       gate_duty.py --beside LABEL=TABLE LABEL=TABLE   (two tables of the first form, side by side)
+       gate_duty.py --beside LABEL=TABLE LABEL=TABLE...   (tables of the first form, side by side)
 """
 
 import collections
@@ -14,27 +14,18 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_windows import WINDOWS  # noqa: E402
+import power_windows  # noqa: E402
 
 
-def check_windows(text, configs):
-    printed = dict(re.findall(r"^FIGURE (\w+_(?:from|to)_ns) ([0-9.]+)$", text, re.M))
-    for window in ("deposit", "quiet"):
-        for side, value in zip(("from", "to"), WINDOWS[window]):
-            name = "%s_%s_ns" % (window, side)
-            if name not in printed:
-                sys.exit("gate_duty: the run printed no %s" % name)
-            if abs(float(printed[name]) - value) > 0.001:
-                sys.exit("gate_duty: %s is %s in the run and %s in power_windows.py" % (name, printed[name], value))
+def check_windows(log, configs):
+    if not configs:
+        sys.exit("gate_duty: no configuration to check the windows against")
+    figures = power_windows.run_figures(log)
     for config in configs:
-        text_config = open(config).read()
-        for side in ("from", "to"):
-            match = re.search(r"^%s_ns = ([0-9.]+)$" % side, text_config, re.M)
-            name = "deposit_%s_ns" % side
-            if not match or abs(float(match.group(1)) - float(printed[name])) > 0.001:
-                sys.exit("gate_duty: %s of %s differs from the run's %s" % (side, config, printed[name]))
-    print("power windows: deposit %s to %s ns, quiet %s to %s ns, as configured" % (
-        printed["deposit_from_ns"], printed["deposit_to_ns"], printed["quiet_from_ns"], printed["quiet_to_ns"]))
+        files = power_windows.config_files(config)
+        found = power_windows.windows(files, figures, log)
+        print("power windows of %s: deposit %.3f to %.3f ns, quiet %.3f to %.3f ns, at %.3f ns, as the run gives them" % (
+            config, *found["deposit"], *found["quiet"], figures["clock_period_ns"]))
 
 
 def read_table(path):
@@ -51,34 +42,38 @@ def read_table(path):
     return rows
 
 
-def beside(first, second):
-    labels = []
-    for argument in (first, second):
+def beside(arguments):
+    tables = []
+    for argument in arguments:
         if "=" not in argument:
             sys.exit("gate_duty: --beside takes LABEL=TABLE, not %s" % argument)
-        labels.append(argument.split("=", 1))
-    (first_label, first), (second_label, second) = labels
-    one, two = read_table(first), read_table(second)
-    print("%-58s %13s %15s %15s" % ("", "gates", "whole", "deposit"))
-    print("%-58s %6s %6s %7s %7s %7s %7s" % ("gate group", first_label, second_label, first_label, second_label,
-                                             first_label, second_label))
-    for name in sorted(set(one) | set(two)):
-        a = one.get(name, ["-"] * 3)
-        b = two.get(name, ["-"] * 3)
-        print("%-58s %6s %6s %7s %7s %7s %7s" % (name, a[0], b[0], a[1], b[1], a[2], b[2]))
-    print("%s: %s; %s: %s" % (first_label, first, second_label, second))
+        label, path = argument.split("=", 1)
+        tables.append((label, path, read_table(path)))
+    width = 7 * len(tables) + len(tables) - 1
+    print("%-58s %*s %*s %*s" % ("", width, "gates", width, "whole", width, "deposit"))
+    labels = " ".join("%7s" % label for label, _, _ in tables)
+    print("%-58s %s %s %s" % ("gate group", labels, labels, labels))
+    names = sorted(set().union(*(rows for _, _, rows in tables)))
+    for name in names:
+        columns = []
+        for index in range(3):
+            columns.append(" ".join("%7s" % rows.get(name, ["-"] * 3)[index] for _, _, rows in tables))
+        print("%-58s %s" % (name, " ".join(columns)))
+    print("; ".join("%s: %s" % (label, path) for label, path, _ in tables))
 
 
 def main():
     if sys.argv[1:2] == ["--beside"]:
-        if len(sys.argv) != 4:
-            sys.exit("gate_duty: --beside takes two tables")
-        beside(sys.argv[2], sys.argv[3])
+        if len(sys.argv) < 4:
+            sys.exit("gate_duty: --beside takes two tables or more")
+        beside(sys.argv[2:])
         return
+    if len(sys.argv) < 2:
+        sys.exit("gate_duty: no run given")
     text = open(sys.argv[1]).read()
     if not re.search(r"^BENCH PASS$", text, re.M):
         sys.exit("gate_duty: the run did not pass")
-    check_windows(text, sys.argv[2:])
+    check_windows(sys.argv[1], sys.argv[2:])
     groups = collections.defaultdict(lambda: [0, 0, 0, 0, 0])
     for line in text.splitlines():
         if not line.startswith("GATE "):

@@ -11,7 +11,7 @@ proc setting {name} {
 # kit libraries, only where a netlist is linked
 if {[setting CHECK_NETLIST] ne ""} {
     set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         dict for {group date} $dated {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$date
         }

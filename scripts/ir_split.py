@@ -64,12 +64,31 @@ def tile_loads(top_path):
     return {tile: watts * 1000.0 for tile, watts in loads.items()}, "the drop analysis of both rails, in mW"
 
 
-def tile_charge(tile_path):
-    """The tile's sign-off power, taken in the deposit window, rounded up to the next 0.5 mW."""
+def tile_power(tile_path):
+    """The tile's sign-off power, taken in the deposit window, and that rounded up to the next 0.5 mW."""
     figures = load(tile_path).get("figures", {})
     if "power_mw" not in figures:
         raise LookupError(f"{tile_path}: no power_mw figure")
-    return math.ceil(value(figures["power_mw"]) * 2.0 - 1e-9) / 2.0
+    power = value(figures["power_mw"])
+    return power, math.ceil(power * 2.0 - 1e-9) / 2.0
+
+
+def configured_charge(config):
+    """power.macro_mw.pmd_tile of the top's configuration or of a file that it includes."""
+    try:
+        data = tomllib.loads(Path(config).read_text())
+    except (OSError, ValueError) as error:
+        raise LookupError(f"{config} can't be read: {error}")
+    charge = data.get("power", {}).get("macro_mw", {}).get("pmd_tile")
+    if charge is not None:
+        return float(charge), config
+    include = data.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        try:
+            return configured_charge(name)
+        except LookupError:
+            continue
+    raise LookupError(f"{config} charges no power.macro_mw.pmd_tile")
 
 
 def main():
@@ -78,11 +97,14 @@ def main():
     parser.add_argument("--top", required=True, help="sign-off report.json of the top")
     parser.add_argument("--tile-limits", required=True)
     parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--top-config", required=True, help="the top's sign-off configuration, with the tile's charge")
     parser.add_argument("--rail", type=float, required=True, help="drop allowed per rail over both levels, in percent")
     arguments = parser.parse_args()
 
     share = {"tile": limit(arguments.tile_limits), "top": limit(arguments.top_limits)}
     failures = []
+    if share["tile"] + share["top"] > arguments.rail + 1e-9:
+        failures.append(f"the shares {share['tile']}% and {share['top']}% add up to more than {arguments.rail}%")
     figures = {}
     for level in ("tile", "top"):
         path = getattr(arguments, level)
@@ -110,22 +132,36 @@ def main():
         if any(name == "ir_drop_pct" for _, name in values.values()):
             print(f"{level}: one figure for both rails (ir_drop_pct, the worst rail), taken for each")
 
-    if Path(arguments.top).exists():
+    # the tile's charge in the top's configuration, and the load that the top's analysis put on each tile
+    charge = None
+    try:
+        charge, source = configured_charge(arguments.top_config)
+        print(f"tile charge {charge:.1f} mW, power.macro_mw.pmd_tile of {source}")
+    except LookupError as error:
+        failures.append(f"tile charge: {error}")
+    if Path(arguments.tile).exists():
+        try:
+            power, rounded = tile_power(arguments.tile)
+            print(f"  the tile's own power in the deposit window is {power:.2f} mW, {rounded:.1f} mW rounded up to 0.5 mW")
+            # the specification charges each tile its own deposit power rounded up to 0.5 mW, no more
+            # and no less
+            if charge is not None and abs(charge - rounded) > 1e-9:
+                failures.append(f"tile charge: {charge:.1f} mW in {arguments.top_config}, "
+                                f"not the tile's {rounded:.1f} mW")
+        except (LookupError, ValueError, KeyError) as error:
+            failures.append(f"tile charge: {error}")
+
+    if Path(arguments.top).exists() and charge is not None:
         try:
             loads, source = tile_loads(arguments.top)
-            if loads is None:
-                print(f"tile loads: {source}")
-            else:
-                print(f"tile loads from {source}")
-                charge = tile_charge(arguments.tile)
-                print(f"  each tile is charged {charge:.1f} mW: its sign-off power in the deposit window, rounded up to 0.5 mW")
-                for tile in TILES:
-                    value = loads.get(tile)
-                    print(f"  {tile:8} {value if value is not None else '-'}")
-                    if not value:
-                        failures.append(f"{tile}: no load in the top's power table")
-                    elif abs(value - charge) > 1e-6:
-                        failures.append(f"{tile}: charged {value} mW, not the tile's {charge:.1f} mW")
+            print(f"tile loads from {source}")
+            for tile in TILES:
+                load_mw = loads.get(tile)
+                print(f"  {tile:8} {load_mw if load_mw is not None else '-'}")
+                if not load_mw:
+                    failures.append(f"{tile}: no load in the top's drop analysis")
+                elif abs(load_mw - charge) > 1e-6:
+                    failures.append(f"{tile}: loaded with {load_mw} mW in the top's analysis, not the configured {charge:.1f} mW")
         except (LookupError, ValueError, KeyError) as error:
             failures.append(f"tile loads: {error}")
 

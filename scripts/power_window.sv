@@ -1,6 +1,7 @@
-// Bound into the top testbench for the gate duty count, outside sign-off. It prints the times of
-// the quiet window, between the first core reset release and the first APB access, and of the
-// workload's throughput window of 2,048 cycles, which the power configurations give as numbers.
+// Bound into the top testbench for the power windows and the gate duty count, outside sign-off. It
+// prints the clock period that the run was given, the times of the quiet window, between the first
+// core reset release and the first APB access, and of the workload's throughput window of 2,048
+// cycles, which the power configurations give as numbers.
 module pmd_power_window (
   input  logic   clk,
   input  logic   rst_n,
@@ -15,6 +16,7 @@ module pmd_power_window (
   bit window_open;
   bit window_done;
   longint release_cycle;
+  realtime previous_rise;
 
   always @(posedge clk) begin
     if (rst_n && !released) begin
@@ -23,8 +25,10 @@ module pmd_power_window (
     end
 
     // two cycles after the release, so that no reset edge falls in the window
-    if (released && !quiet_done && cycle == release_cycle + 2)
+    if (released && !quiet_done && cycle == release_cycle + 2) begin
+      $display("FIGURE clock_period_ns %0.4f", $realtime - previous_rise);
       $display("FIGURE quiet_from_ns %0.3f", $realtime);
+    end
     if (released && !quiet_done && cycle > release_cycle + 2 && apb_psel) begin
       quiet_done = 1'b1;
       $display("FIGURE quiet_to_ns %0.3f", $realtime);
@@ -38,6 +42,8 @@ module pmd_power_window (
       window_done = 1'b1;
       $display("FIGURE deposit_to_ns %0.3f", $realtime);
     end
+
+    previous_rise = $realtime;
   end
 
 endmodule
