@@ -386,3 +386,4 @@ include scripts/handoff.mk
 include scripts/grade.mk
 include scripts/grade_top.mk
 include scripts/grade_checks.mk
+include scripts/grade_handoff.mk

@@ -1,0 +1,1 @@
+# 1.2 GHz grade: hand-off views
