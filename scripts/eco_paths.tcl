@@ -5,7 +5,7 @@ set corner $::env(PATHS_CORNER)
 set platform $::env(PATHS_PLATFORM)
 
 set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   dict for {group date} $dated {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date
   }

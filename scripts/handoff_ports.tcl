@@ -20,7 +20,7 @@ set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s
 
 if {$kind eq "flat"} {
     set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         dict for {group date} $dated {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$date
         }

@@ -3,7 +3,7 @@
 # and PORTS_HOLD inputs (setup or hold paths from them). Fails on a port without a path.
 set platform $::env(PORTS_PLATFORM)
 set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   dict for {group date} $dated {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date
   }

@@ -4,7 +4,9 @@ set code [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 # holds a later SIMPLE_RVT_FF, which a pattern on the date would load over the first at the fast
 # corner.
 set dated {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {RVT LVT} {
+# SLVT is read only where VIEW_VTS names it, for a layout that holds SLVT cells.
+set vts [expr {[info exists ::env(VIEW_VTS)] ? $::env(VIEW_VTS) : {RVT LVT}}]
+foreach vt $vts {
     dict for {group date} $dated {
         read_liberty $::env(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$date
     }
