@@ -36,17 +36,15 @@ $(eval $(call tile_handoff,pmd_tile_1200,$(HANDOFF_1200_TILE_VIEWS),$(HANDOFF_12
 $(eval $(call top_handoff,pmd_top_1200,$(HANDOFF_1200_TOP_RESULTS),$(HANDOFF_1200_TOP_INPUT),pmd_tile_1200,pmd_top_1200,$(HANDOFF_1200_VTS)))
 
 # The grade's views against release 1.1's. Every Liberty arc moves, because the grade is another
-# layout at another clock, so the comparison holds the abstracts, ports and field bus pin order. The
-# top's supply pins are held on M8 and M9 alone, where the chip's grid meets them, because the grade's
-# grid has M6 straps of its own over the tiles.
+# layout at another clock, so the comparison holds the abstracts, supplies included, the ports and the
+# field bus pin order.
 HANDOFF_1200_TOP_COMPARE = $(HANDOFF_NOTES)/top_1200_against_1_1.rst
 HANDOFF_1200_TILE_COMPARE = $(HANDOFF_NOTES)/tile_1200_against_1_1.rst
 HANDOFF_1200_ARCS = The grade is laid out anew at 833 ps, so its timing arcs differ from those of release 1.1 \
 	at 941 ps wherever a path reaches a port, and the table lists them for reference only.
 HANDOFF_1200_TOP_PURPOSE = $(HANDOFF_1200_ARCS) The comparison holds what chip integration keeps. The abstract's \
-	size, its signal pins with their shapes, its supply pins on M8 and M9, the netlist's ports and the field bus \
-	pin order must be those of release 1.1. The supply straps on M6 are placed anew for the grade's static drop, \
-	so their ends at the outline are counted and not held.
+	size, its pins with their shapes, supplies included, the netlist's ports and the field bus pin order must be \
+	those of release 1.1.
 HANDOFF_1200_TILE_PURPOSE = $(HANDOFF_1200_ARCS) The comparison holds what the top and chip integration keep. \
 	The abstract's size, pins and shapes and the netlist's ports must be those of release 1.1.
 
