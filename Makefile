@@ -272,7 +272,7 @@ route-tile: $(TILE_FINAL)
 TILE_CORNERS = slow typical fast
 
 $(TILE_VIEWS)/inputs.sum: FORCE
-	$(call write_stamp,$(TILE_SDC) flow/pmd_tile/views.tcl,)
+	$(call write_stamp,$(TILE_SDC) flow/pmd_tile/views.tcl,$(VIEW_VTS))
 
 $(TILE_VIEWS)/pmd_tile.views.sdc: $(TILE_VIEWS)/inputs.sum
 	sed '/^set_driving_cell/d' $(TILE_SDC) > $@

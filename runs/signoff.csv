@@ -13,6 +13,20 @@ pmd_tile,setup_slack_ns,0.024417
 pmd_tile,synth_cells,23301
 pmd_tile,timed_endpoints,16224
 pmd_tile,wire_length_um,119043
+pmd_tile_1200,bench_deposit_lanes,8
+pmd_tile_1200,bench_particles_per_kcycle,2000
+pmd_tile_1200,cell_area_um2,4169.3
+pmd_tile_1200,core_area_um2,6503.38
+pmd_tile_1200,die_area_um2,6752.06
+pmd_tile_1200,excepted_endpoints,0
+pmd_tile_1200,exceptions,2
+pmd_tile_1200,hold_slack_ns,0.008445
+pmd_tile_1200,period_ns,0.833
+pmd_tile_1200,power_mw,11.6857
+pmd_tile_1200,setup_slack_ns,0.01673
+pmd_tile_1200,synth_cells,25750
+pmd_tile_1200,timed_endpoints,16224
+pmd_tile_1200,wire_length_um,127567
 pmd_top,bench_deposit_lanes,8
 pmd_top,bench_particles_per_kcycle,2000
 pmd_top,cell_area_um2,7331.68

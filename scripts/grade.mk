@@ -1,16 +1,25 @@
-# 1.2 GHz grade through global placement
+# 1.2 GHz grade
 # The base's rules and flow scripts run on release 1.2's patched sources, with the grade's own
-# settings, constraints and builds. Its later stages have no settings yet, so they stop at the
-# missing flow/pmd_tile_1200/clock.mk. Until the grade's tile is routed, its top is placed on another build's
-# tile views, such as TILE_1200_VIEWS=build/pmd_tile/views.
+# settings, constraints and builds. The tile goes through routing, views and sign-off. Until the
+# grade's tile is routed, its top can be placed on another build's tile views, such as
+# TILE_1200_VIEWS=build/pmd_tile/views.
+# The grade's views read SLVT too, which its repair may use.
 GRADE_1200 = TILE_LEVEL=pmd_tile_1200 TOP_LEVEL=pmd_top_1200 \
-	TILE_DESIGN=designs/pmd_tile_1200.json TOP_DESIGN=designs/pmd_top_1200.json
+	TILE_DESIGN=designs/pmd_tile_1200.json TOP_DESIGN=designs/pmd_top_1200.json VIEW_VTS="RVT LVT SLVT"
 TILE_1200_VIEWS ?= build/pmd_tile_1200/views
 
-.PHONY: synth-tile-1200 place-tile-1200 synth-top-1200 place-top-1200 classes-1200
+.PHONY: synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200 picture-tile-1200 \
+	signoff-tile-1200 release-tile-1200 synth-top-1200 place-top-1200 classes-1200
 
-synth-tile-1200 place-tile-1200: eco-src
+synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200 picture-tile-1200: eco-src
 	$(MAKE) --no-print-directory $(@:-1200=) $(GRADE_1200)
+
+# sign-off of the grade's tile on its routed layout and views
+signoff-tile-1200: route-tile-1200 views-tile-1200
+	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_tile_1200
+
+release-tile-1200:
+	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile_1200
 
 # The views reach synthesis by TILE_VIEWS and the layout flow by TILE_LEF and TILE_LIB.
 synth-top-1200 place-top-1200: eco-src

@@ -1,4 +1,4 @@
-# The grade takes the base tile's settings and scripts and changes only its build and constraints.
+# The grade takes the base tile's settings and scripts, with its own build, constraints and density.
 grade := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export WORK_HOME ?= $(grade)/build/pmd_tile_1200/flow
 export SYNTH_NETLIST_FILES ?= $(grade)/build/pmd_tile_1200/synth/pmd_tile.v
@@ -7,3 +7,9 @@ include $(grade)/flow/pmd_tile/config.mk
 
 # synthesis
 export SDC_FILE = $(grade)/constraints/pmd_tile_1200.func.sdc
+
+# placement
+# At the base's density of 0.66 the placer packs the lanes above the tile's 60.8%, and the clock
+# stage's repair fills them further: the first global route overflowed by one track on M4 over
+# lane 2, where 75% of the area held cells. A density just over the utilization spreads them evenly.
+export PLACE_DENSITY = 0.63
