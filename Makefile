@@ -368,7 +368,8 @@ release:
 	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_eco
 
 # CI runs every step, then fails if any failed
-CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function
+CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \
+	function-1200 early-tile-1200
 
 ci:
 	@passed=0; failed=0; \

@@ -73,3 +73,16 @@ classes-1200:
 	$(call classes,top,FF,$(GRADE_TOP_CLASSES)/repaired.odb,constraints/pmd_top_1200.func.sdc,,$(TILE_1200_VIEWS)/pmd_tile_fast.lib,placed hold,$(GRADE_TOP_CLASSES)/repaired_ff)
 	$(call classes,top,FF,$(GRADE_TOP_CLASSES)/slvt.odb,constraints/pmd_top_1200.func.sdc,,$(TILE_1200_VIEWS)/pmd_tile_fast.lib,placed hold,$(GRADE_TOP_CLASSES)/slvt_ff)
 	$(call classes,top,FF,$(GRADE_TOP_CLASSES)/slvt_margin.odb,constraints/pmd_top_1200.func.sdc,,$(TILE_1200_VIEWS)/pmd_tile_fast.lib,placed hold,$(GRADE_TOP_CLASSES)/slvt_margin_ff)
+
+# CI of the grade: the lock and design checks of both levels, and the tile through global placement
+# with its early sign-off
+GRADE_TILE_PLACED = build/pmd_tile_1200/flow/results/asap7/pmd_tile/base/3_3_place_gp.def
+
+.PHONY: function-1200 early-tile-1200
+
+function-1200: eco-src
+	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --only lock,design --out $(SIGNOFF_OUT)/pmd_tile_1200.function
+	signoff run signoff/pmd_top_1200.toml -j $(THREADS) --only lock,design --out $(SIGNOFF_OUT)/pmd_top_1200.function
+
+early-tile-1200: place-tile-1200
+	signoff run signoff/pmd_tile_1200.toml --early $(GRADE_TILE_PLACED) --out $(SIGNOFF_OUT)/pmd_tile_1200.early
