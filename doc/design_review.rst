@@ -15,7 +15,9 @@ Rows 27 to 30 are the cases held against the plan of release 1.2's ECO
 before it was made. Rows 31 to 35 come from a review of that change against
 the specification and the ECO plan (*ECO of release 1.2*), made apart from
 its design, by working the readout's cases and the ECO layout's timing
-through them.
+through them. Rows 36 to 39 come from the review of the plan of the 1.2 GHz
+grade before it was filed, which held the grade's loads, budgets, windows and
+configurations against the specification's limits.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -411,4 +413,45 @@ stay open until that check has run.
        windows hold all 570 new cells, so no further draw was needed. The
        router's own check of the ECO routes is clean too.
      - sign-off drc of ``pmd_top_eco``, read by ``scripts/drc_windows.py``
-
+   * - 36
+     - The top's static drop with the grade's loads: tiles charged 11.0 mW
+       each, banks 5.7 and 2.3 mW and the top's own logic 13% up give about
+       2.66% to 2.72% when 1.1's 2.42% and 2.43% are scaled, over the base's
+       share of 2.5% for the top, with the tile's 0.21% on top of it.
+     - serious
+     - The grade's split is 0.3% for the tile and 2.7% for the top, the
+       tile's power bar is 11.0 mW in the deposit window so that its charge
+       stays 11.0 mW, and the top's grid is re-planned by a drop analysis with
+       the grade's loads at the floorplan stage, before placement is judged.
+     - the grade's locked limits; the drop analysis at the floorplan and
+       ``make ir-split-1200`` on the grade's sign-off reports
+   * - 37
+     - The readout's budget, 470 ps at 941 ps, is mostly the wire across the
+       die to the reader. Scaled with the period it would be 416 ps at 833
+       ps, 54 ps that the wires outside cannot give back.
+     - serious
+     - Every port budget is held in picoseconds at the grade: particle link
+       376 ps, readout 470 ps, field bus 424 ps, APB 4 ns.
+     - the grade's locked limits and ``constraints/pmd_top_1200.func.sdc``;
+       the port checks of the grade's sign-off
+   * - 38
+     - The power windows were written into the power-window and gate-duty
+       scripts as times of the workload at 941 ps. At 833 ps the same
+       cycles fall at other times, and a window held at 941 ps times would
+       measure other cycles without an error.
+     - serious
+     - The scripts read each window from the level's configuration and the
+       bench's figure lines of a run at the level's clock, and fail when
+       they differ.
+     - ``make gate-duty`` and ``make power-windows``, seen to fail on a
+       configuration at 833 ps that holds the 941 ps window
+   * - 39
+     - The top's charge of the tile in the drop analysis stood in the
+       include that both of the base's top configurations share, so a grade
+       configuration built on it would charge its tile 10.0 mW.
+     - minor
+     - Each top-level configuration states its own charge (10.0 mW in
+       ``pmd_top`` and ``pmd_top_eco``, the grade tile's own deposit power
+       rounded up to 0.5 mW in ``pmd_top_1200``).
+     - the configurations; the IR split check of the grade, which compares
+       the charge with the tile's sign-off power

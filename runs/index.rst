@@ -248,6 +248,16 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - 0
      - 6,752 and 91,542 die
      - *Release run of 1.1*
+   * - release run of 18dd150 (1.2.1), clean checkout, make signoff, make release, make handoff
+     - tile, top 1.1, ECO top
+     - sign-off and release bars, SIGNOFF PASS at all three; hand-off of all three read back
+     - +24.4, +29.1, +29.1
+     - 0
+     - +9.3, +8.8, +5.6
+     - 0, 402 tracks, 3 tracks (the ECO's route)
+     - 0
+     - 6,752 and 91,542 die
+     - *Release run of 1.2.1*
 
 Releases
 ========
@@ -282,6 +292,13 @@ pointer to that commit.
      - 23 December 2026
      - SIGNOFF PASS, release bars
      - SIGNOFF PASS, release bars (1.1's top and ``pmd_top_eco``)
+   * - 1.2.1
+     - ``18dd150``
+     - ``18dd150``, clean checkout
+     - 24 December 2026
+     - SIGNOFF PASS, release bars
+     - SIGNOFF PASS, release bars (1.1's top and ``pmd_top_eco``); hand-off of both read back
 
 Release 1.2's records: *ECO of release 1.2* (``eco_1_2.rst``), *Release run of 1.2*
 (``release_1_2.rst``) and *Global-route overflow of release 1.1* (``overflow_1_1.rst``).
+Release 1.2.1's record: *Release run of 1.2.1* (``release_1_2_1.rst``).

@@ -11,25 +11,31 @@ A 256-bit field bus crosses the block west to east with a fixed latency of two c
 <img src="doc/images/pmd_top.png" width="330" alt="routed pmd_top"> <img src="doc/images/pmd_tile.png" width="110" alt="routed pmd_tile">
 
 *The routed top (266.5 x 343.4 um) and one tile (57.9 x 116.6 um, ports on its long edge) of
-release 1.1, whose placement release 1.2 keeps, from the release run of 1.2.*
+release 1.1, whose placement releases 1.2 and 1.2.1 keep, from the release run of 1.2.*
 
 ## Targets and results
 
-This is release 1.2, commit `1dc7daa` ([doc/release_1.2.rst](doc/release_1.2.rst)): the block of
-release 1.1 (commit `b4be48e`, [doc/release_1.1.rst](doc/release_1.1.rst)) with the node of each
-brick's largest residual in bits 106:99 of its residual word, made as an ECO on 1.1's routed top
-(*ECO of release 1.2* in [runs/](runs/index.rst)). The tile and 1.1's top are built and signed off
-unchanged; `pmd_top_eco` is the ECO's top, which the chip receives. A tag, where one is set, is
-only a pointer to a release's commit. The figures come from the release run of `1dc7daa` from a
-clean checkout on 23 December 2026 (`make signoff`, `make release`, the hand-off of both tops,
-the ECO's bench, the power windows of the tile and 1.1's top and the gate duty, *Release run of
-1.2* in [runs/](runs/index.rst)), except where a row names another run. The commits after
-`1dc7daa` change documents, add report scripts that only read the layouts, and stop the ECO's
-hand-off targets, whose rules failed in the release run. Timing through a tile or an SRAM
-rests on its timing view, and through an SRAM on its typical-only view derated by 10%, so it is an
-estimate. Power is at TT and names its window (*Power windows* in the specification).
+This is release 1.2.1, commit `18dd150` ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)): release
+1.2 (commit `1dc7daa`, [doc/release_1.2.rst](doc/release_1.2.rst)) with the hand-off views of the
+ECO's top built and read back, and the ECO top's power over the whole run and in the quiet window
+measured. The design does not change: the layouts of all three levels came out byte-identical to
+1.2's. Release 1.2 is the block of release 1.1 (commit `b4be48e`,
+[doc/release_1.1.rst](doc/release_1.1.rst)) with the node of each brick's largest residual in bits
+106:99 of its residual word, made as an ECO on 1.1's routed top (*ECO of release 1.2* in
+[runs/](runs/index.rst)). The tile and 1.1's top are built and signed off unchanged;
+`pmd_top_eco` is the ECO's top, which the chip integrates, from the views in
+`build/handoff/pmd_top_eco`. A tag, where one is set, is only a pointer to a release's commit. The
+figures come from the release run of `18dd150` from a clean checkout on 24 December 2026
+(`make signoff`, `make release`, `make handoff` of the tile, 1.1's top and the ECO's top,
+`make power-windows` and `make gate-duty`, *Release run of 1.2.1* in [runs/](runs/index.rst)),
+except where a row names another run. The commits after `18dd150` change documents and add the
+1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`), which is not part of this release, with changes to
+the shared check and hand-off scripts that leave the base's figures and views unchanged. Timing through
+a tile or an SRAM rests on its timing view, and through an SRAM on its typical-only view derated
+by 10%, so it is an estimate. Power is at TT and names its window (*Power windows* in the
+specification).
 
-| target | specification | tile 1.2 (as 1.1) | top 1.1 | top 1.2 (ECO) |
+| target | specification | tile 1.2.1 (as 1.1) | top 1.1 | top 1.2.1 (ECO) |
 |---|---|---|---|---|
 | clock at SS, 941 ps | setup met | +24.4 ps, TNS 0 | +29.1 ps, TNS 0 | +29.1 ps, TNS 0 |
 | hold at FF | met | +9.3 ps | +8.8 ps | +5.6 ps |
@@ -38,8 +44,9 @@ estimate. Power is at TT and names its window (*Power windows* in the specificat
 | accumulator loop, flat, each of eight tiles | met at SS | | +55.0 ps setup, +45.3 ps hold in each | the same |
 | flat timing of the top with its tiles | met | | +17.3 ps setup, +9.4 ps hold | +17.3 ps setup, +6.0 ps hold |
 | power, deposit window | 10 mW a tile | **9.51 mW** | 214.5 mW, 27.7 mW without macros | 214.7 mW, 27.8 mW without macros |
-| power, whole run | 7.0 mW a tile; 24 mW the top without macros | **5.55 mW** | **22.98 mW** without macros | not measured (open) |
-| power, quiet | | 2.29 mW | 12.34 mW without macros | not measured |
+| power, whole run | 7.0 mW a tile; 24 mW the top without macros | **5.55 mW** | **22.98 mW** without macros | **23.15 mW** without macros |
+| power, quiet | | 2.29 mW | 12.34 mW without macros | 12.46 mW without macros |
+| gate duty of the eight maximum gates, whole run and deposit window | | | 0.001, 0.000 (32 registers each) | 0.001, 0.000 (40 registers each) |
 | tile load in the top's drop analysis | deposit power rounded up to 0.5 mW | | 10.0 mW a tile | 10.0 mW a tile |
 | static IR drop, per rail | 0.5% tile, 2.5% top, 3% in all | 0.17%, 0.21% | 2.42% VDD, 2.43% VSS; 2.59%, 2.64% in all | the same |
 | clock insertion at SS, mean | | 227.1 ps | 463.7 ps, own registers | 466.1 ps, own registers |
@@ -53,7 +60,8 @@ estimate. Power is at TT and names its window (*Power windows* in the specificat
 | SLVT share | at most 32% | 0% | 0% | 0% (no SLVT cell added) |
 | channels | at most 12 um | | 11.664 um | 11.664 um (placement kept) |
 | scan chains | 32 core chains within one flop, and one APB chain | 4 | 1,249 or 1,250 flops, APB 78; all 33 shift | 1,252 or 1,253 flops, APB 78; all 33 shift |
-| field bus latency and pin order | 2 cycles, fixed; 1.0's order | | 2 cycles (bench); 1.0's pins | the same ports, pins and pin order as 1.1 (frozen check) |
+| field bus latency and pin order | 2 cycles, fixed; 1.0's order | | 2 cycles (bench); 1.0's pins | the same ports, pins and pin order as 1.1 (frozen check; the hand-off's comparison of the views) |
+| hand-off views, read back | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS | all, read back | all, read back | all, read back; pins, shapes, field bus order and ports equal to 1.1's |
 | global-route overflow | none | none | **402 tracks** in the flow's first route (open); 281 in a fresh route | 282 in a fresh route; the ECO's own route ends with 3 |
 | router and deck violations | none | 0 | 0 | 0 |
 | coverage, lines and branches | | 100%, 100% | 99.3%, 99.0% | 99.4%, 99.0% |
@@ -67,30 +75,27 @@ full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases
 runs, the new cases in `residual_node`), which fails on 1.1's RTL as it should; the ECO on 1.1's
 routed top as scripted stages, with its frozen check and goals met; `pmd_tile`, `pmd_top` and
 `pmd_top_eco` signed off with SIGNOFF PASS, also under the release bars, and recorded in
-[runs/signoff.csv](runs/signoff.csv), the ECO's ports, pins and pin order unchanged by its frozen
-check; flat timing, the scan shift through all 33 chains, the four-state reset run and the IR
-split, each by the project's own check on both tops; the integration notes at 1.2 for the ports,
-scan and clock; the diagnosis of 1.1's global-route overflow.
+[runs/signoff.csv](runs/signoff.csv); the hand-off views of the tile, of 1.1's top and of the ECO's
+top, each read back, with the ECO's pins, shapes, field bus pin order and ports equal to 1.1's and
+every Liberty difference traced to the ECO (*Orizaba-PMD integration notes*, Views against release
+1.1); the integration tables regenerated from the ECO's layout; the ECO top's whole-run power,
+23.15 mW without macros against 24 mW; flat timing, the scan shift through all 33 chains, the
+four-state reset run and the IR split, each by the project's own check on both tops; the diagnosis
+of 1.1's global-route overflow.
 
 Open:
 
-- the hand-off views of the ECO's top are not built: in the release run `make handoff-eco-pins`
-  stopped (exit 2), because its rules pointed the top's results at the ECO and so rebuilt the ECO
-  from a missing start; the targets now stop at once, and the integration tables are still 1.1's;
-- the ECO top's power over the whole run and in the quiet window was not measured (the release
-  run's power windows covered the tile and 1.1's top only), so its target of 24 mW without macros
-  over the whole run is unchecked; in the deposit window its own logic draws 27.8 mW against 1.1's
-  27.7 mW;
 - global routing of 1.1's top overflows by 402 tracks in the flow's first route, against the
   capacity that the platform's layer adjustment leaves; detailed routing ends with no violation
   and the deck is clean. The cause was found (*Global-route overflow of release 1.1*): about 130 to
   200 tracks on M6 over the inner banks in every layout, and 211 in the south channels where this
-  placement drew the readout's brick sums and the feeder's south links. Another placement seed is
-  proposed for the next base layout, where 160 to 190 tracks are expected. The ECO keeps the base
-  and adds one track to a fresh route of it (281 to 282);
+  placement drew the readout's brick sums and the feeder's south links. The ECO keeps the base
+  and adds one track to a fresh route of it (281 to 282). The 1.2 GHz grade is to fix both causes
+  in its new layout;
 - the ECO moved the top's worst gating check from +28.5 to +20.2 ps and its worst hold from +8.8
-  to +5.6 ps, both met; the next ECO should keep new flops off the leaves that launch into the
-  gates' enables (*Orizaba-PMD design review*, row 31);
+  to +5.6 ps, both met; the new flops slowed the clock leaves they joined, which moves the
+  `rd_data` arcs by up to 32.7 ps at SS, inside the readout budget; the next ECO should keep new
+  flops off the leaves that launch into the gates' enables (*Orizaba-PMD design review*, row 31);
 - the SRAM clock pins are clocked up to 24 ps after the latest of the top's registers at SS, where
   the specification asks for them inside the registers' spread, and the top's skew at SS is 42.1
   ps (41.8 in the ECO), as 1.1's tree has them;
@@ -100,7 +105,10 @@ Open:
 - the tile's weight, product and lane pipeline stays ungated (about 0.54 mW a tile over the whole
   run);
 - the SRAMs have typical views only, so every path through them is an estimate, and the bump pitch
-  is an assumption until the package is known.
+  is an assumption until the package is known;
+- the 1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`) is in progress after this release: its
+  limits, configurations, constraints and own checks are committed, and its layouts are not yet
+  signed off.
 
 ## Building and testing
 
@@ -123,10 +131,12 @@ run of the patched RTL. `make release` then runs all three under the release bar
 runs the ECO's twelve bench runs on the patched copy, and `make eco-bench-base` shows them failing
 on 1.1's RTL.
 `make power-windows` gives each level's power over the whole workload run and in the quiet window,
-beside sign-off's deposit window, and `make gate-duty` checks the windows' times and gives each
-clock gate's duty on the workload. `make tile-ports` gives the slack at the tiles' flush and record
+beside sign-off's deposit window, for the tile, 1.1's top and the ECO's top, and `make gate-duty`
+checks the windows' times and gives each clock gate's duty on the workload, on 1.1's RTL and on
+the ECO's patched copy side by side. `make tile-ports` gives the slack at the tiles' flush and record
 ports inside the top. `make handoff` writes the views for chip integration into `build/handoff`
-and reads each back. `make` rebuilds every result from the committed files into `build/`. Stages
+(the tile's, 1.1's top's and the ECO top's, each in its own folder), reads each back and compares
+the ECO's views with 1.1's; it reads the ECO's layout as `make eco-layout` built it. `make` rebuilds every result from the committed files into `build/`. Stages
 are redone when the content of their inputs changes, and every GDS is written with its dates at the
 epoch, so that a rebuild from the same inputs gives the same files.
 
@@ -141,5 +151,5 @@ module in `$PYTHON_EXE`; Verilator; Python 3; and the tools named in
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and resets
 - [doc/integration.rst](doc/integration.rst): what chip integration needs, with the field bus pin order
 - [doc/design_review.rst](doc/design_review.rst): the review table
-- [doc/release_1.2.rst](doc/release_1.2.rst), [doc/release_1.1.rst](doc/release_1.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst): release notes
+- [doc/release_1.2.1.rst](doc/release_1.2.1.rst), [doc/release_1.2.rst](doc/release_1.2.rst), [doc/release_1.1.rst](doc/release_1.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst): release notes
 - [runs/index.rst](runs/index.rst): the runs and their records
