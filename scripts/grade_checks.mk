@@ -5,7 +5,8 @@
 CHECKS_1200 ?= build/checks_1200
 POWER_1200 ?= build/power_1200
 TILE_1200_BUILD ?= build/pmd_tile_1200
-TOP_1200_BUILD ?= build/pmd_top_1200
+# the top as signed off: its layout after the timing ECO
+TOP_1200_BUILD ?= build/pmd_top_1200/eco
 TILE_1200_RESULTS = $(TILE_1200_BUILD)/flow/results/asap7/pmd_tile/base
 TOP_1200_RESULTS = $(TOP_1200_BUILD)/flow/results/asap7/pmd_top/base
 TILE_1200_OWN_VIEWS = $(TILE_1200_BUILD)/views

@@ -6,8 +6,9 @@ synth = "$build/flow/results/asap7/pmd_top/base/1_2_yosys.v"
 def = "$build/flow/results/asap7/pmd_top/base/6_final.def"
 gds = "$build/flow/results/asap7/pmd_top/base/6_final.gds"
 
+# the layout of the timing ECO, the last stage of the grade's top (make eco-top-1200)
 [vars]
-build = "build/pmd_top_1200"
+build = "build/pmd_top_1200/eco"
 tile_build = "build/pmd_tile_1200"
 
 # sign-off power in the workload's throughput window at 833 ps, 2,048 cycles from the 64th after the

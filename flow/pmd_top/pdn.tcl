@@ -20,7 +20,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP
 # The upper straps are twice as dense as M6, and M8 and M9, which carry no signals, take two thirds
 # of their layers (M8 at its largest width). With M7 to M9 at 12 um and M8 and M9 at 1.6 um, VDD
 # dropped 4.1% from bumps 50 um apart, most of it at the die edges and in the bank band.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0
+# TOP_M7_OFFSET moves the M7 straps, so that none straddles a tile edge where the tiles get M6 straps
+# of their own (TOP_TILE_M6_PITCH): the tiles' vias and the mesh's to such a strap broke the V6 spacing.
+set m7_offset [expr { [info exists ::env(TOP_M7_OFFSET)] ? $::env(TOP_M7_OFFSET) : 1.0 }]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(TOP_UPPER_PITCH) -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0 \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch $::env(TOP_UPPER_PITCH) -offset 1.0 \
@@ -40,6 +43,15 @@ set tile_masters [lsort -unique [lmap inst [dict values [plan_instances {^u_tile
 }]]
 define_pdn_grid -macro -name tiles -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M5 M6}
+
+# Each tile draws its whole current through the vias where the top's M6 straps cross its M5 straps,
+# which gave most of the drop at a tile. Over the tiles only the field bus runs on M6, so where
+# TOP_TILE_M6_PITCH is set the tiles get M6 straps of their own at that finer pitch.
+if { [info exists ::env(TOP_TILE_M6_PITCH)] } {
+  add_pdn_stripe -grid tiles -layer M6 -width $::env(TOP_TILE_M6_WIDTH) -spacing 0.096 \
+    -pitch $::env(TOP_TILE_M6_PITCH) -offset $::env(TOP_TILE_M6_OFFSET)
+  add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
 # banks: M5 straps over the M4 stripes of each SRAM, joined to the top's M6 straps
 set bank_masters {}

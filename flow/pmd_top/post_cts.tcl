@@ -39,8 +39,11 @@ foreach inst [$block getInsts] {
 # Each SRAM clock pin gets a leaf buffer of its own, beside the pin and driven from the net that drives
 # the nearest leaf of the register tree, so that it sits at the level of that leaf's flops. Joined to a
 # leaf directly, a pin up to 31 um away slowed the leaf's edges to 97 ps at TT.
+# With TOP_SRAM_LEAVES_APART set, at most two SRAM leaves share a parent net. Four SRAM leaves on one
+# parent made that net the slowest of the tree, so that its own flops were clocked last.
 set micron [$block getDbUnitsPerMicron]
 set index 0
+set sram_parents [dict create]
 foreach {iterm net} $::memory_clock_pins {
   set root [buffered_root $net]
   set pin [$iterm getBBox]
@@ -51,6 +54,12 @@ foreach {iterm net} $::memory_clock_pins {
   foreach leaf $leaves {
     lassign $leaf leaf_net x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { [info exists ::env(TOP_SRAM_LEAVES_APART)] } {
+      set leaf_parent [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+      if { [dict exists $sram_parents $leaf_parent] && [dict get $sram_parents $leaf_parent] >= 2 } {
+        continue
+      }
+    }
     if { ($best eq "" || $distance < $best_distance) && [buffered_root $leaf_net] eq $root } {
       set best $leaf_net
       set best_distance $distance
@@ -61,6 +70,7 @@ foreach {iterm net} $::memory_clock_pins {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  dict incr sram_parents $parent
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_leaf_$index]
   set sram_net [odb::dbNet_create $block clk_sram_leaf_net_$index]
   $sram_net setSigType CLOCK
@@ -74,6 +84,27 @@ foreach {iterm net} $::memory_clock_pins {
   set x [expr { $side eq "west" ? [$sram xMin] - [[$buffer getMaster] getWidth] - $micron : [$sram xMax] + $micron }]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
+
+  # With TOP_SRAM_LEAVES_APART set, the leaf buffer is a large one, since an SRAM's clock pin took
+  # 55 ps from the copied leaf master against some 45 ps for the flops of a leaf. An SRAM more than
+  # 15 um from the leaf gets a relay buffer by the parent's driver, fed from the net above it, so
+  # that the relay's stage stands in for the parent's and the parent net keeps its length.
+  if { [info exists ::env(TOP_SRAM_LEAVES_APART)] } {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+    set parent_driver [$parent getFirstOutput]
+    if { $best_distance > 15 * $micron && $parent_driver ne "NULL"
+         && [string match BUF* [[[$parent_driver getInst] getMaster] getName]] } {
+      set relay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] clk_sram_relay_$index]
+      set relay_net [odb::dbNet_create $block clk_sram_relay_net_$index]
+      $relay_net setSigType CLOCK
+      [$buffer findITerm A] disconnect
+      [$relay findITerm A] connect [[[$parent_driver getInst] findITerm A] getNet]
+      [$relay findITerm Y] connect $relay_net
+      [$buffer findITerm A] connect $relay_net
+      $relay setLocation {*}[[$parent_driver getInst] getLocation]
+      $relay setPlacementStatus PLACED
+    }
+  }
   utl::info FLW 942 "[[$iterm getInst] getName] on clk_sram_leaf_$index beside its pin, fed from\
     [$parent getName] as is [$best getName], [format %.1f [expr { $best_distance / double($micron) }]] um away"
   incr index

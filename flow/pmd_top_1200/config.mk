@@ -1,4 +1,5 @@
-# The grade takes the base top's settings and scripts and changes only its builds and constraints.
+# The grade takes the base top's settings and scripts, with its own builds, constraints and the
+# settings below.
 grade := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export WORK_HOME ?= $(grade)/build/pmd_top_1200/flow
 export SYNTH_NETLIST_FILES ?= $(grade)/build/pmd_top_1200/synth/pmd_top.v
@@ -6,3 +7,21 @@ export SDC_FILE ?= $(grade)/constraints/pmd_top_1200.func.sdc
 export TILE_BUILD_DIR ?= $(grade)/build/pmd_tile_1200
 
 include $(grade)/flow/pmd_top/config.mk
+
+# power grid
+# M6 straps over the tiles at half the mesh pitch. At the grade's loads the tiles dropped 2.66% at
+# the floorplan with the mesh pitch alone, most of it in the vias down to their M5 straps.
+# Their offset keeps them 2.7 um or more from the mesh's M6 straps beside the tiles. The M7 straps
+# move by 4.7 um, so that none straddles a tile edge and the last stands 1.9 um from the east edge.
+# Where one straddled the east edge of u_tile1 and u_tile5, the tiles' and the mesh's vias to it
+# broke the V6 spacing in 80 places. At 1.2 um the last VSS strap came within 0.07 um of the die
+# edge, and the field bus output pins beside it broke the M7 and V6 spacing in 27.
+export TOP_TILE_M6_PITCH = 6.0
+export TOP_TILE_M6_WIDTH = 0.288
+export TOP_TILE_M6_OFFSET = 4.3
+export TOP_M7_OFFSET = 5.7
+
+# Vt flavours
+# Synthesis maps in RVT and LVT. The router's repair may swap cells on failing paths to SLVT from
+# placement on, so every stage loads all three.
+export ASAP7_USE_VT = RVT LVT SLVT
