@@ -46,7 +46,8 @@ TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 	place-top channels-top congestion-top bumps-top picture-top clock-top route-top signoff-top \
 	equivalence-tile early check-floorplan function ci signoff release FORCE
 
-all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top eco-layout handoff
+all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top eco-layout handoff \
+	views-tile-1200 eco-top-1200 handoff-1200
 
 # A stamp holds the hashes of its inputs and the words that change a result. It is rewritten only
 # when they differ, so that a step is redone when its inputs change and not when they are touched.
@@ -349,7 +350,9 @@ signoff-tile: route-tile views-tile
 # every level from the committed files to GDS, the tile before the top, whose levels check reads
 # the tile's run, then the own checks; each step runs, and the target fails if any failed
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
-	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
+	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco \
+	signoff-tile-1200 signoff-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 ir-split-1200 \
+	scan-shift-1200 reset-x-1200
 
 signoff:
 	@failed=0; \
@@ -359,13 +362,15 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
-# release bars at both levels, after make signoff, whose tile run the top's levels check reads
+# release bars at every level, after make signoff, whose tile runs the tops' levels checks read
 RELEASE_OUT ?= build/release
 
 release:
 	signoff run signoff/pmd_tile.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile
 	signoff run signoff/pmd_top.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top
 	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_eco
+	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile_1200
+	signoff run signoff/pmd_top_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_1200
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \
