@@ -176,6 +176,18 @@ def main():
               % (100.0 * (area["cells"] + area["macros"]) / core_area,
                  100.0 * (area["cells"] + area["macros"] + area["physical"]) / core_area))
 
+    # The Vt plan keeps flops, clock gates and clock buffers out of SLVT; those that are there are
+    # listed, so that the plan can name each.
+    for name, instances in modules.items():
+        sequential = sorted(inst for master, inst in instances
+                            if master.endswith("_ASAP7_75t_SL") and re.match(r"(DFF|SDF|DHL|DLL|ICG|ASYNC)", master))
+        clock = sorted(inst for master, inst in instances
+                       if master.endswith("_ASAP7_75t_SL") and re.match(r"\\?(clkbuf|clk_)", inst))
+        for kind, found in (("flops and clock gates", sequential), ("clock buffers", clock)):
+            if found:
+                print("%s: %d SLVT %s: %s%s" % (name, len(found), kind, ", ".join(found[:8]),
+                                                ", ..." if len(found) > 8 else ""))
+
     if counted == 0:
         failures.append("no level holds a logic cell")
 
