@@ -121,8 +121,11 @@ TOP_PLACED_AS_IS = -o $(abspath $(TOP_RESULTS))/3_3_place_gp.odb -o $(abspath $(
 TOP_PLACE_SCRIPTS = $(addprefix flow/pmd_top/,plan.tcl outline.tcl pins.tcl macros.tcl channels.tcl pdn.tcl grid_check.tcl \
 	post_synth.tcl post_place.tcl scan_stitch.tcl checks.tcl final_rc.tcl)
 
+# a grade's own hooks (the base's stamp keeps its files)
+TOP_LEVEL_SCRIPTS = $(if $(filter-out pmd_top,$(TOP_LEVEL)),$(wildcard flow/$(TOP_LEVEL)/*.tcl))
+
 $(TOP_BUILD)/flow.sum: FORCE
-	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
+	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) $(TOP_LEVEL_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
 		$(TILE_BOX_VIEWS) tools/tools.mk,$(FLOW_HOME))
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum

@@ -53,7 +53,7 @@ DROP_REFERENCE_POWER ?= build/power/pmd_top.whole/power/instances.tsv
 # own logic of 1.1 in the deposit window, 13% more in the grade; banks and tiles as the locked limits
 # and the grade's configuration charge them, with the SRAMs' own Liberty power scaled to the clock
 DROP_OWN_MW = $(shell awk 'BEGIN { print 27.7 * 1.13 }')
-DROP_LOADS = --own-mw $(DROP_OWN_MW) --tile-mw 11.0 --brick-mw 5.7 --prev-mw 2.3 --clock-scale $(shell awk 'BEGIN { print 941 / 833 }')
+DROP_LOADS = --own-mw $(DROP_OWN_MW) --tile-mw 12.0 --brick-mw 5.7 --prev-mw 2.3 --clock-scale $(shell awk 'BEGIN { print 941 / 833 }')
 DROP_LEFS = $(TOP_LEFS)
 
 drop-top-1200:

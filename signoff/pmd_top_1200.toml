@@ -17,10 +17,9 @@ tile_build = "build/pmd_tile_1200"
 workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
 from_ns = 473.357
 to_ns = 2179.341
-# Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW. Until
-# the grade's tile has its own sign-off, the base tile's 9.51 mW is scaled to the faster clock
-# (10.74 mW) and rounded up.
-macro_mw.pmd_tile = 11.0
+# Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW: the
+# grade's tile drew 11.69 mW in its sign-off.
+macro_mw.pmd_tile = 12.0
 
 # constraints by mode
 [[mode]]

@@ -15,7 +15,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # M6 is the only horizontal signal layer over the SRAMs, where the banks' read data crosses the band,
 # so its straps keep to the mesh pitch. At 4.32 um they took 18% of its tracks, and global routing
 # overflowed by 3,201 tracks there, against 753 at the mesh pitch.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_MESH_PITCH) -offset 1.504
+set m6_offset 1.504
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_MESH_PITCH) -offset $m6_offset
 
 # The upper straps are twice as dense as M6, and M8 and M9, which carry no signals, take two thirds
 # of their layers (M8 at its largest width). With M7 to M9 at 12 um and M8 and M9 at 1.6 um, VDD
@@ -38,19 +39,31 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M5 straps join the top's M6 straps
-set tile_masters [lsort -unique [lmap inst [dict values [plan_instances {^u_tile(\d)$}]] {
-  [$inst getMaster] getName
-}]]
-define_pdn_grid -macro -name tiles -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M6}
+set tiles [plan_instances {^u_tile(\d)$}]
+set tile_masters [lsort -unique [lmap inst [dict values $tiles] { [$inst getMaster] getName }]]
+if { ![info exists ::env(TOP_TILE_M6_PITCH)] } {
+  define_pdn_grid -macro -name tiles -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_connect -grid tiles -layers {M5 M6}
+}
 
 # Each tile draws its whole current through the vias where the top's M6 straps cross its M5 straps,
 # which gave most of the drop at a tile. Over the tiles only the field bus runs on M6, so where
-# TOP_TILE_M6_PITCH is set the tiles get M6 straps of their own at that finer pitch.
+# TOP_TILE_M6_PITCH is set each tile gets M6 straps of its own at that finer pitch. They keep to the
+# mesh's lattice, so that every second strap continues a mesh strap and the supply shapes at the die
+# edge stay those of the mesh. The tile rows sit off the mesh's pitch, so each tile takes its own offset.
 if { [info exists ::env(TOP_TILE_M6_PITCH)] } {
-  add_pdn_stripe -grid tiles -layer M6 -width $::env(TOP_TILE_M6_WIDTH) -spacing 0.096 \
-    -pitch $::env(TOP_TILE_M6_PITCH) -offset $::env(TOP_TILE_M6_OFFSET)
-  add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+  set pitch $::env(TOP_TILE_M6_PITCH)
+  set mesh_start [expr { [plan_um [[[ord::get_db_block] getCoreArea] yMin]] + $m6_offset }]
+  dict for {index inst} $tiles {
+    set grid tile$index
+    set tile_y [plan_um [[$inst getBBox] yMin]]
+    set offset [expr { fmod(fmod($mesh_start - $tile_y, $pitch) + $pitch, $pitch) }]
+    define_pdn_grid -macro -name $grid -instances [$inst getName] -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_stripe -grid $grid -layer M6 -width $::env(TOP_TILE_M6_WIDTH) -spacing 0.096 -pitch $pitch \
+      -offset [format %.3f $offset]
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  }
 }
 
 # banks: M5 straps over the M4 stripes of each SRAM, joined to the top's M6 straps

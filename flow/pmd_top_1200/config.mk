@@ -9,17 +9,17 @@ export TILE_BUILD_DIR ?= $(grade)/build/pmd_tile_1200
 include $(grade)/flow/pmd_top/config.mk
 
 # power grid
-# M6 straps over the tiles at half the mesh pitch. At the grade's loads the tiles dropped 2.66% at
-# the floorplan with the mesh pitch alone, most of it in the vias down to their M5 straps.
-# Their offset keeps them 2.7 um or more from the mesh's M6 straps beside the tiles. The M7 straps
-# move by 4.7 um, so that none straddles a tile edge and the last stands 1.9 um from the east edge.
-# Where one straddled the east edge of u_tile1 and u_tile5, the tiles' and the mesh's vias to it
-# broke the V6 spacing in 80 places. At 1.2 um the last VSS strap came within 0.07 um of the die
-# edge, and the field bus output pins beside it broke the M7 and V6 spacing in 27.
+# M6 straps over the tiles at half the mesh pitch, every second one on a mesh strap's place. At the
+# grade's loads the tiles dropped 2.66% at the floorplan with the mesh pitch alone, most of it in the
+# vias down to their M5 straps. The M7 straps move by 4.7 um, so that none straddles a tile edge and
+# the last stands 1.9 um from the east edge. Where one straddled the east edge of u_tile1 and u_tile5,
+# the tiles' and the mesh's vias to it broke the V6 spacing in 80 places. At 1.2 um the last VSS strap
+# came within 0.07 um of the die edge, and the field bus output pins beside it broke the M7 and V6
+# spacing in 27.
 export TOP_TILE_M6_PITCH = 6.0
 export TOP_TILE_M6_WIDTH = 0.288
-export TOP_TILE_M6_OFFSET = 4.3
 export TOP_M7_OFFSET = 5.7
+export POST_PDN_TCL = $(grade)/flow/pmd_top_1200/post_pdn.tcl
 
 # Vt flavours
 # Synthesis maps in RVT and LVT. The router's repair may swap cells on failing paths to SLVT from

@@ -56,10 +56,13 @@ proc path_cells { path } {
   return $cells
 }
 
+# Every failing path to an endpoint is taken, not just its worst. The feeder's entry registers are
+# reached from many link ports, each with hold buffers of its own, and with the worst path alone each
+# round cleared one port.
 set swapped [dict create]
 foreach round {1 2 3 4 5 6} {
-  set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 2000 \
-    -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 20000 \
+    -endpoint_path_count 20]
   if { [llength $paths] == 0 } {
     break
   }
