@@ -17,7 +17,10 @@ the specification and the ECO plan (*ECO of release 1.2*), made apart from
 its design, by working the readout's cases and the ECO layout's timing
 through them. Rows 36 to 39 come from the review of the plan of the 1.2 GHz
 grade before it was filed, which held the grade's loads, budgets, windows and
-configurations against the specification's limits.
+configurations against the specification's limits. Rows 40 to 44 come from a
+review of the grade's timing budget and Vt plan made apart from them, which
+worked concrete paths, powers and cells of the grade's working layouts
+through them.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -455,3 +458,123 @@ stay open until that check has run.
        rounded up to 0.5 mW in ``pmd_top_1200``).
      - the configurations; the IR split check of the grade, which compares
        the charge with the tile's sign-off power
+   * - 40
+     - The grade's tile draws 11.69 mW in the deposit window by its sign-off
+       (power at TT, 473.357 to 2,179.341 ns at 833 ps), above its bar of
+       11.0 mW. The plan charges 11.0 mW because release 1.1's 9.51 mW
+       scaled by 941/833 gives 10.75 mW, but that leaves out the sizing on
+       which its own closure rests. Against release 1.1's tile measured in
+       its own window (9.52 mW), the clock (1.31 to 1.47 mW) and the
+       registers (2.87 to 3.22 mW) grow by the clock ratio of 1.13. The
+       repair buffers grow from 1,634 to 2,961 cells and from 1.19 to
+       2.00 mW (x 1.68), the other logic from 4.11 to 4.92 mW (x 1.20), and
+       hold buffers from 469 to 1,079 cells (0.08 mW). LVT cells rise from
+       40% to 46% of the tile. That is 0.94 mW above the scaled figure.
+       Rounded up to 0.5 mW the tile's charge in the top's drop analysis
+       becomes 12.0 mW, not the 11.0 mW that the top's configuration gives,
+       so the grade's IR split check fails. The drop itself stays inside
+       2.7%: the grade's floorplan analysis reads 2.00% and 2.29% with 11.0
+       mW a tile, and 8 mW more on 240 mW gives at most about 2.37%. The
+       whole-run bars hold (tile 6.61 mW against 7.9 mW, top's own logic
+       25.63 mW against 27.1 mW).
+     - serious
+     - The bar stays. The RTL cannot change, so the tile must recover at
+       least 0.7 mW in layout: LVT back to RVT and smaller repair buffers
+       on paths with slack, taken from the routed tile's own slack, and no
+       hold padding where the top's paths are long (row 41). The tile is
+       then signed off again and the top charges that figure rounded up to
+       0.5 mW.
+     - open: the tile stays at 11.69 mW after three attempts (power
+       recovery after the tree, a setup margin, density and padding) and
+       is on the grade's list of missed targets; the top charges 12.0 mW,
+       which ``make ir-split-1200`` holds exactly against the tile's
+       sign-off
+   * - 41
+     - The tile's constraints leave 250 ps outside every port on the
+       assumption that each port faces a channel register, but
+       ``flush_ready`` is combinational in the merge (``deposit_mode``,
+       ``write_pending`` and the merge reset), and ``deposit_mode`` comes
+       from the sequencer and readout across the die. In flat timing at SS
+       of the grade's top after its ECO, ``u_grid_sequencer.sequencer_active``
+       is clocked at 502 ps and the merge's ready logic reaches
+       ``u_tile2/flush_ready`` at 819 ps, so the top's part takes 317 ps.
+       The tile's part, from the pin to ``u_flush.flush_data[97]`` with
+       its setup, takes 423 ps. The path closes at +17.3 ps flat (+12.9 ps
+       in the top's sign-off through the tile view), while the tile's own
+       sign-off reads +107.6 ps at the same register. About 90 ps that the
+       tile shows as spare do not exist, and a tile rebuilt to recover power
+       can spend them and still pass its own sign-off. At FF the top's
+       earliest arrival at the pin gives +131 ps of hold, but the tile's
+       minimum input delay of 0 ps made it pad the pin: ``hold4844``
+       (BUFx4, 34 to 40 ps at SS) sits on this setup path although the flat
+       hold slack through it is +137.9 ps.
+     - serious
+     - ``flush_ready`` gets input delays of its own in the tile's
+       constraints, taken from the flat run of the top with a margin (about
+       350 ps late and 60 ps early against the tile's mean clock arrival),
+       with the reason written beside them. The other ports, which do face
+       the feeder's and the merges' registers, keep 250 ps. The tile then
+       reports the margin that the top sees and needs no hold buffer on
+       ``flush_ready``.
+     - open: the tile's sign-off slack at the ``flush_ready`` endpoints
+       within a few picoseconds of the grade's flat timing into each tile
+   * - 42
+     - The grade's own checks read the top before its ECO. Flat timing,
+       clock figures, tile ports and the scan shift take the top's routed
+       results of the flow, while the top's sign-off configuration names the
+       ECO's layout. The flat run therefore fails at SS by 12.0 ps on 58
+       endpoints, at ``u_readout.d_charge[0]`` to ``u_readout.e_wide[34]``,
+       and the clock figures give the maxima's gating check -0.8 ps at
+       ``g_brick_sum[7]``. On the ECO's layout, timed flat in the same way,
+       the worst path is +5.8 ps at ``u_feeder.entry[3]``, the residual
+       pipeline +57.9 ps and the maxima's gating checks +35.4 to +53.0 ps.
+       The residual pipeline is in none of the plan's 24 classes of the
+       top. Its routed miss was carried by the row of all paths, whose
+       drift from release 1.1 (-2.2 ps) belongs to another path.
+     - minor
+     - The grade's checks read the layout that its sign-off reads (the
+       ECO's, by default). The readout's residual pipeline is to become a
+       class of its own in the path classes and in the flat report.
+     - ``make checks-1200`` on the ECO's layout (*Closure of the 1.2 GHz
+       grade*); the residual pipeline's own class is open
+   * - 43
+     - The merge's bank write path starts and ends at one macro clock pin
+       and rests on the SRAM's typical view. At SS the macro launches at
+       239.8 ps (218 ps typical and the 10% derate) and its setup of 50 ps is not
+       derated, since the derate acts on delays only. The path closes at
+       +7.6 ps in flat timing of the ECO's layout (``u_brick3``, ``wd_in[94]``)
+       and at +10.2 ps in the top's sign-off (``wd_in[125]``), and 11 of
+       the top's 30 worst setup endpoints are bank write data. The kit's own
+       flops are 1.47 times slower at SS than at TT (clock to output of
+       DFFHQNx1 and SDFHx1, 5 to 10 ps slew, 0.7 to 2.9 fF). The path holds
+       only while the macro is at most 1.135 times slower than typical. At
+       the kit's ratio it would launch at 320 ps and miss by about 73 ps,
+       before its setup time grows.
+     - minor
+     - None in the grade, which can neither change the RTL nor obtain
+       another view. The grade's documents mark every figure of the bank
+       classes as an estimate on the typical view and give its margin as the
+       macro's slowdown it tolerates (1.135). The integration notes ask for
+       the memory's slow view before tape-out.
+     - open: timing of the bank paths with a slow view of both macros
+   * - 44
+     - The Vt plan says that flops and clock gates keep the flavour given by
+       synthesis and that clock buffers stay RVT, but no step holds either
+       rule. The routed top has an SLVT flop
+       (``g_merge_reset[7].u_reset_sync.second``, DFFASRHQNx1 in SLVT),
+       which synthesis mapped as RVT and placement repair swapped, and the ECO moved the clock leaves
+       ``clk_sram_leaf_3``, ``clk_sram_leaf_7`` and ``clk_sram_leaf_15`` of
+       the banks to SLVT, while ``clk_sram_leaf_0`` stays RVT. The cell mix
+       check counts the SLVT share only (4.4% of the top after the ECO), so
+       it passes. An SLVT leaf tracks the corners differently from the RVT
+       tree around it, so the bank clock's skew at FF is no longer the one
+       that the plan assumed. Hold at FF still holds on these cases (+20.6
+       ps into ``u_brick3`` and +60.1 ps from the SLVT flop, flat on the ECO's
+       layout).
+     - minor
+     - The cell mix check lists SLVT flops, clock gates and clock buffers
+       by name, and the Vt plan in the specification names the ones it
+       allows: the SRAM leaves that the timing ECO swaps, and the reset
+       synchronizer flop that placement repair swapped, whose hold holds.
+     - ``make cell-mix-1200`` (*Closure of the 1.2 GHz grade*), and the
+       specification's Vt plan

@@ -1410,3 +1410,457 @@ README. Timing figures are at SS for setup and at FF for hold.
      - no control output unknown after reset
      - none unknown
      - four-state simulation
+
+Timing budget of the 1.2 GHz grade
+==================================
+
+The 1.2 GHz grade runs release 1.2's function at 833 ps at SS, 0.63 V and 100 C, with the same
+outlines, ports, pin positions and field bus pin order as release 1.1. It is laid out anew from
+synthesis as two levels, ``pmd_tile_1200`` and ``pmd_top_1200``, by the base's flow scripts with
+its own settings, constraints and builds. The accumulator loop stays one cycle, the field bus gains
+no stage and the RTL does not change. The link budgets stay in picoseconds (particle link 376 ps,
+readout 470 ps, field bus 424 ps, APB 4 ns), because the wires to the neighbouring blocks and
+across the die do not shrink with the period. The tile keeps 30% of the period outside each port,
+250 ps, as the base does, against about 120 ps that the channel register and wire need.
+
+This section gives the budget at placement for each path class, what closes it and at what cost,
+and the plan for SLVT cells, as they were set before the grade was routed; *The routed grade*
+below says how the layout came out against them. Every figure is an estimate, because the layouts are placed and not
+routed, the top rests on the tile views of release 1.1, and the SRAMs have a typical view only,
+derated by 10%.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - command
+   * - G1
+     - synthesis at 833 ps and placement of both levels, with scan flops, chains and clock gates as
+       in the base; the top on release 1.1's tile views (LEF and SS Liberty), since the grade's tile
+       is not routed
+     - ``make place-tile-1200``, ``make place-top-1200 TILE_1200_VIEWS=build/pmd_tile/views``
+   * - C1
+     - the path classes of G1 at SS in five steps, then hold at FF with its repair, and the same
+       classes on release 1.1's placed and routed layouts at 941 ps
+     - ``make classes-1200``
+
+The steps of C1 are:
+
+* placed: G1 as it stands, RVT and LVT;
+* sized: the router's repair_design and setup repair in RVT and LVT, as the clock stage repairs;
+* SLVT: then setup repair by swaps to SLVT alone;
+* SLVT 30: then more swaps to SLVT until every path keeps 30 ps;
+* hold: at FF, the hold repair to 5 ps of the clock stages, on the sized and on each SLVT result.
+
+Clocks are ideal. The top takes each tile's clock pin early by the tile view's insertion (231 ps),
+as the base's placement reports do. Each clock gate is also taken early by the insertion of the
+tree below it, with its flops on the ideal edge: 81 ps in the tile and 122 ps at the top, the means
+at SS in release 1.1's routed levels (*Clock gating of release 1.1: G1 and G2*). Without that a
+gate's enable reads over 100 ps better than it routes.
+
+The routed estimate of a class adds its drift in release 1.1 to the grade's figure. The drift is the
+class's slack on 1.1's routed layout, extracted and with propagated clocks, less its slack on 1.1's
+placed layout after the same sizing step, both in C1 at 941 ps. It carries what the clock tree, hold
+repair and routing did to that class in 1.1. Runs of the top that differed only in settings have
+parted by some tens of picoseconds (*Placement of the top*), so a single figure is good to about
+that.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (G1)
+     - tile
+     - top
+   * - cells synthesized (1.1 at 941 ps)
+     - 25,750 (23,301)
+     - 37,266, tiles and SRAMs included
+   * - cell area synthesized
+     - 3,526.0 um² (3,304.5)
+     -
+   * - synthesis estimate of the clock
+     - met with 2 ps
+     - met with 1 ps
+   * - utilization placed, outline of 1.1
+     - 60.8% (58% ± 3 allowed)
+     - 35.4% without blocks, 84.0% with them
+   * - setup at SS as placed (C1, scan_en held at 0)
+     - -45.1 ps, 16 endpoints
+     - -63.4 ps, 144 endpoints
+   * - scan chains
+     - 4 of 987, 987, 987 and 986 flops
+     - each tile chain then 266 or 267 top flops, APB chain 78
+   * - time on six threads
+     - synthesis 1 s, placement 21 s
+     - synthesis and placement 48 s
+
+The tile fills its kept outline to 60.8% before repair, 0.2 points under the floorplan check's
+bound. Repair and the clock tree added about 2.5 points in release 1.1, so the grade's tile may
+need the outline derived again, which moves the top's floorplan.
+
+Path classes of the tile
+------------------------
+
+Slack in ps at 833 ps and SS, from C1. The drift and the routed estimate are as defined above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placed
+     - sized
+     - SLVT 30
+     - drift in 1.1
+     - routed estimate, sized
+     - closes it
+   * - accumulator loop
+     - +12.8
+     - +36.5
+     - +86.8
+     - +18.0
+     - +54.5
+     - sizing
+   * - window-change and stall selects, to the window
+     - -45.1
+     - +34.2
+     - +86.7
+     - +4.5
+     - +38.7
+     - sizing of each lane's select copies
+   * - selects, their own decision
+     - +133.0
+     - +135.7
+     - +117.1
+     - +72.7
+     - +208.4
+     - met
+   * - lane products (weights into the multiply)
+     - +2.5
+     - +27.0
+     - +47.6
+     - -17.3
+     - +9.7
+     - sizing, SLVT if the routed tile misses
+   * - worst path, charge-velocity products
+     - -45.1
+     - +22.6
+     - +47.6
+     - -16.8
+     - +5.8
+     - sizing, SLVT if the routed tile misses
+   * - window and copy gate enables
+     - +384.3
+     - +394.0
+     - +394.6
+     - -16.9
+     - +377.1
+     - met
+   * - other gate enables (queue, flush)
+     - +280.0
+     - +283.5
+     - +321.8
+     - -110.3
+     - +173.2
+     - met
+   * - record ports in
+     - +88.8
+     - +120.6
+     - +145.5
+     - -41.0
+     - +79.6
+     - met
+   * - flush ports
+     - +121.2
+     - +143.4
+     - +156.5
+     - +15.6
+     - +159.0
+     - met
+   * - credit and control ports
+     - +213.6
+     - +205.7
+     - +164.3
+     - -17.1
+     - +188.6
+     - met
+
+The placed tile misses only on the selects' fan-out, two window bits through the adder, and sizing
+closes every class at placement without SLVT. The tightest routed estimates are the multiplies ahead
+of the lanes, at +5.8 and +9.7 ps. SLVT is held back for them: the SLVT 30 step puts 1,821 cells
+there (6.7%). Hold at FF after sizing is met but at one scan input, at -9.5 ps, and the hold repair
+adds one cell there, with or without SLVT.
+
+Path classes of the top
+-----------------------
+
+Slack in ps at 833 ps and SS, from C1, on release 1.1's tile views. The last column gives the
+routed estimate after sizing and after the SLVT step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placed
+     - sized
+     - SLVT / SLVT 30
+     - drift in 1.1
+     - routed estimate, sized / SLVT
+     - closes it
+   * - brick maxima's gate enables
+     - -47.2
+     - -12.4
+     - +17.4 / +51.0
+     - +1.4
+     - -11.0 / +18.8
+     - SLVT in the 32-bit compares
+   * - brick SRAM write data (read, four adds, write)
+     - -38.8
+     - -9.2
+     - +26.6 / +51.0
+     - -17.2
+     - -26.4 / +9.4
+     - SLVT in the merge adders
+   * - brick SRAM read data
+     - -38.8
+     - -9.2
+     - +26.6 / +51.0
+     - -17.2
+     - -26.4 / +9.4
+     - the same path as the write data
+   * - previous SRAMs, inputs
+     - -6.4
+     - +119.0
+     - +126.5 / +145.1
+     - +20.0
+     - +139.0 / +146.5
+     - sizing
+   * - previous SRAMs, read data
+     - +129.2
+     - +137.8
+     - +137.8 / +142.5
+     - +110.0
+     - +247.8 / +247.8
+     - met
+   * - tiles' flush_ready
+     - -63.4
+     - +1.9
+     - +39.2 / +48.9
+     - -30.6
+     - -28.7 / +8.6
+     - sizing and SLVT in the merges' ready logic
+   * - tiles' records
+     - +97.7
+     - +79.2
+     - +118.0 / +95.2
+     - -34.3
+     - +44.9 / +83.7
+     - met
+   * - tiles' flush beats into the banks
+     - +111.5
+     - +143.8
+     - +139.9 / +121.4
+     - -109.8
+     - +34.0 / +30.1
+     - met
+   * - tiles' credits, idle and stall
+     - +154.3
+     - +207.6
+     - +224.2 / +221.8
+     - -49.4
+     - +158.2 / +174.8
+     - met
+   * - feeder, internal
+     - +41.7
+     - +62.9
+     - +133.7 / +96.5
+     - -52.5
+     - +10.4 / +81.2
+     - sizing, SLVT in the credit logic
+   * - field bus, between stages
+     - +100.1
+     - +103.7
+     - +179.3 / +119.0
+     - +54.0
+     - +157.7 / +233.3
+     - met
+   * - field bus in, 424 ps
+     - +51.6
+     - +61.6
+     - +82.7 / +82.7
+     - -64.9
+     - -3.3 / +17.8
+     - SLVT, and no hold padding on the port paths
+   * - field bus out, 424 ps
+     - +46.6
+     - +52.9
+     - +47.7 / +68.5
+     - -15.2
+     - +37.7 / +32.5
+     - met
+   * - particle link in, 376 ps
+     - +55.9
+     - +34.6
+     - +67.5 / +84.5
+     - -107.8
+     - -73.2 / -40.3
+     - no hold padding on the port paths, then SLVT
+   * - particle link out
+     - +131.1
+     - +137.6
+     - +124.2 / +151.5
+     - +15.8
+     - +153.4 / +140.0
+     - met
+   * - readout, rd_ready in, 470 ps
+     - -55.5
+     - +35.1
+     - +63.9 / +68.0
+     - -48.1
+     - -13.0 / +15.8
+     - SLVT in rd_ready's fan-out, no hold padding
+   * - readout out, 470 ps
+     - -4.2
+     - +22.1
+     - +31.9 / +58.3
+     - -8.7
+     - +13.4 / +23.2
+     - sizing
+   * - readout, rd_data[106:99]
+     - +124.7
+     - +114.3
+     - +126.9 / +126.8
+     - -79.7
+     - +34.6 / +47.2
+     - met
+   * - APB, 4 ns
+     - +948.4
+     - +1,170.9
+     - +1,064.6 / +1,064.6
+     - -172.2
+     - +998.7 / +892.4
+     - met
+   * - worst path of the top
+     - -63.4
+     - -12.4
+     - +17.4 / +48.9
+     - -2.2
+     - -14.6 / +15.2
+     -
+
+In RVT and LVT the top misses by 12.4 ps after sizing, on the maxima's gate enables, and the routed
+estimates miss on six classes: the gate enables, the merges' bank write data, the tiles'
+flush_ready, the field bus input, the rd_ready input and the particle link. After the SLVT step only
+the particle link misses in the estimate.
+
+The particle link and the field bus input lost 108 and 65 ps between placement and the routed layout
+in release 1.1. The minimum input delay is 0 ps, so a port register clocked after the mean arrival
+needs padding for hold at FF, and the worst particle path of 1.1's routed top carries three hold
+buffers, about 104 ps at SS. SLVT does not cover that. The tree must clock the feeder's entry
+registers, the field bus's west stage and the readout's rd_ready loads at or before the mean arrival
+(within the port skew of 5%, 41.7 ps), so that these paths need no padding. Without it the particle
+link keeps about its placed slack, +67.5 ps after the SLVT step. This class stays the main risk of
+the grade until the top is clocked.
+
+Two classes cannot use useful skew. The merge's add starts and ends at one macro clock pin, and the
+maximum's enable is launched by the flops behind its own gate. The gate's advance is the insertion of
+its own branch, 91 ps at SS for the maxima in 1.1's routed top (two buffer levels under a gate of 32
+flops, 40 from release 1.2). A tree that drives those flops from one buffer level below the gate
+shortens it.
+
+Vt plan
+-------
+
+Flops and clock gates keep the flavour that synthesis gives them, and clock buffers stay RVT, as in
+the base, with two exceptions that the cell mix check lists by name: the SRAM clock leaves that the
+grade's timing ECO swaps to SLVT to bring a late bank clock in, and a flop that the router's repair
+swaps on a failing path, whose hold at FF the sign-off checks like any other. Synthesis maps in RVT and LVT, and SLVT enters only by the router's swaps on failing
+paths, from the clock stage on. The grade's clock stage must therefore load the SLVT libraries, and
+every later reader of its netlists (flat timing, the equivalence reference, the cell mix check)
+must read them too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - step (C1)
+     - cells
+     - SLVT
+     - share
+     - leakage at SS
+     - where the SLVT cells are
+   * - tile
+     - sized
+     - 27,365
+     - 0
+     - 0%
+     - 0.131 mW
+     -
+   * - tile
+     - SLVT 30
+     - 27,365
+     - 1,821
+     - 6.7%
+     - 0.209 mW
+     - lane multiplies 1,067, repair buffers 452, charge-velocity products 157, weights 131, queue
+       and flush 14
+   * - top
+     - sized
+     - 56,535
+     - 0
+     - 0%
+     - 2.32 mW
+     -
+   * - top
+     - SLVT
+     - 56,535
+     - 6,121
+     - 10.8%
+     - 2.73 mW
+     - merge adders 2,897 (named under ``u_brick*`` in the netlist), repair buffers 2,735, readout
+       260, merge control 158, feeder 63, others 8
+   * - top
+     - SLVT 30
+     - 56,535
+     - 2,464
+     - 4.4%
+     - 2.50 mW
+     - repair buffers 1,723, merge adders 390, readout 156, merge control 145, feeder 45, others 5
+
+The tile needs no SLVT at placement and takes it only on the multiplies ahead of the lanes if the
+routed tile misses. At the top SLVT goes into the merge adders, the maxima's compares and the
+readout's rd_ready and output logic, the merges' ready logic toward the tiles, and the feeder's
+credit logic. The SLVT 30 step, which assigned every cell again, reached more slack with fewer SLVT
+cells than the SLVT step. The plan is therefore 2,500 to 6,100 SLVT cells at
+the top (4.4 to 10.8%) and up to 1,821 in the tile (6.7%), well under 32% at each level.
+
+The cost is leakage and hold. At SS the tile's leakage rises from 0.131 to 0.209 mW with the SLVT 30
+cells, and the top's own cells from 2.32 to 2.50 or 2.73 mW. Sign-off power is at TT, where leakage
+is about a seventh of that, so the tile's charge in the top's drop analysis is set by its switching
+power. It is taken as 11.0 mW a tile, 1.1's 9.51 mW scaled to 1.2 GHz and rounded up, until the
+grade's tile has its own sign-off. Hold at FF with ideal clocks hardly moves: the top's worst hold,
+at the banks' write data, goes from +4.0 to +2.1 ps, and the hold repair adds 6 cells after sizing,
+15 after the SLVT step and 7 after the SLVT 30 step. The hold buffers that the tree's skew will
+call for are not in these figures.
+
+The routed grade
+----------------
+
+The grade's working layouts (*Closure of the 1.2 GHz grade*) came out against this budget as
+follows. The tile closed without SLVT, at +16.7 ps at SS and +8.4 ps of hold at FF, but draws
+11.69 mW in the deposit window, over its bar of 11.0 mW: the repair that closes its placed miss of
+-54 ps adds about 1,300 buffers and remapped cones that the budget's scaling left out. The top
+charges it 12.0 mW in the drop analysis. The top's routed layout missed by 4.8 to 66.8 ps at SS
+before its timing ECO, on the readout's handshake, the maxima's gate enables and the feeder's
+entry registers; the ECO's swaps to SLVT closed it, with 4.4% to 6.9% SLVT at the top, inside
+the plan's 32%. The particle link's hold padding was not avoided: 400 of its 450 paths still carry
+hold buffers, and the link meets its budget with them. The residual pipeline of the readout
+(``d_charge`` to ``e_wide``), which no class above names, missed by 12.0 ps before the ECO and is
+to be a class of its own. Every figure of the bank classes rests on the SRAMs' typical view and
+holds only while the macro is at most 1.135 times slower at SS than typical (*Orizaba-PMD design
+review*, row 43).

@@ -302,3 +302,4 @@ pointer to that commit.
 Release 1.2's records: *ECO of release 1.2* (``eco_1_2.rst``), *Release run of 1.2*
 (``release_1_2.rst``) and *Global-route overflow of release 1.1* (``overflow_1_1.rst``).
 Release 1.2.1's record: *Release run of 1.2.1* (``release_1_2_1.rst``).
+The 1.2 GHz grade's working runs: *Closure of the 1.2 GHz grade* (``grade_1200.rst``).

@@ -1,0 +1,142 @@
+================================
+Closure of the 1.2 GHz grade
+================================
+
+The grade lays release 1.2's function out anew at 833 ps as ``pmd_tile_1200`` and
+``pmd_top_1200`` (*Orizaba-PMD specification*, Timing budget of the 1.2 GHz grade). This record
+gives the working runs of 24 December 2026 by class of violation, each with its cause, its fix and
+the figures before and after. None of these runs is a release run: the grade has not been through
+a release run from a clean checkout, and its top had no complete sign-off at the time of writing
+(below, *State*).
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - what
+   * - G1, C1
+     - both
+     - synthesis and placement at 833 ps, and the path classes at SS (the specification's budget)
+   * - T1
+     - tile
+     - first layout: placement density 0.66, hold margin 5 ps
+   * - T2
+     - tile
+     - density 0.63, hold margin 10 ps; the tile of every later top run
+   * - R5
+     - top
+     - re-planned grid, SRAM clock leaves apart, routed on T1's views, timing ECO
+   * - R6
+     - top
+     - R5 with the tiles charged 12.0 mW and the grid's new supply shapes kept off the outline,
+       on T2's views, timing ECO with up to 20 paths an endpoint
+
+Tile
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+     - before
+     - after
+   * - setup at placement
+     - the selects' fan-out and two window bits through the adder
+     - the clock stage's sizing and buffering
+     - -54 ps placed
+     - +16.7 ps at SS (T2 sign-off)
+   * - global-route overflow
+     - M4 over lane 2, where cells filled 75% of the area
+     - placement density 0.66 to 0.63
+     - 1 track (T1)
+     - 0 (T2)
+   * - hold at FF
+     - scan paths inside the chains with the base's 5 ps margin
+     - hold margin of 10 ps
+     - +4.1 ps (T1)
+     - +8.4 ps (T2)
+   * - power in the deposit window
+     - the repair of the placed miss: repair buffers from 1,634 to 2,961 cells, 1.19 to 2.00 mW
+     - tried: power recovery after the tree (-0.04 mW), a setup margin (no change), density 0.75
+       and padding (no better); missed
+     - 11.54 mW (T1)
+     - 11.69 mW (T2), against 11.0 mW
+
+T2: SIGNOFF PASS (27 checks) and PASS under the release bars (28); 29,075 cells, RVT 15,642, LVT
+13,433, SLVT 0; 60.8% placed; IR 0.21% against 0.3%; 6.61 mW over the whole run against 7.9 mW;
+insertion 234.3 / 165.1 / 126.7 ps at SS / TT / FF, skew 15.9 ps at SS.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+     - before
+     - after
+   * - static drop with the grade's loads
+     - V5 and M5 into the tiles' pins carry 1.4 of the 2.66 points
+     - M6 straps of the tiles' own at 6 um, the M7 straps moved off the tiles' edges
+     - 2.66% / 2.67% at the floorplan
+     - 1.99% / 2.29% (R5 sign-off); 1.99% / 2.30% with tiles at 12.0 mW (R6 sign-off's IR check)
+   * - skew and SRAM clock pins
+     - in 1.1 four SRAM leaves hung on one parent net, which made it the slowest of the tree: its
+       own flops came last (skew 33.8 to 42.1 ps) and the SRAMs up to 24 ps late
+     - at most two SRAM leaves a parent net, a large leaf buffer beside each pin, a relay for a far
+       SRAM
+     - 42.1 ps, SRAMs 24 ps after the latest register (1.1)
+     - 30.0 ps, SRAMs at 468.4 to 485.3 ps inside the registers' 459.0 to 489.0 ps (R5);
+       R6 not yet measured by the project's check
+   * - setup after routing
+     - the readout's handshake (``rd_ready`` to ``rd_last``), the maxima's gate enables, the feeder's
+       entry registers behind their hold buffers
+     - timing ECO on the routed database: swaps to SLVT on paths under +5 ps, kept only where hold
+       at FF holds
+     - -4.8 ps on 17 endpoints (R5), -66.8 ps (R6)
+     - +8.5 ps (R5 sign-off); +4.8 ps (R6 sign-off's slack check), 1,874 cells swapped
+   * - abstract's supply pins
+     - the tiles' new M6 straps reached the outline at the outer tiles: 50 / 48 M6 shapes against
+       1.1's 34 / 32
+     - straps cut back to their outermost via inside the die, on the mesh's places
+     - unequal (R5)
+     - 34 / 32, equal to 1.1's on the floorplan (R6); not yet written from R6's routed database
+   * - global-route overflow
+     - M6 over the inner banks carries the read data of four bricks to the gather (576 wires) and
+       the merges' ghost fields across the centre; about 55 tracks in the south port channel
+     - five floorplan trials (bricks flipped, gather in the inner gap, bricks facing the gathers)
+       made it worse (596 to 1,861); a band floorplan change is needed
+     - 402 (1.1)
+     - 280 (R5), 256 (R6); missed
+   * - particle link hold padding
+     - the minimum input delay of 0 ps with registers clocked after the mean arrival
+     - tried: early leaves (none within 25 um), early leaf buffers (slowed their parents), a 5 ps
+       flat hold allowance (worse setup); missed, the link meets its budget with the buffers
+     - up to 4 buffers a path (1.1)
+     - up to 6; 400 of 450 paths padded (R5)
+
+R5 (before its supply pins and tile charge were mended): the sign-off passed every check but
+``record`` (it was run without ``--record``): setup +8.5 ps at SS, hold +10.3 ps at FF; flat timing
++5.8 / +8.1 ps with the accumulator loop at +33.2 ps in each of the eight tiles; 54,805 cells, 4.4%
+SLVT; own logic 31.0 mW in the deposit window.
+
+State
+=====
+
+R6's sign-off (``make signoff-top-1200``) had passed 26 checks, none failed, with drc, goals,
+levels and record still running when this record was written: setup +4.8 ps at SS (a clock gate's
+enable), hold +8.6 ps at FF, TNS 0 at every corner; IR 1.99% VDD, 2.30% VSS; 55,859 cells, 6.9%
+SLVT; own logic 31.5 mW in the deposit window. Not yet run on R6: the release bars, the grade's own
+checks (flat timing, clock figures, scan shift, reset, IR split), the power windows and gate duty at
+833 ps, and the hand-off. The cell mix check lists three SLVT flops (the reset synchronizers'
+second stages of two merges and the readout), against one in R5.
+
+Pictures of the grade's layouts are not committed yet.

@@ -106,9 +106,16 @@ Open:
   run);
 - the SRAMs have typical views only, so every path through them is an estimate, and the bump pitch
   is an assumption until the package is known;
-- the 1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`) is in progress after this release: its
-  limits, configurations, constraints and own checks are committed, and its layouts are not yet
-  signed off.
+- the 1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`, release 1.3 when done) is in progress after
+  this release, in working runs only (*Closure of the 1.2 GHz grade* in [runs/](runs/index.rst)):
+  its limits, configurations, constraints, flow settings, own checks, hand-off rules and timing
+  budget are committed, and `make signoff` and `make release` take both levels. Its tile passed
+  sign-off (SIGNOFF PASS, also under the release bars) at +16.7 ps setup and +8.4 ps hold, with no
+  SLVT, but draws 11.69 mW in the deposit window against its 11.0 mW bar (missed). Its top's latest
+  layout had passed 26 sign-off checks with none failed when the session's work stopped, with
+  +4.8 ps setup and +8.6 ps hold, 1.99% / 2.30% drop, 6.9% SLVT; its first global route still
+  overflows by 256 tracks (1.1: 402), and its release run, own checks at 833 ps, power windows and
+  hand-off are still to be run.
 
 ## Building and testing
 
