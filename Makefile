@@ -47,14 +47,16 @@ TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.def
 	equivalence-tile early check-floorplan function ci signoff release FORCE
 
 all: equivalence-tile check-floorplan views-tile route-top picture-tile picture-top eco-layout handoff \
-	views-tile-1200 eco-top-1200 handoff-1200
+	views-tile-1200 eco-top-1200 handoff-1200 picture-tile-1200 picture-top-1200
 
 # A stamp holds the hashes of its inputs and the words that change a result. It is rewritten only
 # when they differ, so that a step is redone when its inputs change and not when they are touched.
+# The new stamp is written under a name of its own (the shell's process number), so that makes side
+# by side, as in make signoff, never compare against each other's half-written copy.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # testbench
@@ -121,8 +123,9 @@ TOP_PLACED_AS_IS = -o $(abspath $(TOP_RESULTS))/3_3_place_gp.odb -o $(abspath $(
 TOP_PLACE_SCRIPTS = $(addprefix flow/pmd_top/,plan.tcl outline.tcl pins.tcl macros.tcl channels.tcl pdn.tcl grid_check.tcl \
 	post_synth.tcl post_place.tcl scan_stitch.tcl checks.tcl final_rc.tcl)
 
-# a grade's own hooks (the base's stamp keeps its files)
-TOP_LEVEL_SCRIPTS = $(if $(filter-out pmd_top,$(TOP_LEVEL)),$(wildcard flow/$(TOP_LEVEL)/*.tcl))
+# a grade's own flow hooks (the base's stamp keeps its files); the timing ECO and the drop analysis are
+# later or separate stages with stamps of their own
+TOP_LEVEL_SCRIPTS = $(if $(filter-out pmd_top,$(TOP_LEVEL)),$(filter-out %/eco.tcl %/drop.tcl,$(wildcard flow/$(TOP_LEVEL)/*.tcl)))
 
 $(TOP_BUILD)/flow.sum: FORCE
 	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) $(TOP_LEVEL_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
@@ -210,17 +213,19 @@ route-top: $(TOP_FINAL)
 # pictures of the routed top, a large one and a small one of about 300 pixels across for the README
 TOP_ROUTED_PICTURE = $(TOP_BUILD)/top_routed.png
 TOP_SMALL_PICTURE = doc/images/pmd_top.png
-top_picture = PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(1) PICTURE_RESOLUTION=$(2) \
+# the layout drawn: the top's routed results, or another layout of it such as a timing ECO's
+TOP_PICTURE_RESULTS = $(TOP_RESULTS)
+top_picture = PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PICTURE_RESULTS)/6_final.def PICTURE=$(1) PICTURE_RESOLUTION=$(2) \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pmd_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 $(TOP_BUILD)/picture.sum: FORCE
 	$(call write_stamp,flow/pmd_top/picture.tcl scripts/top_image.tcl,)
 
-$(TOP_ROUTED_PICTURE): $(TOP_FINAL) $(TOP_BUILD)/picture.sum
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL) $(TOP_PICTURE_RESULTS)/6_final.def $(TOP_BUILD)/picture.sum
 	$(call top_picture,$@,0.25)
 
-$(TOP_SMALL_PICTURE): $(TOP_FINAL) $(TOP_BUILD)/picture.sum
+$(TOP_SMALL_PICTURE): $(TOP_FINAL) $(TOP_PICTURE_RESULTS)/6_final.def $(TOP_BUILD)/picture.sum
 	mkdir -p $(dir $@)
 	$(call top_picture,$@,$$(awk '/^die_um/ { printf "%.3f", $$2 / 300 }' $(TOP_REPORTS)/6_final_figures.rpt))
 
@@ -351,29 +356,51 @@ signoff-tile: route-tile views-tile
 	signoff run signoff/pmd_tile.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_tile
 
 # every level from the committed files to GDS, the tile before the top, whose levels check reads
-# the tile's run, then the own checks; each step runs, and the target fails if any failed
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
-	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco \
-	signoff-tile-1200 signoff-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 ir-split-1200 \
-	scan-shift-1200 reset-x-1200
+# the tile's run, then the own checks; each step runs, and the target fails if any failed. The base's
+# levels and the grade's share only the patched sources, made first, and run as two chains side by
+# side, each step's output in its own log (SIGNOFF_LOGS).
+SIGNOFF_STEPS_BASE = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
+	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
+SIGNOFF_STEPS_1200 = signoff-tile-1200 signoff-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 \
+	ir-split-1200 scan-shift-1200 reset-x-1200
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_BASE) $(SIGNOFF_STEPS_1200)
+SIGNOFF_LOGS ?= build/logs/signoff
 
-signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
-	done; \
-	test $$failed -eq 0
+# $(call signoff_chain,NAME,STEPS): runs each step, logs it, and fails if any failed
+define signoff_chain
+failed=0; \
+for step in $(2); do \
+	echo "== $(1): $$step started $$(date -u +%H:%M)"; \
+	if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	then echo "== $(1): $$step passed $$(date -u +%H:%M)"; \
+	else failed=$$((failed + 1)); echo "== $(1): $$step failed $$(date -u +%H:%M)"; tail -20 $(SIGNOFF_LOGS)/$$step.log; fi; \
+done; \
+test $$failed -eq 0
+endef
+
+signoff: eco-src
+	@mkdir -p $(SIGNOFF_LOGS)
+	@( $(call signoff_chain,base,$(SIGNOFF_STEPS_BASE)) ) & base=$$!; \
+	( $(call signoff_chain,1200,$(SIGNOFF_STEPS_1200)) ) & grade=$$!; \
+	failed=0; wait $$base || failed=1; wait $$grade || failed=1; \
+	test $$failed -eq 0 && echo "== signoff: every step passed" || { echo "== signoff: a step failed"; exit 1; }
 
 # release bars at every level, after make signoff, whose tile runs the tops' levels checks read
 RELEASE_OUT ?= build/release
 
-release:
-	signoff run signoff/pmd_tile.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile
-	signoff run signoff/pmd_top.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top
-	signoff run signoff/pmd_top_eco.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_eco
-	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile_1200
-	signoff run signoff/pmd_top_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_top_1200
+RELEASE_LEVELS = pmd_tile pmd_top pmd_top_eco pmd_tile_1200 pmd_top_1200
+RELEASE_RUNS = $(addprefix release-level-,$(RELEASE_LEVELS))
+
+.PHONY: release $(RELEASE_RUNS)
+
+# one run a level; make -j runs them side by side
+release: $(RELEASE_RUNS)
+
+$(RELEASE_RUNS): release-level-%:
+	mkdir -p $(RELEASE_OUT)/logs
+	signoff run signoff/$*.toml -j $(THREADS) --release --out $(RELEASE_OUT)/$* > $(RELEASE_OUT)/logs/$*.log 2>&1 \
+		|| { tail -30 $(RELEASE_OUT)/logs/$*.log; exit 1; }
+	tail -3 $(RELEASE_OUT)/logs/$*.log
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \

@@ -191,7 +191,7 @@ workload_run = $(call simulate_log,$(call power_bench,$(1),top),$(CELL_MODELS) $
 # duty of each clock gate's enable on the workload run, in the whole run and the deposit window, and
 # the run's clock and windows against each configuration given: release 1.1's RTL, then the ECO's
 # patched copy with its bench and cases
-.PHONY: gate-duty
+.PHONY: gate-duty gate-duty-base
 
 GATE_DUTY_OUT = $(CHECKS_BUILD)/gate_duty
 
@@ -201,7 +201,8 @@ $(call workload_run,$(1),scripts/power_window.sv scripts/gate_duty.sv,$(2).log)
 python3 scripts/gate_duty.py $(2).log $(3) > $(2).txt || { cat $(2).txt; exit 1; }
 endef
 
-gate-duty: eco-src
+# the base's levels; make gate-duty adds the grade's (gate-duty-1200)
+gate-duty-base: eco-src
 	mkdir -p $(GATE_DUTY_OUT)
 	$(call gate_duty,signoff/pmd_top.toml,$(GATE_DUTY_OUT)/workload,signoff/pmd_tile.toml signoff/pmd_top.toml)
 	$(call gate_duty,signoff/pmd_top_eco.toml,$(GATE_DUTY_OUT)/workload_eco,signoff/pmd_top_eco.toml)
@@ -233,7 +234,8 @@ done; \
 test $$failed -eq 0
 endef
 
-.PHONY: power-windows
+.PHONY: power-windows power-windows-base
 
-power-windows: eco-src
+# the base's levels; make power-windows adds the grade's (power-windows-1200)
+power-windows-base: eco-src
 	$(call power_windows,pmd_tile pmd_top pmd_top_eco,$(POWER_OUT))

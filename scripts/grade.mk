@@ -9,17 +9,18 @@ GRADE_1200 = TILE_LEVEL=pmd_tile_1200 TOP_LEVEL=pmd_top_1200 \
 TILE_1200_VIEWS ?= build/pmd_tile_1200/views
 
 .PHONY: synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200 picture-tile-1200 \
-	signoff-tile-1200 release-tile-1200 synth-top-1200 place-top-1200 classes-1200
+	signoff-tile-1200 synth-top-1200 place-top-1200 classes-1200
 
-synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200 picture-tile-1200: eco-src
+synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200: eco-src
 	$(MAKE) --no-print-directory $(@:-1200=) $(GRADE_1200)
+
+# the routed tile's picture, for the README beside the base's
+picture-tile-1200: eco-src
+	$(MAKE) --no-print-directory picture-tile $(GRADE_1200) TILE_PICTURE=doc/images/pmd_tile_1200.png
 
 # sign-off of the grade's tile on its routed layout and views
 signoff-tile-1200: route-tile-1200 views-tile-1200
 	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/pmd_tile_1200
-
-release-tile-1200:
-	signoff run signoff/pmd_tile_1200.toml -j $(THREADS) --release --out $(RELEASE_OUT)/pmd_tile_1200
 
 # The views reach synthesis by TILE_VIEWS and the layout flow by TILE_LEF and TILE_LIB.
 synth-top-1200 place-top-1200: eco-src

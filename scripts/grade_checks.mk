@@ -69,7 +69,7 @@ ir-split-1200:
 		IR_TOP_LIMITS=signoff/pmd_top_1200.limits.toml IR_TOP_CONFIG=signoff/pmd_top_1200.toml
 
 # duty of the clock gates on the workload at 833 ps and the grade's windows, beside 1.1 and the ECO
-gate-duty-1200: eco-src gate-duty
+gate-duty-1200: eco-src gate-duty-base
 	mkdir -p $(CHECKS_1200)/gate_duty
 	$(call gate_duty,signoff/pmd_top_1200.toml,$(CHECKS_1200)/gate_duty/workload_1200,\
 		signoff/pmd_tile_1200.toml signoff/pmd_top_1200.toml)
@@ -81,3 +81,7 @@ gate-duty-1200: eco-src gate-duty
 # power of both grade levels over the whole run and in the quiet window, at 833 ps
 power-windows-1200: eco-src
 	$(call power_windows,pmd_tile_1200 pmd_top_1200,$(POWER_1200))
+
+# both clocks: the base's levels at 941 ps, then the grade's at 833 ps
+gate-duty: gate-duty-base gate-duty-1200
+power-windows: power-windows-base power-windows-1200

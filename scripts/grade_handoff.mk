@@ -65,7 +65,19 @@ $(HANDOFF_1200_TILE_COMPARE): $(HANDOFF_pmd_tile_VIEWS) $(HANDOFF_pmd_tile_1200_
 HANDOFF_1200_ALL = $(HANDOFF_pmd_tile_1200_VIEWS) $(HANDOFF_pmd_top_1200_VIEWS) $(HANDOFF_pmd_top_1200_TABLES) \
 	$(HANDOFF_1200_TOP_COMPARE) $(HANDOFF_1200_TILE_COMPARE)
 
+# make handoff writes and reads back the views of all five levels, the base's and the grade's
+handoff: $(HANDOFF_1200_ALL)
+
 handoff-1200: $(HANDOFF_1200_ALL)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > manifest_1200.sha256
 	cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^) | awk '{ printf "%12d  %s\n", $$5, $$9 }' \
 		| tee manifest_1200.txt
+
+# the grade top's tables and both comparisons, as committed beside the integration notes
+HANDOFF_1200_DOC = $(HANDOFF_DOC)/grade_1200
+
+.PHONY: handoff-notes-1200
+
+handoff-notes-1200: $(HANDOFF_pmd_top_1200_TABLES) $(HANDOFF_1200_TOP_COMPARE) $(HANDOFF_1200_TILE_COMPARE)
+	mkdir -p $(HANDOFF_1200_DOC)
+	cp $^ $(HANDOFF_1200_DOC)/
