@@ -13,28 +13,41 @@ clock-top-1200 route-top-1200 congestion-top-1200 channels-top-1200: eco-src
 
 # Timing ECO on the routed top, as a stage of its own: the last setup misses at SS by swaps to SLVT,
 # then the flow's final report and GDS on the result. Sign-off takes the ECO's layout.
-ECO_1200_BUILD = build/pmd_top_1200/eco
+ECO_1200_BUILD ?= build/pmd_top_1200/eco
 ECO_1200_RESULTS = $(ECO_1200_BUILD)/flow/results/asap7/pmd_top/base
 # slack kept at SS by the swaps, and at FF by each swap that stays, in ps
 ECO_1200_SETUP_PS = 5
 ECO_1200_HOLD_PS = 5
+# slack kept at SS on the paths to the outputs, which flat timing reads from an earlier reference
+ECO_1200_PORT_SETUP_PS = 30
 
 .PHONY: eco-top-1200
 
+# The ECO is redone when its script, settings, constraints, the tile's views or the routed top change.
+ECO_1200_GDS = $(ECO_1200_RESULTS)/6_final.gds
+
 eco-top-1200: route-top-1200
+	$(MAKE) --no-print-directory $(ECO_1200_GDS)
+
+$(ECO_1200_BUILD)/eco.sum: FORCE
+	$(call write_stamp,flow/pmd_top_1200/eco.tcl flow/pmd_top_1200/route.mk constraints/pmd_top_1200.func.sdc \
+		$(TILE_1200_VIEWS)/pmd_tile_slow.lib $(TILE_1200_VIEWS)/pmd_tile_fast.lib $(GRADE_TOP_RESULTS)/6_final.odb,\
+		$(ECO_1200_SETUP_PS) $(ECO_1200_HOLD_PS) $(ECO_1200_PORT_SETUP_PS))
+
+$(ECO_1200_GDS): $(ECO_1200_BUILD)/eco.sum
 	rm -rf $(ECO_1200_BUILD)/flow
 	mkdir -p $(ECO_1200_RESULTS) $(ECO_1200_BUILD)/flow/reports/asap7/pmd_top/base $(ECO_1200_BUILD)/flow/logs/asap7/pmd_top/base
 	ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_TILE_SLOW=$(TILE_1200_VIEWS)/pmd_tile_slow.lib \
 		ECO_TILE_FAST=$(TILE_1200_VIEWS)/pmd_tile_fast.lib ECO_START=$(GRADE_TOP_RESULTS)/6_final.odb \
 		ECO_SPEF=$(GRADE_TOP_RESULTS)/6_final.spef ECO_SDC=constraints/pmd_top_1200.func.sdc \
-		ECO_SETUP_PS=$(ECO_1200_SETUP_PS) ECO_HOLD_PS=$(ECO_1200_HOLD_PS) ECO_OUT=$(ECO_1200_RESULTS) \
-		$(call layout_script,flow/pmd_top_1200/eco.tcl,$(ECO_1200_BUILD)/eco.log)
+		ECO_SETUP_PS=$(ECO_1200_SETUP_PS) ECO_HOLD_PS=$(ECO_1200_HOLD_PS) ECO_PORT_SETUP_PS=$(ECO_1200_PORT_SETUP_PS) \
+		ECO_OUT=$(ECO_1200_RESULTS) $(call layout_script,flow/pmd_top_1200/eco.tcl,$(ECO_1200_BUILD)/eco.log)
 	grep '^eco:' $(ECO_1200_BUILD)/eco.log
 	cp $(GRADE_TOP_RESULTS)/6_1_fill.sdc $(GRADE_TOP_RESULTS)/1_2_yosys.v $(ECO_1200_RESULTS)/
 	WORK_HOME=$(abspath $(ECO_1200_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath build/pmd_top_1200)/synth/pmd_top.v \
 		TILE_BUILD_DIR=$(abspath $(TILE_1200_BUILD)) $(call layout_steps,flow/pmd_top_1200/route.mk,do-6_report do-gds) \
 		> $(ECO_1200_BUILD)/final.log 2>&1 || { grep -B2 -A8 -m3 'rror' $(ECO_1200_BUILD)/final.log; exit 1; }
-	python3 scripts/gds_fixed_date.py $(ECO_1200_RESULTS)/6_final.gds
+	python3 scripts/gds_fixed_date.py $@
 	cat $(ECO_1200_BUILD)/flow/reports/asap7/pmd_top/base/6_final_figures.rpt
 
 signoff-top-1200: eco-top-1200
@@ -77,3 +90,15 @@ drop-top-1200:
 	python3 flow/pmd_top_1200/drop.py regions --places $(DROP_BUILD)/reference/places.tsv --voltages $(DROP_BUILD) \
 		--limits signoff/pmd_top_1200.limits.toml > $(DROP_BUILD)/regions.txt || { cat $(DROP_BUILD)/regions.txt; exit 1; }
 	cat $(DROP_BUILD)/regions.txt
+
+# pictures of the grade's top as signed off, after its timing ECO: a large one in the build and a
+# small one for the README
+TOP_1200_ROUTED_PICTURE = build/pmd_top_1200/top_routed.png
+TOP_1200_SMALL_PICTURE = doc/images/pmd_top_1200.png
+
+.PHONY: picture-top-1200
+
+picture-top-1200: eco-top-1200
+	$(MAKE) --no-print-directory $(TOP_1200_ROUTED_PICTURE) $(TOP_1200_SMALL_PICTURE) $(GRADE_1200) $(GRADE_TOP_TILE) \
+		TOP_PICTURE_RESULTS=$(ECO_1200_RESULTS) TOP_ROUTED_PICTURE=$(TOP_1200_ROUTED_PICTURE) \
+		TOP_SMALL_PICTURE=$(TOP_1200_SMALL_PICTURE)

@@ -60,12 +60,11 @@ proc path_cells { path } {
 # reached from many link ports, each with hold buffers of its own, and with the worst path alone each
 # round cleared one port.
 set swapped [dict create]
-foreach round {1 2 3 4 5 6} {
-  set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 20000 \
-    -endpoint_path_count 20]
-  if { [llength $paths] == 0 } {
-    break
-  }
+
+# one round: every cell of the paths to SLVT, then the swaps on paths that now miss hold at FF back;
+# returns the counts of both
+proc swap_round { paths } {
+  global swapped hold_target
   set count 0
   foreach path $paths {
     dict for {name inst} [path_cells $path] {
@@ -80,8 +79,6 @@ foreach round {1 2 3 4 5 6} {
       incr count
     }
   }
-
-  # swaps on paths that now miss hold at FF go back
   set reverted 0
   foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_target -group_path_count 2000 \
       -endpoint_path_count 1] {
@@ -93,8 +90,98 @@ foreach round {1 2 3 4 5 6} {
       }
     }
   }
+  return [list $count $reverted]
+}
+
+foreach round {1 2 3 4 5 6} {
+  set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 20000 \
+    -endpoint_path_count 20]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  lassign [swap_round $paths] count reverted
   puts "eco: round $round, [llength $paths] paths under $setup_target ps, $count cells to SLVT, $reverted back,\
     setup [format %.1f [worst_slack -max -corner ss]] ps, hold [format %.1f [worst_slack -min -corner ff]] ps"
+  if { $count == 0 } {
+    break
+  }
+}
+
+# An endpoint still under the target has no combinational cell left on its path to swap. Its
+# launching register and, where the path ends on one, its clock gate move from RVT to LVT, which the
+# Vt plan allows for both (SLVT stays off them). A register or gate so swapped goes back where hold at
+# FF then fails on a path that it starts or ends.
+proc lvt_twin { inst } {
+  if { ![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem] } {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${stem}L]
+}
+proc path_ends { path } {
+  set ends {}
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    # a port has no instance
+    if { [catch { get_property $pin instance } cell] || $cell eq "" || $cell eq "NULL" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" && $inst ne "" && ([[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]) } {
+      lappend ends $inst
+    }
+  }
+  return $ends
+}
+set ends_swapped [dict create]
+foreach round {1 2} {
+  set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 200 \
+    -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach inst [path_ends $path] {
+      set twin [lvt_twin $inst]
+      if { $twin eq "" || $twin eq "NULL" || [dict exists $ends_swapped [$inst getName]] } {
+        continue
+      }
+      dict set ends_swapped [$inst getName] [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] [$twin getName]
+      incr count
+    }
+  }
+  set reverted 0
+  foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_target -group_path_count 2000 \
+      -endpoint_path_count 1] {
+    foreach inst [path_ends $path] {
+      if { [dict exists $ends_swapped [$inst getName]] } {
+        replace_cell [get_cells [$inst getName]] [dict get $ends_swapped [$inst getName]]
+        dict unset ends_swapped [$inst getName]
+        incr reverted
+      }
+    }
+  }
+  puts "eco: register round $round, [llength $paths] paths under $setup_target ps, $count registers and gates to LVT,\
+    $reverted back, setup [format %.1f [worst_slack -max -corner ss]] ps, hold [format %.1f [worst_slack -min -corner ff]] ps"
+  if { $count == 0 } {
+    break
+  }
+}
+
+# Outputs keep a wider margin. Here, as in sign-off, the port budgets count from the register nearest
+# the mean clock arrival of the top's own registers. Flat timing of the top with its tiles takes the
+# mean over the tiles' registers too, which the grade's tree clocks earlier at SS, so that an output's
+# budget starts earlier there (the field bus's outputs read -19.5 ps flat on R6).
+set port_target $::env(ECO_PORT_SETUP_PS)
+foreach round {1 2 3} {
+  set paths [find_timing_paths -path_delay max -corner ss -to [all_outputs] -slack_max $port_target \
+    -group_path_count 2000 -endpoint_path_count 5]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  lassign [swap_round $paths] count reverted
+  puts "eco: output round $round, [llength $paths] paths under $port_target ps, $count cells to SLVT, $reverted back,\
+    worst output [format %.1f [get_property [lindex [find_timing_paths -path_delay max -corner ss -to [all_outputs]] 0] slack]] ps"
   if { $count == 0 } {
     break
   }
@@ -124,7 +211,7 @@ foreach buffer [get_cells clk_sram_leaf_*] {
 }
 puts "eco: latest register at [format %.1f $latest] ps at SS, $leaves SRAM leaves to SLVT"
 
-puts "eco: [dict size $swapped] cells moved to SLVT, setup [format %.1f [worst_slack -max -corner ss]] ps at SS,\
+puts "eco: [dict size $swapped] cells moved to SLVT, [dict size $ends_swapped] registers and gates to LVT, setup [format %.1f [worst_slack -max -corner ss]] ps at SS,\
   hold [format %.1f [worst_slack -min -corner ff]] ps at FF"
 report_checks -path_delay max -corner ss -format end -group_path_count 10
 report_checks -path_delay min -corner ff -format end -group_path_count 10
