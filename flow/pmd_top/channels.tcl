@@ -83,10 +83,17 @@ foreach column {0 1 2 3} {
 # Each read data gather stands in the gap between its half's inner brick and the stack of previous
 # banks beside the centre gap. Left free, the placer drew both to the readout, so that every bank's
 # read data still ran to the centre.
+# TOP_GATHER_FLOOR, where set, keeps each gather that far above the foot of the band, so that the read
+# data climbs beside the banks and crosses the inner brick on M6 rows above the banks' read data pins.
+set gather_floor 0
+if { [info exists ::env(TOP_GATHER_FLOOR)] } {
+  set gather_floor [plan_snap_up [plan_dbu $::env(TOP_GATHER_FLOOR)] [dict get $plan y_grid]]
+}
 foreach {name brick prev} {u_gather_west 5 1 u_gather_east 6 2} {
   set brick_box [[lindex [dict get $plan brick $brick] 0] getBBox]
   set prev_box [[lindex [dict get $plan prev $prev] 0] getBBox]
   lassign [dict get $plan band] y0 y1
+  set y0 [expr { $y0 + $gather_floor }]
   if { [$brick_box xMax] <= [$prev_box xMin] } {
     set x0 [$brick_box xMax]
     set x1 [$prev_box xMin]

@@ -20,6 +20,16 @@ export TOP_TILE_M6_PITCH = 6.0
 export TOP_TILE_M6_WIDTH = 0.288
 export TOP_M7_OFFSET = 5.7
 export POST_PDN_TCL = $(grade)/flow/pmd_top_1200/post_pdn.tcl
+# Over the bricks every second M6 strap is cut out, for the read data and ghost fields that cross them
+# on M6. The bricks then dropped 1.06 to 1.16% VDD at the floorplan, against 0.64 to 0.84%, well below
+# the previous banks' 2.0%.
+export TOP_BRICK_M6_PITCH = 24.0
+
+# placement
+# The bricks' read data leaves their pins in the lowest 37 um of the band, where the merges' ghost fields
+# and the outer bricks' read data already fill M6 over the inner brick. With each gather above that
+# height, the read data climbs on M5 and M7 and crosses on the M6 rows above, which were half empty.
+export TOP_GATHER_FLOOR = 42
 
 # Vt flavours
 # Synthesis maps in RVT and LVT. The router's repair may swap cells on failing paths to SLVT from

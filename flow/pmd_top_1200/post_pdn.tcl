@@ -91,4 +91,78 @@ foreach net_name {VDD VSS} {
 }
 puts "post_pdn: $trimmed tile straps cut back from the die edge"
 
+# M6 straps over the bricks at twice the mesh pitch
+# Over the SRAMs M6 is the only horizontal signal layer, and across the inner bricks it carries the read
+# data of four bricks and the merges' ghost fields, which fill it to the capacity that detailed routing
+# can use. Every second mesh strap over a brick is cut out with its vias. The banks' M5 straps still
+# meet an M6 strap every TOP_BRICK_M6_PITCH, so none runs more than half of it to its via.
+if { [info exists ::env(TOP_BRICK_M6_PITCH)] } {
+  set skip [expr { round($::env(TOP_BRICK_M6_PITCH) / $::env(TOP_MESH_PITCH)) }]
+  set mesh [plan_dbu $::env(TOP_MESH_PITCH)]
+  set brick_boxes [lmap inst [dict values [plan_instances {^u_brick(\d)\W}]] { $inst getBBox }]
+  set cut 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach brick $brick_boxes {
+      set x0 [$brick xMin]
+      set x1 [$brick xMax]
+      set straps {}
+      set vias {}
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if { [$sbox yMin] < [$brick yMin] || [$sbox yMax] > [$brick yMax] || [$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 } {
+            continue
+          }
+          if { [$sbox isVia] } {
+            set via [$sbox getBlockVia]
+            if { $via in {"" NULL} } {
+              set via [$sbox getTechVia]
+            }
+            if { $via ni {"" NULL} && "M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                 && [$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 } {
+              lappend vias $sbox
+            }
+          } elseif { [[$sbox getTechLayer] getName] eq "M6" } {
+            lappend straps [list $swire $sbox]
+          }
+        }
+      }
+      if { $straps == {} } {
+        continue
+      }
+      set first [tcl::mathfunc::min {*}[lmap item $straps { [lindex $item 1] yMin }]]
+      foreach item $straps {
+        lassign $item swire sbox
+        set y_min [$sbox yMin]
+        set y_max [$sbox yMax]
+        if { round(double($y_min - $first) / $mesh) % $skip == 0 } {
+          continue
+        }
+        set kept {}
+        foreach via $vias {
+          if { [$via yMin] < $y_max && [$via yMax] > $y_min } {
+            odb::dbSBox_destroy $via
+          } else {
+            lappend kept $via
+          }
+        }
+        set vias $kept
+        set layer [$sbox getTechLayer]
+        set shape [$sbox getWireShapeType]
+        set x_min [$sbox xMin]
+        set x_max [$sbox xMax]
+        odb::dbSBox_destroy $sbox
+        if { $x_min < $x0 } {
+          odb::dbSBox_create $swire $layer $x_min $y_min $x0 $y_max $shape
+        }
+        if { $x_max > $x1 } {
+          odb::dbSBox_create $swire $layer $x1 $y_min $x_max $y_max $shape
+        }
+        incr cut
+      }
+    }
+  }
+  puts "post_pdn: $cut M6 straps cut out over the bricks"
+}
+
 source $::env(TOP_FLOW_DIR)/grid_check.tcl
