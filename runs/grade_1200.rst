@@ -34,6 +34,14 @@ Runs
      - top
      - R5 with the tiles charged 12.0 mW and the grid's new supply shapes kept off the outline,
        on T2's views, timing ECO with up to 20 paths an endpoint
+   * - R7
+     - top
+     - R6's routed layout, with the timing ECO keeping 30 ps on the paths to the outputs and moving
+       the last failing paths' registers and clock gates to LVT
+   * - R8
+     - top
+     - R7's settings with each read data gather fenced 42 um above the foot of the bank band and
+       every second M6 strap over the bricks cut out; the layout of release 1.3
 
 Tile
 ====
@@ -103,6 +111,22 @@ Top
        at FF holds
      - -4.8 ps on 17 endpoints (R5), -66.8 ps (R6)
      - +8.5 ps (R5 sign-off); +4.8 ps (R6 sign-off's slack check), 1,874 cells swapped
+   * - flat timing of the outputs
+     - flat timing counts the port budgets from the register nearest the mean arrival of all
+       registers, the tiles' too, which the grade's tree clocks 11.7 ps ahead of the top's own at SS
+       (488.7 against 500.4 ps), so an output's budget starts earlier there than in the top's own
+       timing
+     - the timing ECO keeps 30 ps at SS on every path to an output in the top's own reading (88
+       cells to SLVT on 41 paths), so that the outputs hold in either reading
+     - -19.5 ps flat, ``u_field_bus.east_north[91]`` to ``fb_out_data[91]`` (R6)
+     - +2.7 ps flat, the readout's reset synchronizer to ``rd_valid`` (R7)
+   * - the last setup misses after the swaps
+     - four paths with no combinational cell left to swap, from the readout's ``own_taken`` to a
+       word gate's enable (-4.5 ps in the router's own timing and in flat timing, +4.8 ps in R6's
+       sign-off) and to ``sum_high[255]``
+     - their launching registers and end gates from RVT to LVT, as the Vt plan allows (six cells)
+     - -4.5 ps (R6, the ECO's own reading)
+     - +5.2 ps (R7, the ECO's own reading); gating setup +5.2 ps at SS by ``make clock-figures-1200``
    * - abstract's supply pins
      - the tiles' new M6 straps reached the outline at the outer tiles: 50 / 48 M6 shapes against
        1.1's 34 / 32
@@ -111,17 +135,74 @@ Top
      - 34 / 32, equal to 1.1's on the floorplan (R6); not yet written from R6's routed database
    * - global-route overflow
      - M6 over the inner banks carries the read data of four bricks to the gather (576 wires) and
-       the merges' ghost fields across the centre; about 55 tracks in the south port channel
+       the merges' ghost fields across the centre. Every brick's read data pins lie in the lowest
+       37 um of the band, and the placer put the gathers at the same height, so the M6 rows there
+       were full (1,285 of 1,354 tracks across ``u_brick6``'s pin edge) while those above were half
+       used. The readout's brick sums and queue words (about 1,200 cells) spilled into the south
+       port channels (78 tracks).
      - five floorplan trials (bricks flipped, gather in the inner gap, bricks facing the gathers)
-       made it worse (596 to 1,861); a band floorplan change is needed
+       made it worse (596 to 1,861). Then (R8) each gather fenced from 42 um above the band's foot,
+       so that the read data climbs beside the banks and crosses on the emptier rows, and every
+       second M6 strap over the bricks cut out (M6 over the bricks at 24 um), which adds 15 to 45
+       tracks a line; the readout's cells then fill the freed foot of the gather gaps
      - 402 (1.1)
-     - 280 (R5), 256 (R6); missed
+     - 280 (R5), 256 (R6, R7), 90 (R8: M6 48, M3 22, M4 12, M7 6); missed. The rest is 29 tracks in
+       the north port channels, where 179 of the feeder's 204 second-link registers sit above their
+       pins, about 33 on M6 over the bricks, and 16 on M4 in the south channel beside ``u_tile5``
    * - particle link hold padding
      - the minimum input delay of 0 ps with registers clocked after the mean arrival
      - tried: early leaves (none within 25 um), early leaf buffers (slowed their parents), a 5 ps
        flat hold allowance (worse setup); missed, the link meets its budget with the buffers
      - up to 4 buffers a path (1.1)
      - up to 6; 400 of 450 paths padded (R5)
+
+The trials towards R8 were judged at the first global route (step 5_1), each from the same
+synthesized netlist and tile views, with the overflow by region and net from
+``scripts/congestion_nets.tcl`` and ``scripts/congestion_map.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - overflow (M2 / M3 / M4 / M5 / M6 / M7)
+     - setup after the tree (ps)
+     - drop at the floorplan, VDD / VSS
+   * - R6
+     -
+     - 256 (9 / 35 / 16 / 22 / 122 / 52)
+     - +12.7
+     - 1.995% / 2.295%
+   * - 1
+     - M6 straps cut over each brick's lowest 42 um
+     - 387 (M6 237); the freed rows filled with the same traffic
+     - +4.5
+     -
+   * - 2
+     - gathers fenced from 42 um above the band's foot
+     - 121 (1 / 20 / 3 / 12 / 78 / 7)
+     - +7.8
+     - grid unchanged
+   * - 3 (R8)
+     - 2, and every second M6 strap over the bricks cut out
+     - 90 (1 / 22 / 12 / 1 / 48 / 6), the same in a repeat
+     - +3.8
+     - 1.997% / 2.322%
+   * - 3, seed 2
+     - placement seed 2, for robustness only
+     - 87 (1 / 14 / 3 / 4 / 60 / 5)
+     - +7.2
+     -
+   * - 4
+     - 3, and the field bus's strip kept 60 um from the band
+     - 348 (M6 304)
+     - +10.2
+     -
+
+The drop of trial 3 is the floorplan analysis (``make drop-top-1200``) with the grade's loads; the
+bricks' own drop rose from 0.64 to 0.84% to 0.98 to 1.16%, below the previous banks' 2.0 and 2.3%,
+which stay the worst. Trial 4's result could not be told apart from an unlucky placement in the time
+and was dropped.
 
 R5 (before its supply pins and tile charge were mended): the sign-off passed every check but
 ``record`` (it was run without ``--record``): setup +8.5 ps at SS, hold +10.3 ps at FF; flat timing
