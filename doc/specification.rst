@@ -1855,12 +1855,17 @@ The grade's working layouts (*Closure of the 1.2 GHz grade*) came out against th
 follows. The tile closed without SLVT, at +16.7 ps at SS and +8.4 ps of hold at FF, but draws
 11.69 mW in the deposit window, over its bar of 11.0 mW: the repair that closes its placed miss of
 -54 ps adds about 1,300 buffers and remapped cones that the budget's scaling left out. The top
-charges it 12.0 mW in the drop analysis. The top's routed layout missed by 4.8 to 66.8 ps at SS
-before its timing ECO, on the readout's handshake, the maxima's gate enables and the feeder's
-entry registers; the ECO's swaps to SLVT closed it, with 4.4% to 6.9% SLVT at the top, inside
-the plan's 32%. The particle link's hold padding was not avoided: 400 of its 450 paths still carry
-hold buffers, and the link meets its budget with them. The residual pipeline of the readout
-(``d_charge`` to ``e_wide``), which no class above names, missed by 12.0 ps before the ECO and is
-to be a class of its own. Every figure of the bank classes rests on the SRAMs' typical view and
-holds only while the macro is at most 1.135 times slower at SS than typical (*Orizaba-PMD design
-review*, row 43).
+charges it 12.0 mW in the drop analysis. The top's routed layout (R8) missed by up to 41.5 ps at
+SS before its timing ECO, on the readout's handshake, the maxima's gate enables and the feeder's
+entry registers. The ECO's swaps to SLVT closed it, with 7.3% SLVT at the top, inside the plan's
+32%, and moved the launching registers and end gates of the last paths, which had no cell left to
+swap, to LVT. The ECO keeps 30 ps on the paths to the outputs, because flat timing counts the port
+budgets from the mean of all registers, and the tiles' registers are clocked 19.4 ps ahead of the
+top's own at SS. The flow's repair put six reset synchronizers' second stages in SLVT, which the
+plan does not name; ``make cell-mix-1200`` lists them. The particle link's hold padding was not
+avoided: 400 of its 450 paths carried hold buffers in R5, and the link met its budget with them;
+R8 was not counted again. The
+residual pipeline of the readout (``d_charge`` to ``e_wide``), which no class above names, missed
+by 12.0 ps before the ECO and is to be a class of its own. Every figure of the bank classes rests
+on the SRAMs' typical view and holds only while the macro is at most 1.135 times slower at SS than
+typical (*Orizaba-PMD design review*, row 43).

@@ -212,12 +212,80 @@ SLVT; own logic 31.0 mW in the deposit window.
 State
 =====
 
-R6's sign-off (``make signoff-top-1200``) had passed 26 checks, none failed, with drc, goals,
-levels and record still running when this record was written: setup +4.8 ps at SS (a clock gate's
-enable), hold +8.6 ps at FF, TNS 0 at every corner; IR 1.99% VDD, 2.30% VSS; 55,859 cells, 6.9%
-SLVT; own logic 31.5 mW in the deposit window. Not yet run on R6: the release bars, the grade's own
-checks (flat timing, clock figures, scan shift, reset, IR split), the power windows and gate duty at
-833 ps, and the hand-off. The cell mix check lists three SLVT flops (the reset synchronizers'
-second stages of two merges and the readout), against one in R5.
+R7 (``make signoff-top-1200`` on 24 December) gave SIGNOFF PASS with 29 checks: setup +4.3 ps at
+SS, hold +8.6 ps at FF, IR 1.99% VDD and 2.30% VSS, 55,859 cells with 7.1% SLVT; its flat timing
+read +2.7 ps setup and +8.1 ps hold, its gating check +5.2 ps at SS, its skew 34.4 ps at SS, and
+its routed abstract's pins and shapes, supplies included, equalled 1.1's in ``make handoff-1200``.
 
-Pictures of the grade's layouts are not committed yet.
+R8 is the grade's top of commit ``4429616``, built and signed off on that commit's files in a
+working build. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8
+     - source
+   * - sign-off
+     - SIGNOFF PASS, 29 checks (record not applicable, run with ``--record``)
+     - ``make signoff-top-1200``
+   * - setup, ``func``, SS / TT / FF
+     - +13.3 / +118.8 / +164.0 ps, TNS 0
+     - sign-off
+   * - hold, ``func``, SS / TT / FF
+     - +27.8 / +17.9 / +9.3 ps
+     - sign-off
+   * - setup, ``shift``, SS
+     - +39.1 ps (the reset's path delay bound into a merge's synchronizer)
+     - sign-off
+   * - flat timing, setup at SS / hold at FF
+     - +4.4 ps (``rd_data[115]``) / +0.8 ps (``fb_in_data[175]`` into the field bus's west stage)
+     - ``make flat-timing-1200``
+   * - accumulator loop, flat, each of the eight tiles
+     - +33.2 ps at SS
+     - ``make flat-timing-1200``
+   * - clock gating check, top's own gates
+     - setup +8.2 ps at SS, hold +113.0 ps at FF
+     - ``make clock-figures-1200``
+   * - insertion of the top's own registers, SS / TT / FF
+     - 537.6 / 382.3 / 294.5 ps; the tiles' registers 19.4 / 14.0 / 10.2 ps ahead
+     - ``make clock-figures-1200``
+   * - skew at SS; SRAM clock pins
+     - 27.0 ps (1.1: 42.1); SRAMs at 528.8 to 548.5 ps, inside the registers' 526.2 to 553.2 ps
+     - ``make clock-figures-1200``
+   * - cells; Vt shares
+     - 55,828; RVT 84.7%, LVT 8.0%, SLVT 7.3%
+     - ``make cell-mix-1200``
+   * - SLVT flops and clock buffers
+     - six reset synchronizers' second stages (five merges', the readout's), two SRAM clock leaves
+     - ``make cell-mix-1200``
+   * - utilization
+     - 83.9% with the blocks
+     - sign-off
+   * - IR drop, VDD / VSS
+     - top 1.99% / 2.31%, tile 0.21% / 0.21%, sum 2.20% / 2.52% (limits 2.7%, 0.3%, 3%)
+     - ``make ir-split-1200``
+   * - power, deposit window
+     - 249.3 mW, own logic 32.4 mW
+     - sign-off
+   * - scan shift
+     - 33 chains of 1,253 bits without error
+     - ``make scan-shift-1200``
+   * - first global route
+     - 90 tracks over the adjusted capacity (missed; 1.1: 402)
+     - the flow's step 5_1
+   * - router and deck violations
+     - 0, 0
+     - sign-off
+   * - hand-off against 1.1
+     - 1,028 pins with 1,860 shapes (supplies included), 31 ports of 1,026 bits and the 514 field
+       bus pins in order, all equal; every view read back
+     - ``make handoff-1200``
+
+The tile is T2 (above). The pictures of both routed levels are ``doc/images/pmd_tile_1200.png``
+and ``doc/images/pmd_top_1200.png``, drawn by ``make picture-tile-1200 picture-top-1200``.
+
+Not run on R8: the release bars, the four-state reset run (an RTL run, passed on this function
+for R6), gate duty at 833 ps, and the release run from a clean checkout. A release run of commit
+``21f92b0`` was started and stopped within its first minutes, because it could not end within
+the working time left; release 1.3 has not been made.

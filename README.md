@@ -13,6 +13,11 @@ A 256-bit field bus crosses the block west to east with a fixed latency of two c
 *The routed top (266.5 x 343.4 um) and one tile (57.9 x 116.6 um, ports on its long edge) of
 release 1.1, whose placement releases 1.2 and 1.2.1 keep, from the release run of 1.2.*
 
+<img src="doc/images/pmd_top_1200.png" width="330" alt="routed pmd_top_1200"> <img src="doc/images/pmd_tile_1200.png" width="110" alt="routed pmd_tile_1200">
+
+*The 1.2 GHz grade's routed top (R8) and tile (T2), from working builds of commit `4429616`; not
+released.*
+
 ## Targets and results
 
 This is release 1.2.1, commit `18dd150` ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)): release
@@ -30,7 +35,9 @@ figures come from the release run of `18dd150` from a clean checkout on 24 Decem
 `make power-windows` and `make gate-duty`, *Release run of 1.2.1* in [runs/](runs/index.rst)),
 except where a row names another run. The commits after `18dd150` change documents and add the
 1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`), which is not part of this release, with changes to
-the shared check and hand-off scripts that leave the base's figures and views unchanged. Timing through
+the shared flow, check and hand-off scripts that are meant to leave the base's layouts, figures and
+views unchanged; 1.1's top rebuilt on commit `4429616` gave the same GDS and DEF as 1.2.1's (sha256
+prefixes 9ee9c8de and 2ccce6f7), and the other base layouts were not rebuilt on it. Timing through
 a tile or an SRAM rests on its timing view, and through an SRAM on its typical-only view derated
 by 10%, so it is an estimate. Power is at TT and names its window (*Power windows* in the
 specification).
@@ -107,15 +114,20 @@ Open:
 - the SRAMs have typical views only, so every path through them is an estimate, and the bump pitch
   is an assumption until the package is known;
 - the 1.2 GHz grade (`pmd_tile_1200`, `pmd_top_1200`, release 1.3 when done) is in progress after
-  this release, in working runs only (*Closure of the 1.2 GHz grade* in [runs/](runs/index.rst)):
-  its limits, configurations, constraints, flow settings, own checks, hand-off rules and timing
-  budget are committed, and `make signoff` and `make release` take both levels. Its tile passed
-  sign-off (SIGNOFF PASS, also under the release bars) at +16.7 ps setup and +8.4 ps hold, with no
-  SLVT, but draws 11.69 mW in the deposit window against its 11.0 mW bar (missed). Its top's latest
-  layout had passed 26 sign-off checks with none failed when the session's work stopped, with
-  +4.8 ps setup and +8.6 ps hold, 1.99% / 2.30% drop, 6.9% SLVT; its first global route still
-  overflows by 256 tracks (1.1: 402), and its release run, own checks at 833 ps, power windows and
-  hand-off are still to be run.
+  this release, in working runs only (*Closure of the 1.2 GHz grade* in [runs/](runs/index.rst)),
+  and release 1.3 has not been made: no release run of the grade from a clean checkout exists.
+  Its limits, configurations, constraints, flow settings, timing ECO, own checks, hand-off rules
+  and timing budget are committed, and `make signoff`, `make release`, `make handoff`,
+  `make power-windows` and `make gate-duty` take both clocks. In working builds of commit
+  `4429616`, the tile (T2) passed sign-off, also under the release bars, at +16.7 ps setup and
+  +8.4 ps hold with no SLVT, and the top (R8) passed sign-off (SIGNOFF PASS, 29 checks) at +13.3 ps
+  setup and +9.3 ps hold, with 7.3% SLVT, 1.99% / 2.31% drop, flat timing +4.4 ps setup and
+  +0.8 ps hold, the accumulator loop at +33.2 ps in each tile, skew 27.0 ps with the SRAM clock
+  pins inside the registers' spread, all 33 chains shifting, and its abstract's pins and shapes
+  equal to 1.1's. Missed after three or more attempts each: the tile's deposit-window power
+  (11.69 mW against 11.0), the top's first global route (90 tracks over the adjusted capacity,
+  from 256, against 402 in 1.1), and the particle link's hold padding. The top's release bars, its
+  gate duty at 833 ps and the release run are still to be run.
 
 ## Building and testing
 
@@ -134,16 +146,21 @@ this machine.
 (`make eco-layout`, from the patches in `eco/`), and runs the whole sign-off of the tile, of 1.1's
 top and of the ECO's top (`pmd_top_eco`) on the same tile GDS, all with `--record`, then flat
 timing, the clock figures, the IR split and the scan shift of both tops and the four-state reset
-run of the patched RTL. `make release` then runs all three under the release bars. `make eco-bench`
+run of the patched RTL. Beside it, as a second chain, it builds and signs off the 1.2 GHz grade's
+tile and top (with the top's timing ECO, `make eco-top-1200`) and runs the same checks on them;
+each step's log is in `build/logs/signoff`. `make release` then runs all five levels under the
+release bars, as make jobs (`make -j5 release`). `make eco-bench`
 runs the ECO's twelve bench runs on the patched copy, and `make eco-bench-base` shows them failing
 on 1.1's RTL.
 `make power-windows` gives each level's power over the whole workload run and in the quiet window,
-beside sign-off's deposit window, for the tile, 1.1's top and the ECO's top, and `make gate-duty`
-checks the windows' times and gives each clock gate's duty on the workload, on 1.1's RTL and on
-the ECO's patched copy side by side. `make tile-ports` gives the slack at the tiles' flush and record
+beside sign-off's deposit window, for the tile, 1.1's top and the ECO's top at 941 ps and for the
+grade's levels at 833 ps, and `make gate-duty` checks the windows' times and gives each clock
+gate's duty on the workload, on 1.1's RTL, on the ECO's patched copy and at the grade's clock side
+by side. `make tile-ports` gives the slack at the tiles' flush and record
 ports inside the top. `make handoff` writes the views for chip integration into `build/handoff`
-(the tile's, 1.1's top's and the ECO top's, each in its own folder), reads each back and compares
-the ECO's views with 1.1's; it reads the ECO's layout as `make eco-layout` built it. `make` rebuilds every result from the committed files into `build/`. Stages
+(the tile's, 1.1's top's, the ECO top's and the grade's tile's and top's, each in its own folder),
+reads each back and compares the ECO's and the grade's views with 1.1's; it reads the ECO's layout
+as `make eco-layout` built it and the grade's as `make eco-top-1200` built it. `make` rebuilds every result from the committed files into `build/`. Stages
 are redone when the content of their inputs changes, and every GDS is written with its dates at the
 epoch, so that a rebuild from the same inputs gives the same files.
 
