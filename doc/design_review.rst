@@ -578,3 +578,27 @@ stay open until that check has run.
        synchronizer flop that placement repair swapped, whose hold holds.
      - ``make cell-mix-1200`` (*Closure of the 1.2 GHz grade*), and the
        specification's Vt plan
+   * - 45
+     - Flat timing of the grade's top counts every port budget from the
+       register nearest the mean arrival of all registers, the tiles' too,
+       while sign-off, the timing views and the integration notes count it
+       from the top's own registers. The grade's tree clocks the tiles'
+       registers 11.7 ps (R6) to 19.4 ps (R8) ahead of the top's own at SS,
+       so the outputs read up to 24 ps worse flat than in sign-off, and the
+       inputs' hold correspondingly worse: R6's field bus outputs read
+       -19.5 ps flat while sign-off passed.
+     - serious
+     - The grade's timing ECO keeps 30 ps at SS on every path to an output,
+       so that the outputs meet in either reading (R7 +2.7 ps flat, R8
+       +4.4 ps). The inputs' hold is met in both readings but thinly in R8
+       (+0.8 ps flat, ``fb_in_data[175]``), and stays open.
+     - ``make flat-timing-1200`` on R6, R7 and R8 (*Closure of the 1.2 GHz
+       grade*)
+   * - 46
+     - The flow's repair of R8 put six reset synchronizers' second stages
+       (five merges' and the readout's) in SLVT, where the Vt plan names
+       one.
+     - minor
+     - Open. The cell mix check lists them by name; their hold at FF is
+       met in sign-off.
+     - ``make cell-mix-1200`` on R8

@@ -285,7 +285,10 @@ working build. Its figures:
 The tile is T2 (above). The pictures of both routed levels are ``doc/images/pmd_tile_1200.png``
 and ``doc/images/pmd_top_1200.png``, drawn by ``make picture-tile-1200 picture-top-1200``.
 
-Not run on R8: the release bars, the four-state reset run (an RTL run, passed on this function
-for R6), gate duty at 833 ps, and the release run from a clean checkout. A release run of commit
+The clock gates' duty on the workload at 833 ps (``make gate-duty-1200``, a run of the RTL) gives
+the eight maximum gates 0.001 of the whole run and 0.000 of the deposit window, as at 941 ps. Not
+run on R8: the four-state reset run (an RTL run, passed on this function for R6), the power over
+the whole run and in the quiet window (R7's top drew 25.91 mW of own logic over the whole run,
+against 27.1 mW), and the release run from a clean checkout. A release run of commit
 ``21f92b0`` was started and stopped within its first minutes, because it could not end within
 the working time left; release 1.3 has not been made.
