@@ -268,6 +268,9 @@ working build. Its figures:
    * - power, deposit window
      - 249.3 mW, own logic 32.4 mW
      - sign-off
+   * - power, whole run and quiet window, own logic
+     - 26.46 mW (target 27.1 mW), 14.32 mW; the tile 6.61 mW (target 7.9 mW) and 2.56 mW
+     - ``make power-windows-1200`` at 833 ps
    * - scan shift
      - 33 chains of 1,253 bits without error
      - ``make scan-shift-1200``
@@ -288,7 +291,6 @@ and ``doc/images/pmd_top_1200.png``, drawn by ``make picture-tile-1200 picture-t
 The clock gates' duty on the workload at 833 ps (``make gate-duty-1200``, a run of the RTL) gives
 the eight maximum gates 0.001 of the whole run and 0.000 of the deposit window, as at 941 ps. Not
 run on R8: the four-state reset run (an RTL run, passed on this function for R6), the power over
-the whole run and in the quiet window (R7's top drew 25.91 mW of own logic over the whole run,
-against 27.1 mW), and the release run from a clean checkout. A release run of commit
+and the release run from a clean checkout. A release run of commit
 ``21f92b0`` was started and stopped within its first minutes, because it could not end within
 the working time left; release 1.3 has not been made.

@@ -124,10 +124,10 @@ Open:
   setup and +9.3 ps hold, with 7.3% SLVT, 1.99% / 2.31% drop, flat timing +4.4 ps setup and
   +0.8 ps hold, the accumulator loop at +33.2 ps in each tile, skew 27.0 ps with the SRAM clock
   pins inside the registers' spread, all 33 chains shifting, and its abstract's pins and shapes
-  equal to 1.1's. Missed after three or more attempts each: the tile's deposit-window power
+  equal to 1.1's; its own logic drew 26.46 mW over the whole run against 27.1 mW. Missed after three or more attempts each: the tile's deposit-window power
   (11.69 mW against 11.0), the top's first global route (90 tracks over the adjusted capacity,
-  from 256, against 402 in 1.1), and the particle link's hold padding. The top's release bars, its
-  gate duty at 833 ps and the release run are still to be run.
+  from 256, against 402 in 1.1), and the particle link's hold padding. The top's release bars and the
+  release run are still to be run.
 
 ## Building and testing
 
