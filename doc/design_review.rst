@@ -20,7 +20,8 @@ grade before it was filed, which held the grade's loads, budgets, windows and
 configurations against the specification's limits. Rows 40 to 44 come from a
 review of the grade's timing budget and Vt plan made apart from them, which
 worked concrete paths, powers and cells of the grade's working layouts
-through them.
+through them. Rows 45 to 47 were found while the results of the grade's
+working runs and of the release run of 1.3 were read.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -602,3 +603,15 @@ stay open until that check has run.
      - Open. The cell mix check lists them by name; their hold at FF is
        met in sign-off.
      - ``make cell-mix-1200`` on R8
+   * - 47
+     - The grade's records set the top's skew from the project's clock
+       figures (27.0 ps at SS, the spread of the top's own registers)
+       against 1.1's 42.1 ps, which is sign-off's skew figure, a different
+       measure: the project's figure for 1.1 is 43.8 ps and sign-off's for
+       the grade 25.3 ps. The drop of the skew holds in either measure, but
+       the figures set side by side were not of one kind.
+     - minor
+     - Fixed in the records of release 1.3: each skew names its measure
+       and is set against 1.1's of the same kind.
+     - ``make clock-figures`` and ``make clock-figures-1200`` and both
+       sign-off reports in the release run of 1.3

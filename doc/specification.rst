@@ -1851,7 +1851,8 @@ call for are not in these figures.
 The routed grade
 ----------------
 
-The grade's working layouts (*Closure of the 1.2 GHz grade*) came out against this budget as
+The grade's layouts, tile T2 and top R8 of *Closure of the 1.2 GHz grade*, which the release run
+of 1.3 rebuilt from a clean checkout with the same figures, came out against this budget as
 follows. The tile closed without SLVT, at +16.7 ps at SS and +8.4 ps of hold at FF, but draws
 11.69 mW in the deposit window, over its bar of 11.0 mW: the repair that closes its placed miss of
 -54 ps adds about 1,300 buffers and remapped cones that the budget's scaling left out. The top
@@ -1864,8 +1865,46 @@ budgets from the mean of all registers, and the tiles' registers are clocked 19.
 top's own at SS. The flow's repair put six reset synchronizers' second stages in SLVT, which the
 plan does not name; ``make cell-mix-1200`` lists them. The particle link's hold padding was not
 avoided: 400 of its 450 paths carried hold buffers in R5, and the link met its budget with them;
-R8 was not counted again. The
-residual pipeline of the readout (``d_charge`` to ``e_wide``), which no class above names, missed
+R8 was not counted again. The residual pipeline of the readout (``d_charge`` to ``e_wide``), which no class above names, missed
 by 12.0 ps before the ECO and is to be a class of its own. Every figure of the bank classes rests
 on the SRAMs' typical view and holds only while the macro is at most 1.135 times slower at SS than
 typical (*Orizaba-PMD design review*, row 43).
+
+Pending list of the grade
+-------------------------
+
+The grade's targets that were missed after three or more attempts, each well founded and each
+different, stay open here with their best figure and cause; release 1.3 is made with them open.
+Every figure is from the release run of 1.3 (*Release run of 1.3*), whose layouts are T2 and R8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - best figure
+     - cause
+     - attempts (*Closure of the 1.2 GHz grade*)
+   * - the tile at most 11.0 mW in the deposit window
+     - 11.69 mW (T2; T1 gave 11.54 mW); the top charges each tile 12.0 mW in its drop analysis, and
+       the drop still meets 0.3% and 2.7% (0.21% and 2.31% at worst)
+     - the repair that closes the tile's placed miss of -54 ps at 833 ps adds about 1,300 buffers
+       and remapped cones (repair buffers 1.19 to 2.00 mW), which the budget's scaling of 1.1's
+       9.51 mW left out
+     - power recovery after the clock tree (-0.04 mW); a setup margin for the repair (no change);
+       placement density 0.75 with padding (no better)
+   * - no overflow in the first global route of the top
+     - 90 tracks over the adjusted capacity (M6 48, M3 22, M4 12, M7 6, M2 1, M5 1), against 402 in
+       1.1; the tile's first route has none
+     - 29 tracks in the north port channels, where 179 of the feeder's 204 second-link registers
+       sit above their pins; about 33 on M6 over the bricks; 16 on M4 in the south channel beside
+       ``u_tile5``
+     - five floorplan trials (bricks flipped, gathers in the inner gap, bricks facing the gathers),
+       all worse; M6 straps cut over the bricks' feet (387); the gathers fenced above the band's
+       foot (121); that fence with every second M6 strap over the bricks cut out (90, R8); the
+       field bus's strip kept off the band (348)
+   * - no hold padding on the particle link's port paths (the budget's fix for its class)
+     - up to 6 buffers a path, 400 of 450 paths padded (R5; R8 not counted); the link meets its
+       376 ps budget with them
+     - a minimum input delay of 0 ps into registers clocked after the mean arrival
+     - early clock leaves for the link's registers (none within 25 um); early leaf buffers (they
+       slowed their parents); a flat hold allowance of 5 ps (worse setup)

@@ -5,9 +5,9 @@ Closure of the 1.2 GHz grade
 The grade lays release 1.2's function out anew at 833 ps as ``pmd_tile_1200`` and
 ``pmd_top_1200`` (*Orizaba-PMD specification*, Timing budget of the 1.2 GHz grade). This record
 gives the working runs of 24 December 2026 by class of violation, each with its cause, its fix and
-the figures before and after. None of these runs is a release run: the grade has not been through
-a release run from a clean checkout, and its top had no complete sign-off at the time of writing
-(below, *State*).
+the figures before and after. These are working runs; T2 and R8 are the layouts of release 1.3,
+whose release run (*Release run of 1.3*) rebuilt both from a clean checkout of commit ``f56f55a``
+with the same results (below, *State*).
 
 Runs
 ====
@@ -78,7 +78,8 @@ Tile
 
 T2: SIGNOFF PASS (27 checks) and PASS under the release bars (28); 29,075 cells, RVT 15,642, LVT
 13,433, SLVT 0; 60.8% placed; IR 0.21% against 0.3%; 6.61 mW over the whole run against 7.9 mW;
-insertion 234.3 / 165.1 / 126.7 ps at SS / TT / FF, skew 15.9 ps at SS.
+insertion 235.5 / 165.7 / 126.9 ps at SS / TT / FF and skew 15.6 ps at SS by ``make clock-figures-1200``
+in the release run of 1.3 (sign-off's skew 15.9 ps).
 
 Top
 ===
@@ -98,12 +99,14 @@ Top
      - 1.99% / 2.29% (R5 sign-off); 1.99% / 2.30% with tiles at 12.0 mW (R6 sign-off's IR check)
    * - skew and SRAM clock pins
      - in 1.1 four SRAM leaves hung on one parent net, which made it the slowest of the tree: its
-       own flops came last (skew 33.8 to 42.1 ps) and the SRAMs up to 24 ps late
+       own flops came last (sign-off's skew 33.8 to 42.1 ps) and the SRAMs up to 24 ps late
      - at most two SRAM leaves a parent net, a large leaf buffer beside each pin, a relay for a far
        SRAM
-     - 42.1 ps, SRAMs 24 ps after the latest register (1.1)
-     - 30.0 ps, SRAMs at 468.4 to 485.3 ps inside the registers' 459.0 to 489.0 ps (R5);
-       R6 not yet measured by the project's check
+     - 43.8 ps by the project's clock figures, 42.1 ps by sign-off's; SRAMs 24 ps after the
+       latest register (1.1)
+     - 30.0 ps by the project's clock figures, SRAMs at 468.4 to 485.3 ps inside the registers'
+       459.0 to 489.0 ps (R5); 27.0 ps and 25.3 ps by sign-off's, SRAMs inside (R8, release run
+       of 1.3)
    * - setup after routing
      - the readout's handshake (``rd_ready`` to ``rd_last``), the maxima's gate enables, the feeder's
        entry registers behind their hold buffers
@@ -218,7 +221,9 @@ read +2.7 ps setup and +8.1 ps hold, its gating check +5.2 ps at SS, its skew 34
 its routed abstract's pins and shapes, supplies included, equalled 1.1's in ``make handoff-1200``.
 
 R8 is the grade's top of commit ``4429616``, built and signed off on that commit's files in a
-working build. Its figures:
+working build. The release run of 1.3, on commit ``f56f55a``, rebuilt it from a clean checkout and
+gave every figure of this table again, to the digit shown, with the same first global route; the
+source column names the make target, which that run ran too. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +256,8 @@ working build. Its figures:
      - 537.6 / 382.3 / 294.5 ps; the tiles' registers 19.4 / 14.0 / 10.2 ps ahead
      - ``make clock-figures-1200``
    * - skew at SS; SRAM clock pins
-     - 27.0 ps (1.1: 42.1); SRAMs at 528.8 to 548.5 ps, inside the registers' 526.2 to 553.2 ps
+     - 27.0 ps by the project's figures (1.1: 43.8), 25.3 ps by sign-off's (1.1: 42.1); SRAMs at
+       528.8 to 548.5 ps, inside the registers' 526.2 to 553.2 ps
      - ``make clock-figures-1200``
    * - cells; Vt shares
      - 55,828; RVT 84.7%, LVT 8.0%, SLVT 7.3%
@@ -263,7 +269,7 @@ working build. Its figures:
      - 83.9% with the blocks
      - sign-off
    * - IR drop, VDD / VSS
-     - top 1.99% / 2.31%, tile 0.21% / 0.21%, sum 2.20% / 2.52% (limits 2.7%, 0.3%, 3%)
+     - top 1.98% / 2.31%, tile 0.21% / 0.21%, sum 2.19% / 2.52% (limits 2.7%, 0.3%, 3%)
      - ``make ir-split-1200``
    * - power, deposit window
      - 249.3 mW, own logic 32.4 mW
@@ -289,8 +295,7 @@ The tile is T2 (above). The pictures of both routed levels are ``doc/images/pmd_
 and ``doc/images/pmd_top_1200.png``, drawn by ``make picture-tile-1200 picture-top-1200``.
 
 The clock gates' duty on the workload at 833 ps (``make gate-duty-1200``, a run of the RTL) gives
-the eight maximum gates 0.001 of the whole run and 0.000 of the deposit window, as at 941 ps. Not
-run on R8: the four-state reset run (an RTL run, passed on this function for R6), the power over
-and the release run from a clean checkout. A release run of commit
-``21f92b0`` was started and stopped within its first minutes, because it could not end within
-the working time left; release 1.3 has not been made.
+the eight maximum gates 0.001 of the whole run and 0.000 of the deposit window, as at 941 ps. The
+four-state reset run of the grade's RTL passed in the release run (``make reset-x-1200``), and the
+release bars, the hand-off and the power windows of both levels were run there too; their results
+are in *Release run of 1.3*.
