@@ -258,6 +258,26 @@ setup uncertainty, hold at FF. A dash means that the stage did not produce the f
      - 0
      - 6,752 and 91,542 die
      - *Release run of 1.2.1*
+   * - T2, R8: the 1.2 GHz grade's working layouts (at 833 ps)
+     - grade's tile, top
+     - sign-off, SIGNOFF PASS at both
+     - +16.7, +13.3
+     - 0
+     - +8.4, +9.3
+     - 0, 90 tracks
+     - 0
+     - 6,752 and 91,542 die
+     - *Closure of the 1.2 GHz grade*
+   * - release run of f56f55a (1.3), clean checkout, make signoff, make release, make handoff
+     - tile, top 1.1, ECO top, grade's tile, grade's top
+     - sign-off and release bars, SIGNOFF PASS at all five; hand-off of all five read back
+     - +24.4, +29.1, +29.1, +16.7, +13.3
+     - 0
+     - +9.3, +8.8, +5.6, +8.4, +9.3
+     - 0, 402, 3 (the ECO's route), 0, 90 tracks
+     - 0
+     - 6,752 and 91,542 die
+     - *Release run of 1.3*
 
 Releases
 ========
@@ -298,8 +318,16 @@ pointer to that commit.
      - 24 December 2026
      - SIGNOFF PASS, release bars
      - SIGNOFF PASS, release bars (1.1's top and ``pmd_top_eco``); hand-off of both read back
+   * - 1.3
+     - ``f56f55a``
+     - ``f56f55a``, clean checkout
+     - 24 December 2026
+     - SIGNOFF PASS, release bars (``pmd_tile`` and ``pmd_tile_1200``)
+     - SIGNOFF PASS, release bars (1.1's top, ``pmd_top_eco`` and ``pmd_top_1200``); hand-off of
+       all five levels read back
 
 Release 1.2's records: *ECO of release 1.2* (``eco_1_2.rst``), *Release run of 1.2*
 (``release_1_2.rst``) and *Global-route overflow of release 1.1* (``overflow_1_1.rst``).
 Release 1.2.1's record: *Release run of 1.2.1* (``release_1_2_1.rst``).
 The 1.2 GHz grade's working runs: *Closure of the 1.2 GHz grade* (``grade_1200.rst``).
+Release 1.3's record: *Release run of 1.3* (``release_1_3.rst``).
