@@ -9,7 +9,9 @@ with ``make signoff`` followed by ``make release`` and ``make handoff``, on 23 D
 GDS, DEF and ``runs/signoff.csv`` were identical to those of the working tree's runs. Commit ``46d85ad``
 differs from ``a09ff75`` only in documents, in the order in which flat timing reads its
 parasitics and constraints (same figures), and in the hand-off GDS of the top, now written with its
-dates at the epoch. The verdict lines of the release runs are in ``runs/excerpts``.
+dates at the epoch. The verdict lines of the release runs are in ``runs/excerpts``. The locked
+limits were not beside that checkout, so the sign-off's lock check had nothing to compare and
+reported itself not applicable. Its line is left out of the excerpts.
 
 Contents
 ========
