@@ -383,6 +383,7 @@ signoff: eco-src
 	@( $(call signoff_chain,base,$(SIGNOFF_STEPS_BASE)) ) & base=$$!; \
 	( $(call signoff_chain,1200,$(SIGNOFF_STEPS_1200)) ) & grade=$$!; \
 	failed=0; wait $$base || failed=1; wait $$grade || failed=1; \
+	echo "== targets"; $(MAKE) --no-print-directory targets || failed=1; \
 	test $$failed -eq 0 && echo "== signoff: every step passed" || { echo "== signoff: a step failed"; exit 1; }
 
 # release bars at every level, after make signoff, whose tile runs the tops' levels checks read
@@ -404,7 +405,7 @@ $(RELEASE_RUNS): release-level-%:
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \
-	function-1200 early-tile-1200
+	function-1200 early-tile-1200 targets-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -423,3 +424,4 @@ include scripts/grade.mk
 include scripts/grade_top.mk
 include scripts/grade_checks.mk
 include scripts/grade_handoff.mk
+include scripts/targets.mk
