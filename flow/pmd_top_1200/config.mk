@@ -3,7 +3,9 @@
 grade := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export WORK_HOME ?= $(grade)/build/pmd_top_1200/flow
 export SYNTH_NETLIST_FILES ?= $(grade)/build/pmd_top_1200/synth/pmd_top.v
-export SDC_FILE ?= $(grade)/constraints/pmd_top_1200.func.sdc
+# The clock and route stages read the base's settings first, whose default would otherwise stand, so
+# the grade's constraints are set outright.
+export SDC_FILE = $(grade)/constraints/pmd_top_1200.func.sdc
 export TILE_BUILD_DIR ?= $(grade)/build/pmd_tile_1200
 
 include $(grade)/flow/pmd_top/config.mk
