@@ -97,7 +97,8 @@ synth-top: $(TOP_BUILD)/synth/pmd_top.v
 TILE_FLOW_ENV = WORK_HOME=$(abspath $(TILE_BUILD))/flow SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD))/synth/pmd_tile.v
 
 $(TILE_BUILD)/flow.sum: FORCE
-	$(call write_stamp,$(TILE_SETTINGS) flow/common/*.tcl constraints/$(TILE_LEVEL).*.sdc tools/tools.mk,$(FLOW_HOME))
+	$(call write_stamp,$(TILE_SETTINGS) flow/common/*.tcl constraints/$(TILE_LEVEL).*.sdc tools/tools.mk \
+		$(wildcard flow/$(TILE_LEVEL)/post_pdn.tcl flow/$(TILE_LEVEL)/spares.tsv),$(FLOW_HOME))
 
 $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 	rm -rf $(TILE_BUILD)/flow
@@ -129,7 +130,7 @@ TOP_LEVEL_SCRIPTS = $(if $(filter-out pmd_top,$(TOP_LEVEL)),$(filter-out %/eco.t
 
 $(TOP_BUILD)/flow.sum: FORCE
 	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) $(TOP_LEVEL_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
-		$(TILE_BOX_VIEWS) tools/tools.mk,$(FLOW_HOME))
+		$(TILE_BOX_VIEWS) tools/tools.mk $(wildcard flow/$(TOP_LEVEL)/spares.tsv),$(FLOW_HOME))
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
 	rm -rf $(TOP_BUILD)/flow
@@ -361,7 +362,7 @@ signoff-tile: route-tile views-tile
 # side, each step's output in its own log (SIGNOFF_LOGS).
 SIGNOFF_STEPS_BASE = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
 	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
-SIGNOFF_STEPS_1200 = signoff-tile-1200 signoff-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 \
+SIGNOFF_STEPS_1200 = signoff-tile-1200 signoff-top-1200 spare-check-tile-1200-final spare-check-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 \
 	ir-split-1200 scan-shift-1200 reset-x-1200
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_BASE) $(SIGNOFF_STEPS_1200)
 SIGNOFF_LOGS ?= build/logs/signoff
@@ -405,7 +406,7 @@ $(RELEASE_RUNS): release-level-%:
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \
-	function-1200 early-tile-1200 targets-selftest
+	function-1200 early-tile-1200 targets-selftest spare-check-tile-1200 spare-check-selftest spare-clock-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -424,4 +425,5 @@ include scripts/grade.mk
 include scripts/grade_top.mk
 include scripts/grade_checks.mk
 include scripts/grade_handoff.mk
+include scripts/spares.mk
 include scripts/targets.mk

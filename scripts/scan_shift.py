@@ -362,9 +362,13 @@ def main():
             failures.append("%s %s" % (bit, problem))
     if len(inputs) != args.chains:
         failures.append("%d chains found, %d expected" % (len(inputs), args.chains))
-    scan_flops = {path for path, master, _ in cells if master.startswith("SDFH")}
+    # spare flops, by their name prefix, stay off the chains
+    spares = {path for path, master, _ in cells if master.startswith("SDFH") and path.split("/")[-1].startswith("spare_")}
+    scan_flops = {path for path, master, _ in cells if master.startswith("SDFH")} - spares
     chained = set().union(*(chain["flops"] for chain in chains)) if chains else set()
-    print("%d scan flops, %d on the chains" % (len(scan_flops), len(chained)))
+    print("%d scan flops, %d on the chains, %d spare flops" % (len(scan_flops), len(chained), len(spares)))
+    if chained & spares:
+        failures.append("%d spare flops on the chains, %s among them" % (len(chained & spares), sorted(chained & spares)[0]))
     if scan_flops - chained:
         failures.append("%d scan flops on no chain, %s among them" % (len(scan_flops - chained),
                                                                      sorted(scan_flops - chained)[0]))

@@ -20,12 +20,52 @@ proc check_constraints_match {sdc} {
     if {$failed} { error $message }
 }
 
+# A spare flop's clock is tied off by its group's tie cell. Such a pin is excused from the unclocked
+# pins when its instance has the spare prefix and a spare tie cell drives it; a section of the
+# report that held only excused pins is dropped, and anything else still fails.
 proc check_timed {} {
     with_output_to_variable report { check_setup -verbose }
-    if {[string trim $report] ne ""} {
-        puts $report
+    set block [ord::get_db_block]
+    set sections {}
+    set excused 0
+    foreach line [split $report "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\S} $line]} {
+            lappend sections [list $line {} 0]
+            continue
+        }
+        lassign [lindex $sections end] header items dropped
+        if {[regexp {unclocked register/latch pin} $header] && [spare_tied_clock $block [string trim $line]]} {
+            incr dropped
+            incr excused
+        } else {
+            lappend items $line
+        }
+        lset sections end [list $header $items $dropped]
+    }
+    puts "timing: $excused spare clock pins excused"
+    set kept {}
+    foreach section $sections {
+        lassign $section header items dropped
+        if {$dropped && ![llength $items]} continue
+        lappend kept $header {*}$items
+    }
+    if {[llength $kept]} {
+        puts [join $kept "\n"]
         error "timing: check_setup found unconstrained or unclocked points"
     }
+}
+
+proc spare_tied_clock {block pin_name} {
+    if {![regexp {^(spare_[^/]+)/([^/]+)$} $pin_name -> name pin]} { return 0 }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { return 0 }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isClocked] || [$iterm getNet] eq "NULL"} { return 0 }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set tie [$driver getInst]
+    return [expr {[string match spare_* [$tie getName]] && [string match TIE* [[$tie getMaster] getName]]}]
 }
 
 # Before detailed placement cells sit off the rails, so the grid is checked as a floorplan's.

@@ -7,7 +7,7 @@ set band [expr {$::env(SCAN_BAND_ROWS) * [[[lindex [$block getRows] 0] getSite] 
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]

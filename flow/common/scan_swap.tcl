@@ -8,6 +8,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
+    if {[string match spare_* $name]} continue
     if {![regexp {^DFFHQNx([0-9])(_ASAP7_75t_[A-Z]+)$} [$master getName] -> drive flavour]} continue
     set scan_master [$db findMaster SDFHx$drive$flavour]
     set nets {}

@@ -13,3 +13,8 @@ export SDC_FILE = $(grade)/constraints/pmd_tile_1200.func.sdc
 # stage's repair fills them further: the first global route overflowed by one track on M4 over
 # lane 2, where 75% of the area held cells. A density just over the utilization spreads them evenly.
 export PLACE_DENSITY = 0.63
+
+# spare cells
+# The plan's groups are placed after the power grid, before any logic; see scripts/spare_plan.py.
+export SPARE_PLAN = $(grade)/flow/pmd_tile_1200/spares.tsv
+export POST_PDN_TCL = $(grade)/flow/pmd_tile_1200/post_pdn.tcl

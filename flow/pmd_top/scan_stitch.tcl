@@ -12,7 +12,7 @@ foreach cell [all_registers -clock pclk -cells] {
 set core_flops {}
 set apb_chain {}
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   if { [dict exists $apb_flops [$inst getName]] } {

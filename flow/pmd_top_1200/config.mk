@@ -37,3 +37,8 @@ export TOP_GATHER_FLOOR = 42
 # Synthesis maps in RVT and LVT. The router's repair may swap cells on failing paths to SLVT from
 # placement on, so every stage loads all three.
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# spare cells
+# The plan's groups are placed at the end of the power grid step, before any logic; see
+# scripts/spare_plan.py.
+export SPARE_PLAN = $(grade)/flow/pmd_top_1200/spares.tsv

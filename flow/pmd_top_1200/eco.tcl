@@ -31,10 +31,11 @@ set setup_target $::env(ECO_SETUP_PS)
 set hold_target $::env(ECO_HOLD_PS)
 puts "eco: start, setup [format %.1f [worst_slack -max -corner ss]] ps at SS, hold [format %.1f [worst_slack -min -corner ff]] ps at FF"
 
-# the SLVT twin of a cell, or nothing for sequential cells, clock gates and SLVT cells
+# the SLVT twin of a cell, or nothing for sequential cells, clock gates, spares and SLVT cells
 proc slvt_twin { inst } {
   set name [[$inst getMaster] getName]
-  if { [[$inst getMaster] isSequential] || [string match ICG* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] } {
+  if { [[$inst getMaster] isSequential] || [string match ICG* $name] || [string match spare_* [$inst getName]]
+       || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] } {
     return ""
   }
   return [[ord::get_db] findMaster ${stem}SL]
@@ -112,7 +113,7 @@ foreach round {1 2 3 4 5 6} {
 # Vt plan allows for both (SLVT stays off them). A register or gate so swapped goes back where hold at
 # FF then fails on a path that it starts or ends.
 proc lvt_twin { inst } {
-  if { ![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem] } {
+  if { [string match spare_* [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem] } {
     return ""
   }
   return [[ord::get_db] findMaster ${stem}L]

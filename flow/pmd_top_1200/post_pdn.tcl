@@ -166,3 +166,5 @@ if { [info exists ::env(TOP_BRICK_M6_PITCH)] } {
 }
 
 source $::env(TOP_FLOW_DIR)/grid_check.tcl
+
+source $::env(TOP_ROOT)/flow/common/spares.tcl

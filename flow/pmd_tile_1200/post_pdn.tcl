@@ -1,0 +1,3 @@
+set common [file normalize [file dirname [info script]]/../common]
+source $common/spares.tcl
+source $common/post_pdn.tcl
