@@ -3,6 +3,10 @@ THREADS ?= 6
 LANES ?= 8
 SIGNOFF_OUT ?= build/signoff
 
+# cells the layout flow never uses: the kit's smallest sizes, scan flops and clock gates (placed by
+# script), and the flop that has no scan twin
+LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 include tools/tools.mk
 
 comma := ,
@@ -98,7 +102,7 @@ TILE_FLOW_ENV = WORK_HOME=$(abspath $(TILE_BUILD))/flow SYNTH_NETLIST_FILES=$(ab
 
 $(TILE_BUILD)/flow.sum: FORCE
 	$(call write_stamp,$(TILE_SETTINGS) flow/common/*.tcl constraints/$(TILE_LEVEL).*.sdc tools/tools.mk \
-		$(wildcard flow/$(TILE_LEVEL)/post_pdn.tcl flow/$(TILE_LEVEL)/spares.tsv),$(FLOW_HOME))
+		$(wildcard flow/$(TILE_LEVEL)/post_pdn.tcl flow/$(TILE_LEVEL)/spares.tsv),$(FLOW_HOME) $(LAYOUT_DONT_USE))
 
 $(TILE_PLACED): $(TILE_BUILD)/synth/pmd_tile.v $(TILE_BUILD)/flow.sum
 	rm -rf $(TILE_BUILD)/flow
@@ -130,7 +134,7 @@ TOP_LEVEL_SCRIPTS = $(if $(filter-out pmd_top,$(TOP_LEVEL)),$(filter-out %/eco.t
 
 $(TOP_BUILD)/flow.sum: FORCE
 	$(call write_stamp,$(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS) $(TOP_LEVEL_SCRIPTS) flow/common/*.tcl constraints/$(TOP_LEVEL).*.sdc \
-		$(TILE_BOX_VIEWS) tools/tools.mk $(wildcard flow/$(TOP_LEVEL)/spares.tsv),$(FLOW_HOME))
+		$(TILE_BOX_VIEWS) tools/tools.mk $(wildcard flow/$(TOP_LEVEL)/spares.tsv),$(FLOW_HOME) $(LAYOUT_DONT_USE))
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/pmd_top.v $(TOP_BUILD)/flow.sum
 	rm -rf $(TOP_BUILD)/flow

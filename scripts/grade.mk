@@ -5,8 +5,12 @@
 # TILE_1200_VIEWS=build/pmd_tile/views.
 # The grade's views read SLVT too, which its repair may use.
 GRADE_1200 = TILE_LEVEL=pmd_tile_1200 TOP_LEVEL=pmd_top_1200 \
-	TILE_DESIGN=designs/pmd_tile_1200.json TOP_DESIGN=designs/pmd_top_1200.json VIEW_VTS="RVT LVT SLVT"
+	TILE_DESIGN=designs/pmd_tile_1200.json TOP_DESIGN=designs/pmd_top_1200.json VIEW_VTS="RVT LVT SLVT" \
+	LAYOUT_DONT_USE="$(LAYOUT_DONT_USE) $(GRADE_NO_SLVT_FLOPS)"
 TILE_1200_VIEWS ?= build/pmd_tile_1200/views
+# The repair may move a flop to LVT, never to SLVT. In R8 the global route's repair put six reset
+# synchronizers in SLVT whose paths met in LVT.
+GRADE_NO_SLVT_FLOPS = DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 .PHONY: synth-tile-1200 place-tile-1200 clock-tile-1200 route-tile-1200 views-tile-1200 picture-tile-1200 \
 	signoff-tile-1200 synth-top-1200 place-top-1200 classes-1200
