@@ -10,7 +10,7 @@ reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --threads $(TH
 ROUTER = $(shell command -v laypnr)
 layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' $(abspath $(2))
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(abspath $(2))
 
 # equivalence of a layout netlist with the reference: $(call equivalence,JOB_FOLDER)
 equivalence = cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 \
@@ -26,7 +26,7 @@ simulate = poppy sim --threads $(THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 \
 # already built instead of redoing every stage.
 layout_from_placement = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	-o $(abspath $(2))/1_2_yosys.v -o $(abspath $(2))/1_2_yosys.sdc $(abspath $(3))
 
 # one layout script in a session of its own: $(call layout_script,SCRIPT,LOG)
@@ -56,4 +56,4 @@ simulate_log = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 
 # named steps of the layout flow on results already in place: $(call layout_steps,CONFIG,STEPS)
 layout_steps = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' $(2) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
