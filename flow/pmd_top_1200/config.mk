@@ -32,6 +32,11 @@ export TOP_BRICK_M6_PITCH = 24.0
 # and the outer bricks' read data already fill M6 over the inner brick. With each gather above that
 # height, the read data climbs on M5 and M7 and crosses on the M6 rows above, which were half empty.
 export TOP_GATHER_FLOOR = 42
+# The feeder's issue stage is fenced at the foot of the north middle channel, 12 um high, so that its
+# bits reach the port channels below the tiles' link pins. Left free it sat high in the channel, and
+# its buffered bits crossed the pin zone: 26 to 29 tracks of the first route there.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(grade)/flow/pmd_top_1200/issue_stage.tcl
+export TOP_ISSUE_HEIGHT = 12
 
 # Vt flavours
 # Synthesis maps in RVT and LVT. The router's repair may swap cells on failing paths to SLVT from
