@@ -75,3 +75,21 @@ spare-clock-selftest: place-tile-1200
 		SPARE_TEST_SDC=constraints/pmd_tile_1200.func.sdc \
 		$(call layout_script,scripts/spare_clock_test.tcl,$(SPARE_CHECKS)/clock_test.log)
 	grep -E "^timing: [0-9]+ spare clock pins excused|^spare test:" $(SPARE_CHECKS)/clock_test.log
+
+# spare maps: every spare cell highlighted on the level's routed layout
+.PHONY: picture-spares-1200
+
+# $(call spare_picture,DEF,LEFS,PNG,RESOLUTION)
+define spare_picture
+awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' > $(SPARE_CHECKS)/$(notdir $(3)).cells
+test -s $(SPARE_CHECKS)/$(notdir $(3)).cells
+PICTURE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(2)" PICTURE_DEF=$(1) PICTURE_CELLS=$(SPARE_CHECKS)/$(notdir $(3)).cells \
+	PICTURE=$(3) PICTURE_RESOLUTION=$(4) PICTURE_AREA="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000 }' $(1))" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/pmd_top_eco/picture.tcl > $(SPARE_CHECKS)/$(notdir $(3)).log 2>&1 \
+	|| { tail -20 $(SPARE_CHECKS)/$(notdir $(3)).log; exit 1; }
+endef
+
+picture-spares-1200:
+	mkdir -p $(SPARE_CHECKS)
+	$(call spare_picture,$(SPARE_TILE_RESULTS)/6_final.def,$(SPARE_LEFS),doc/images/pmd_tile_1200_spares.png,0.06)
+	$(call spare_picture,$(SPARE_TOP_FINAL),$(SPARE_TOP_LEFS),doc/images/pmd_top_1200_spares.png,0.25)

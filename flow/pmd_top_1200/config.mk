@@ -25,7 +25,10 @@ export POST_PDN_TCL = $(grade)/flow/pmd_top_1200/post_pdn.tcl
 # Over the bricks every second M6 strap is cut out, for the read data and ghost fields that cross them
 # on M6. The bricks then dropped 1.06 to 1.16% VDD at the floorplan, against 0.64 to 0.84%, well below
 # the previous banks' 2.0%.
-export TOP_BRICK_M6_PITCH = 24.0
+# Revision B keeps one M6 strap in four over the bricks (48 um), where every M6 track over u_brick5
+# was taken by the read data at y 140 to 170 um. On the same settings the first route's M6 overflow
+# went from 94 to 69 tracks, and the top's worst drop stayed at 2.32% (the previous banks).
+export TOP_BRICK_M6_PITCH = 48.0
 
 # placement
 # The bricks' read data leaves their pins in the lowest 37 um of the band, where the merges' ghost fields
