@@ -243,6 +243,7 @@ signoff-top: route-top
 # tile clock tree, from resizing and detailed placement on
 TILE_CLOCKED = $(TILE_RESULTS)/4_cts.odb
 TILE_CLOCK_FILES = flow/$(TILE_LEVEL)/clock.mk flow/pmd_tile/scan_outputs.tcl flow/pmd_tile/pre_cts.tcl \
+	$(wildcard flow/$(TILE_LEVEL)/power_*.tcl) \
 	flow/pmd_tile/post_cts.tcl
 
 $(TILE_BUILD)/clock.sum: FORCE

@@ -11,3 +11,9 @@ include $(grade_flow)config.mk
 # paths inside the chains. The top's flat timing reads hold inside a tile up to 6 ps worse, so the
 # grade repairs to 10 ps, which left 8.4 ps in sign-off (the base tile kept 9.3 ps).
 export HOLD_SLACK_MARGIN = 10
+
+# clock stage
+# After the tree the multiplies miss by up to 80 ps. The cells on the failing paths go to SLVT at
+# their size, in place of the base's setup buffers and rebuilt cones, and the stage then repairs
+# hold as the base does.
+export POST_CTS_TCL = $(grade)/flow/pmd_tile_1200/power_post_cts.tcl

@@ -13,6 +13,10 @@ export SDC_FILE = $(grade)/constraints/pmd_tile_1200.func.sdc
 # stage's repair fills them further: the first global route overflowed by one track on M4 over
 # lane 2, where 75% of the area held cells. A density just over the utilization spreads them evenly.
 export PLACE_DENSITY = 0.63
+# Revision B places the tile with SLVT available. With RVT and LVT alone the placement's repair
+# buffered the multiplies to 60.8% of the core, which left no room for the spares within 61%
+# (61.1% with them); with SLVT it swaps instead, and the tile places at 60.5% with its spares.
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # spare cells
 # The plan's groups are placed after the power grid, before any logic; see scripts/spare_plan.py.
