@@ -11,7 +11,9 @@ TARGET_INPUTS = \
 	--route pmd_top_1200=build/pmd_top_1200/flow/logs/asap7/pmd_top/base/5_1_grt.log \
 	--clock pmd_top=$(CHECKS_BUILD)/clock/clock_figures.txt \
 	--clock pmd_top_eco=$(CHECKS_BUILD)/eco/clock/clock_figures.txt \
-	--clock pmd_top_1200=$(CHECKS_1200)/clock/clock_figures.txt
+	--clock pmd_top_1200=$(CHECKS_1200)/clock/clock_figures.txt \
+	--skew pmd_tile_1200=$(CHECKS_1200)/clock/clock_figures.txt \
+	--skew pmd_top_1200=$(CHECKS_1200)/clock/clock_figures.txt
 
 targets:
 	python3 scripts/targets.py --pending signoff/pending $(TARGET_INPUTS)

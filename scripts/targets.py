@@ -15,6 +15,8 @@ import sys
 
 # deposit-window power of the grade's tile at TT, mW (specification, Timing budget of the 1.2 GHz grade)
 DEPOSIT_POWER_MW = {"pmd_tile_1200": 11.0}
+# skew of each grade level's registers at SS by the clock figures, ps: no higher than release 1.3's
+SKEW_PS = {"pmd_tile_1200": ("tile", 15.6), "pmd_top_1200": ("top own", 27.0)}
 
 
 class Unreadable(Exception):
@@ -63,6 +65,18 @@ def sram_clock_pins(level, path):
              "SRAMs at %.1f to %.1f ps, registers %.1f to %.1f ps at SS" % (sram_first, sram_last, first, last))]
 
 
+def skew(level, path):
+    if level not in SKEW_PS:
+        raise Unreadable("no skew target for %s" % level)
+    row, bound = SKEW_PS[level]
+    for line in read_text(path).splitlines():
+        match = re.match(r"^%s\s+SS\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)\s*$" % row, line)
+        if match:
+            value = float(match.group(1))
+            return [(level + ".skew", value <= bound, "%.1f ps at SS, target %.1f ps" % (value, bound))]
+    raise Unreadable("%s has no SS row for %s" % (path, row))
+
+
 def pending_rows(path):
     rows = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
@@ -90,6 +104,7 @@ def main():
     parser.add_argument("--report", type=level_path, action="append", default=[], help="sign-off report.json")
     parser.add_argument("--route", type=level_path, action="append", default=[], help="first global route log")
     parser.add_argument("--clock", type=level_path, action="append", default=[], help="clock figures table")
+    parser.add_argument("--skew", type=level_path, action="append", default=[], help="clock figures table")
     args = parser.parse_args()
 
     results = []
@@ -103,6 +118,8 @@ def main():
             results += first_route(level, path)
         for level, path in args.clock:
             results += sram_clock_pins(level, path)
+        for level, path in args.skew:
+            results += skew(level, path)
     except Unreadable as error:
         print("FAIL  %s" % error)
         print("TARGETS FAIL")
