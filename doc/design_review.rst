@@ -21,7 +21,11 @@ configurations against the specification's limits. Rows 40 to 44 come from a
 review of the grade's timing budget and Vt plan made apart from them, which
 worked concrete paths, powers and cells of the grade's working layouts
 through them. Rows 45 to 47 were found while the results of the grade's
-working runs and of the release run of 1.3 were read.
+working runs and of the release run of 1.3 were read. Rows 48 to 52 are the
+findings of a review of release 1.3 read from its records at commit
+``0c83002`` with no flow run, rows 53 to 59 come from the review of the plan
+of revision B before it was filed, and rows 60 and 61 were found in revision
+B's working runs.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -615,3 +619,128 @@ stay open until that check has run.
        and is set against 1.1's of the same kind.
      - ``make clock-figures`` and ``make clock-figures-1200`` and both
        sign-off reports in the release run of 1.3
+   * - 48
+     - Neither level of the grade has spare cells, so a functional fix
+       found after tape-out would need new base layers at both levels.
+     - major
+     - Fixed in revision B: 8 spare groups in the tile and 90 at the top,
+       placed by the floorplan stage from a plan, tied, fixed and
+       do-not-touch (*Orizaba-PMD specification*, Revision B of the 1.2 GHz
+       grade). The 1.0625 GHz levels keep none, and the README lists that.
+     - ``make spare-check-tile-1200`` (CI), the spare checks of ``make
+       signoff``, ``make spare-check-selftest``
+   * - 49
+     - The tile's deposit-window power (11.69 mW against 11.0) was
+       attempted with settings only, and the cause named for it, the
+       selects' fan-out, was not read from the paths: after the tree the
+       selects meet (+1.6 ps) and the weight, lane and charge-velocity
+       multiplies miss (-77.1 ps), which the repair closed with buffers
+       and rebuilt cones.
+     - major
+     - Attempts at the multiplies' paths (*Revision B of the 1.2 GHz
+       grade*): SLVT at placement and for the failing paths after the
+       tree, in place of buffers. The tile draws 11.44 mW with its spares,
+       still over 11.0, and the target stays pending.
+     - sign-off's power check, ``make targets``
+   * - 50
+     - The grade's missed targets stood only in the specification, while
+       ``signoff/pending`` was empty and the README called the grade
+       signed off.
+     - major
+     - Fixed: ``scripts/targets.py`` holds the specification's own targets
+       of every level against rows of ``signoff/pending`` under keys
+       without a colon, and the README says which levels pass the command
+       with own targets open.
+     - ``make targets`` in ``make signoff``, ``make targets-selftest`` (CI)
+   * - 51
+     - The north port channels' share of R8's overflow (29 tracks) had a
+       named cause that no attempt addressed.
+     - minor
+     - Fixed at its cause. The second-link registers above their pins
+       were only part of it: the feeder's issue stage, placed high in the
+       north middle channel, sent its bits to all eight tiles through the
+       pin zone. Fenced at the channel's foot it clears both channels (0
+       tracks in every fenced run). The rest of the overflow, M6 over the
+       inner bricks, stays pending.
+     - first global route of revision B's top, ``make targets``
+   * - 52
+     - Release 1.0's excerpts quoted a lock line with a folder outside the
+       repository, and commit messages had grown to one-line paragraphs.
+     - minor
+     - Fixed: the line is left out and the release notes of 1.0 state the
+       fact; commit messages have a short subject and a body.
+     - ``runs/excerpts``, the commit log from ``1355d54`` on
+   * - 53
+     - The flow's timing check after placement stops on a register clock
+       pin with no clock, which every spare flop has.
+     - major
+     - The check excuses exactly the spares' tied clock pins, prints how
+       many, and still fails on any other flop with a tied clock.
+     - ``make spare-clock-selftest`` (CI)
+   * - 54
+     - The scan swap and both stitch scripts take flops by cell name, so
+       spare flops would join the chains and break every chain's length
+       and the tie of their clocks.
+     - major
+     - Each skips the ``spare_`` prefix, and the scan shift check fails on
+       a spare on a chain.
+     - ``make scan-shift-1200``
+   * - 55
+     - The tile's band leaves about 13 um2 at 61% with T2's placement, not
+       enough for a useful set of spares.
+     - major
+     - Revision B places the tile with SLVT available, which repairs with
+       fewer buffers: 60.5% placed with 8.9 um2 of spares.
+     - ``make place-tile-1200`` figures, sign-off's placement check
+   * - 56
+     - The tile's power attempts show only after the clock stage's repair,
+       not at placement.
+     - minor
+     - Each attempt was routed and judged by sign-off's power check with
+       the clock stage's repair counts beside it; a placed layout has no
+       routed nets for the power check.
+     - *Revision B of the 1.2 GHz grade*, run record
+   * - 57
+     - An early-clocked select group would raise the tile's skew.
+     - minor
+     - Not used: the selects meet after the tree, and the failing chain
+       has no slack to borrow. The tile's skew is held to 1.3's by ``make
+       targets``.
+     - ``make clock-figures-1200``, ``make targets``
+   * - 58
+     - The spare check was planned for the tile only; the library has no
+       multiplexer and no scan flop with a reset; the field bus register
+       strips lie inside the congested north channels.
+     - minor
+     - The check runs on both levels; a select is an AO22, or an AOI22
+       with an inverter, and spare flops are the SDFHx1 of the chains; the
+       strips hold two groups and the north port channels none.
+     - spare checks of both levels
+   * - 59
+     - The six SLVT reset synchronizers of review row 46 were to be named
+       by the Vt plan or kept out of SLVT.
+     - minor
+     - The six are out of SLVT in revision B: the grade's layout flow bars
+       SLVT flops and latches from the repair's choice of cells, and in a
+       timing session of R8 all six met setup and hold in LVT. The bar does
+       not bind the placement repair's Vt swaps, which put 11 other flops
+       of revision B's top in SLVT (the readout's handshake and queue
+       registers and the pass control's ``deposit_pass``). The Vt plan of
+       revision B names them.
+     - ``make cell-mix-1200``
+   * - 60
+     - The grade top's clock and route stages read the base's 941 ps
+       constraints, because the base's settings, read first there, set the
+       constraint file's default. R8's tree and the repairs after it
+       timed at 941 ps, which left the routed top 41.5 ps short before its
+       timing ECO.
+     - major
+     - Fixed: the grade sets its constraints outright. Revision B's top
+       met timing at SS before its ECO.
+     - the clock stage's log (``FLW-0007`` names 833 ps), sign-off
+   * - 61
+     - With spares the tile's sign-off skew rose to 19 to 21 ps against
+       T2's 15.9 ps.
+     - minor
+     - Open, held by ``make targets`` against 1.3's skew.
+     - ``make clock-figures-1200``

@@ -1908,3 +1908,235 @@ Every figure is from the release run of 1.3 (*Release run of 1.3*), whose layout
      - a minimum input delay of 0 ps into registers clocked after the mean arrival
      - early clock leaves for the link's registers (none within 25 um); early leaf buffers (they
        slowed their parents); a flat hold allowance of 5 ps (worse setup)
+
+Revision B of the 1.2 GHz grade
+===============================
+
+Revision B lays the grade out again in place of T2 and R8 with spare cells at both levels, so that
+a functional fix found after tape-out can be made in metal only. The function, the RTL, the level
+names, limits, outlines, ports, pin positions and field bus pin order are those of release 1.3, so
+revision B drops into the cluster floorplan as the grade did. The 1.0625 GHz levels carry no spare
+cells.
+
+Spare cells
+-----------
+
+The mix follows the changes that this block has needed. Release 1.2's ECO added 570 cells to the
+readout (*ECO of release 1.2*): 301 buffers (248 BUFx4f, 53 BUFx2), 112 SDFHx1 scan flops, 75
+inverters and 82 other gates (32 OA332, 9 NOR2, 8 AND4, 8 OAI22, 8 AO32, 6 OR4, 6 OR3, 4 AND2, one
+OR2). A fix made in metal is smaller: a control bit, a compare, a select or a counter stage, about a
+dozen gates and two to four flops in one unit's region. At the ECO's proportions such a fix also
+needs two to three buffers a flop for its far loads. The library has no multiplexer, so a select is
+an AO22, or an AOI22 with an inverter. A spare flop is the SDFHx1 that the design uses, so that a
+used one can join a scan chain in metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - a top group
+     - a tile group
+     - use in a fix
+   * - ``sdfh``
+     - SDFHx1
+     - 2
+     - 1
+     - a new state bit or counter stage
+   * - ``inv``
+     - INVx1
+     - 2
+     - 1
+     - polarity, the QN output, a select with AOI22
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 1 each
+     - 1 each
+     - a control bit, an enable
+   * - ``ao22``
+     - AO22x1
+     - 1
+     -
+     - a select
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - 1
+     - a select with an inverter
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - 1
+     - a compare bit, a counter's carry
+   * - ``buf``
+     - BUFx4f
+     - 2
+     - 1
+     - a far load
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - 1 each
+     - the group's own ties
+
+A top group has 13 cells and 1.76 um2, and two groups hold a fix of four flops, fourteen gates and
+four buffers. A fix draws on the two groups nearest to it, which in the APB registers, with one group
+of their own, means the neighbouring region's.
+
+The top carries 90 groups, 1,170 cells and 158.8 um2, 2.0% of R8's own placed cell area of
+7,813 um2 (the statement asks for 1 to 3%). The groups are shared out over the logic regions in
+proportion to each region's placed cells in R8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - merges and gathers
+     - 50
+   * - readout
+     - 22
+   * - feeder
+     - 13
+   * - field bus register strips
+     - 2
+   * - sequencer, pass control and reset synchronizers
+     - 2
+   * - APB registers
+     - 1
+
+Within a region the groups stand at the centres of its cells (k-means on R8's placement), none over
+an SRAM, inside a tile's block or halo, on a tap, in the north port channels or in a gcell that R8's
+first global route overflowed. ``scripts/spare_plan.py`` writes each level's plan from the
+reference layouts (``flow/pmd_tile_1200/spares.tsv``, ``flow/pmd_top_1200/spares.tsv``), and the
+plans are committed with it.
+
+The tile carries 8 groups of 9 cells, 72 cells and 8.9 um2, one for each lane, each at the centre
+of its lane's window and accumulator cells in T2. The tile's placed utilization, spares counted,
+must stay within the floorplan's 58% ± 3. With T2's settings the spares took it to 61.1%, because
+the placement's own repair left no room, so revision B places the tile with SLVT available (see
+*Vt plan of revision B*), which repairs the placed paths with fewer buffers: 60.5% with the
+spares. A tile group holds one flop, five gates and a buffer, so a fix in the tile of up to two
+flops and ten gates draws on two neighbouring lanes' groups. A tile change is made in all eight
+instances at once, which the top's views then carry.
+
+The greatest distance from a logic cell to the nearest spare of each kind is 51.1 um in the tile
+(the queue and weights at its south end, which hold no group) and 123.3 um at the top. At the
+top it is set by the north port channels, which hold no group, and was 43.5 um outside the north
+tile row in a working run of the same plan.
+
+Every spare input is tied to its own group's TIELO, every output is left open, and each spare
+flop's clock is tied low as well, so that an unused spare draws leakage only. Spares are named
+``spare_<group>_<kind><n>``, placed at the end of the power grid step, before any logic, with
+their placement fixed and marked do-not-touch, so that no repair, resizing, buffering or cleanup
+moves, resizes or removes them. The scan swap, both stitch scripts, the scan shift check and the
+timing ECO skip the prefix, and the timing check after placement excuses exactly the spares' tied
+clock pins and prints their count. ``make spare-check-tile-1200`` (CI, on the grade tile's
+placement) and the spare checks of ``make signoff`` hold the count, place, ties, chains and reach
+of both grade levels to their plans.
+
+The spares' leakage is counted in every power window, since they are cells of the routed netlist
+that sign-off's power check reads. From the Liberty tables with inputs low it is 0.17 uW at the top
+and 0.07 uW in the eight tiles together at TT.
+
+Budget and Vt plan of revision B
+--------------------------------
+
+The budget of the grade stands, with one correction of its cause in the tile. The tile's placed
+miss (-54.2 ps in T2) and its miss after the tree (-77.1 ps before repair) are on the weight
+multiply and the lane and charge-velocity products, not on the selects, which meet after the tree
+(+1.6 ps before repair). T2 closed those paths with about 1,250 buffers at placement and about
+1,400 setup buffers and 550 rebuilt cones in the clock stage, and they are what lifts its
+deposit-window power over 11.0 mW.
+
+Revision B changes the Vt plan in three places:
+
+* The tile takes SLVT from placement on. The placement's repair then swaps cells on the
+  multiplies' paths to SLVT in place of buffering them, and the clock stage moves the cells on the
+  paths that still fail after the tree to SLVT at their size, then repairs hold only. Revision B's
+  tile (T3) has 2,141 SLVT cells of 28,136 (7.6%, LVT 28.4%), against T2's none (LVT 46.2%).
+* The grade's layout flow bars SLVT flops and latches from the repair's choice of cells. In R8
+  the global route's repair had moved six reset synchronizers' second stages to SLVT in a sizing
+  pass while their own paths met. In a timing session of R8 all six meet setup at SS and hold at
+  FF in LVT, flat timing included, and the readout's would miss ``rd_valid`` by 28.5 ps in RVT, so
+  the repair may take them to LVT, and in revision B none of them is SLVT. The bar does not bind
+  the placement repair's swaps of flavour at equal size, which put 11 flops of revision B's top in
+  SLVT, the readout's handshake and queue registers (``state[1:0]``, ``skid_valid``,
+  ``queue_count[2:0]``, ``f_brick[2:0]``, ``h_negative``) and the pass control's
+  ``deposit_pass``, which ``make cell-mix-1200`` lists. These are the flops that
+  the plan allows the repair to swap, and their hold at FF is checked by sign-off like any other.
+* The grade top's clock and route stages time at 833 ps. R8's ran on the base's 941 ps
+  constraints, so its tree and the repairs after it left the routed top 41.5 ps short, which the
+  timing ECO closed by 1,044 swaps to SLVT.
+
+The SRAM clock leaves that the timing ECO swaps to SLVT stay the one exception among clock cells.
+
+Metal-only changes
+------------------
+
+A functional change made after tape-out of revision B is made in metal only, so that the base
+layers of both levels are used again. Such a change may alter the signal wires and vias from V1 up
+(V1 to V9, M2 to M9) and the nets that they carry: it cuts a spare's inputs from its tie cells,
+joins them to the design's nets and takes its output where the change needs it. It may not
+alter any cell (its master, place or orientation, fill and tap cells included), the M1 of the
+cells and rails, the power grid, the ports and their pin shapes, the pin order or the outline.
+
+In the terms of the sign-off's frozen check, the changed layout is compared with revision B's
+routed layout of the same level under
+
+.. code-block:: toml
+
+   [frozen]
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+   layers = ["M1"]
+
+``base_layers`` holds every cell in its place, spares and fill included, and ``layers`` holds the
+wires and vias on M1. The clock tree is not kept, because a used spare flop becomes a sink of a
+clock leaf. The comparison of two layouts that the next job makes checks the same list by
+instance, master, orientation and place, and by the shapes on M1.
+
+A used spare flop takes its clock from the nearest leaf net of its clock, its scan enable from the
+nearest ``scan_en`` branch, and joins the scan chain whose link passes nearest: the link between
+two neighbouring flops of that chain is cut and routed through the spare's SI and QN. Its chain then
+holds one more flop and one more inversion, which the scan shift simulation reads from the netlist.
+Where no link can be reached in metal, the flop stays off the chains and is listed by name with the
+reason in the scan check's list of unscanned flops. An unused spare stays tied and off every chain.
+
+Pending list of revision B
+--------------------------
+
+Each open target that a project script holds stands in ``signoff/pending`` under a key without a
+colon, ``LEVEL.TARGET``, with its best figure, and ``make targets`` fails on a missed target with
+no row and on a row whose target is met. The sign-off command takes such rows as the project's own
+and does not judge them, so its verdict does not show them: a short run (``--only lock``) prints
+nothing for them, and its lock check counts only rows under its own keys. A level that passes the
+command with rows open is not signed off in full. The figures are from revision B's working runs
+(*Revision B of the 1.2 GHz grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - best figure
+     - cause
+   * - ``pmd_tile_1200.deposit_power``
+     - 11.44 mW in T3 (T2 11.69 mW; 11.31 mW on T2's placement, which leaves no room for spares)
+     - the placement's buffers on the multiplies (1.1 to 1.2 mW in T2), the clock tree (1.40 mW)
+       and the flops (3.2 mW); SLVT in place of the clock stage's buffers saved 0.25 mW
+   * - ``pmd_top_1200.first_route_overflow``
+     - 210 tracks in R9, 77 to 116 on equal settings in working runs on T2's views (R8 90, 1.1 402)
+     - M6 over the inner bricks, where every track carries the read data of four bricks to one
+       gather; the north port channels are clear since the issue stage is fenced
+   * - ``pmd_tile_1200.skew``
+     - 19.1 ps at SS by the clock figures in T3 (T2 15.6 ps)
+     - not found; it rose with the spares on T2's placement too (21.2 ps by sign-off)
+   * - ``pmd_top_1200.skew``
+     - 34.0 ps at SS by the clock figures in R9 (R8 27.0 ps)
+     - not found; R9's tree is the first of the grade built against 833 ps constraints
+   * - ``pmd_top.first_route_overflow``, ``pmd_top.sram_clock_pins``,
+       ``pmd_top_eco.sram_clock_pins``
+     - 402 tracks; SRAMs up to 24 ps after the latest register (1.1 and the ECO)
+     - the base's layouts, which stay byte-identical
+
+The particle link's hold padding stays open as in release 1.3's list. No script counts it, and the
+link meets its budget in R9 as in R8.

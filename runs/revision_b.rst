@@ -1,0 +1,292 @@
+=====================================
+Revision B of the 1.2 GHz grade
+=====================================
+
+Revision B lays out the grade again as tile T3 and top R9, in place of T2 and R8, with spare cells
+at both levels (*Orizaba-PMD specification*, Revision B of the 1.2 GHz grade). The runs below were
+made on 24 and 25 December 2026 in working builds, each from the same synthesized netlists as
+release 1.3 unless a row says otherwise. T3 and R9 are built by the committed settings with
+``make route-tile-1200 views-tile-1200 eco-top-1200``.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - what
+   * - T2r
+     - tile
+     - T2's settings again, to the clock stage and routed: the reference of every power attempt
+   * - P1 to P6
+     - tile
+     - attempts at the deposit-window power, each routed and judged by sign-off's slack and power
+       checks
+   * - T3
+     - tile
+     - spares, SLVT from placement, failing paths to SLVT after the tree: the tile of revision B
+   * - N1 to N19
+     - top
+     - attempts at the first global route's overflow, to the first global route
+   * - R9
+     - top
+     - spares, the grade's constraints in every stage, the feeder's issue stage fenced, one M6
+       strap in four over the bricks, on T3's views, with the timing ECO: the top of revision B
+
+Tile power
+==========
+
+The record of release 1.3 named the selects' fan-out as the cause of the tile's deposit-window
+miss. The paths say otherwise. Placed, T2 misses by -54.2 ps on the weight multiply
+(``u_weight.weight[22]``), then the lane and charge-velocity products, while the selects into the
+window keep +26 to +31 ps. After the tree and before its repair, 140 endpoints fail at up to
+-77.1 ps, all on the three multiplies, and the selects meet at +1.6 ps. About 23 ps of the loss
+from placement to the tree is the 5% clock derate on 258 ps of insertion. T2's clock stage closed
+the multiplies with 1,401 setup buffers (826 removed) and 550 rebuilt cones, and its placement had
+already added about 1,250 buffers.
+
+T2's routed 11.69 mW by part (sign-off's power check, by instance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - power (mW)
+   * - logic other than the parts below
+     -
+     - 4.91
+   * - registers
+     -
+     - 3.22
+   * - repair buffers
+     - 1,769
+     - 1.48
+   * - clock tree
+     - 241
+     - 1.40
+   * - rebuilt cones
+     - 841
+     - 0.31
+   * - port buffers
+     -
+     - 0.20
+   * - hold buffers
+     - 1,079
+     - 0.08
+
+A placed layout has no routed nets for sign-off's power check, so every attempt was routed
+(about a minute) and judged by ``signoff run signoff/pmd_tile_1200.toml --only slack,power``, with
+the clock stage's repair counted beside it. Without spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - after the tree
+     - clock stage repair: buffers in / out, cones
+     - SLVT
+     - deposit power (mW)
+     - setup / hold (ps)
+   * - T2r
+     - none
+     - -77.1 ps, 140 ends
+     - 1,401 / 826, 550
+     - 0%
+     - 11.69
+     - +16.7 / +8.4
+   * - P1
+     - SLVT in every stage
+     - -13.8 ps, 6 ends
+     - 203 / 308, 0
+     - 11.8%
+     - 11.57
+     - +21.3 / +9.4
+   * - P2
+     - SLVT for the clock stage's repair only
+     - -77.1 ps
+     - 2 / 0, 0 (6,606 cells changed flavour)
+     - 12.1%
+     - 11.39
+     - +23.8 / +8.2
+   * - P3
+     - P2 with power recovery above 10 ps
+     - -77.1 ps
+     - 2 / 0
+     - 9.8%
+     - 11.37
+     - +19.1 / +8.6
+   * - P4
+     - failing paths' cells to SLVT at their size, then hold repair only
+     - -77.1 ps
+     - 0 / 0, 0 (1,698 swaps)
+     - 10.7%
+     - 11.34
+     - +22.9 / +7.9
+   * - P5
+     - SLVT in synthesis
+     - -21.3 ps, 35 ends
+     - 243 / 234, 167
+     - 22.7%
+     - 11.66
+     - +22.6 / +8.7
+   * - P6
+     - synthesis aimed at 92% of the period
+     - -11.7 ps
+     - 455 / 95
+     - 0%
+     - not routed: 62.2% placed, over 61%
+     -
+
+An SLVT cell draws about 18% more than its LVT twin of the same size, so swapping only the cells of
+failing paths (P4) beats letting the repair resize everything (P2), and SLVT in synthesis saves
+2,200 cells but no power. P1 lost 0.14 mW to a different clock tree (323 buffers against 241).
+Replicated select drivers and early-clocked selects were not tried, because the selects meet after
+the tree and the failing chain has no slack to lend.
+
+With the spares, T2's placement reaches 61.1% of the core, over the floorplan's 61%. P4's clock
+stage on that placement gave 11.31 mW at +27.0 / +9.7 ps, but the placement is over the bound.
+With SLVT from placement on, the placement's repair swaps instead of buffering and the tile places
+at 60.5%, so T3 takes both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T2
+     - T3
+   * - placed utilization, spares counted
+     - 60.8% (no spares)
+     - 60.5%
+   * - placed setup at SS
+     - -54.2 ps
+     - -20.3 ps
+   * - cells swapped to SLVT after the tree
+     -
+     - 323
+   * - cells, routed
+     - 29,075
+     - 28,136 (72 spares)
+   * - RVT / LVT / SLVT
+     - 53.8 / 46.2 / 0%
+     - 64.0 / 28.4 / 7.6%
+   * - deposit-window power
+     - 11.69 mW
+     - 11.44 mW (still over 11.0 mW)
+   * - setup at SS, hold at FF (sign-off)
+     - +16.7 / +8.4 ps
+     - +18.0 / +9.8 ps
+   * - skew at SS, sign-off
+     - 15.9 ps
+     - 19.3 ps
+   * - first global route
+     - 0
+     - 0
+
+What is left of the tile's power is the placement's buffers (1.1 to 1.2 mW in T2), the clock tree
+(1.40 mW) and the flops (3.2 mW). No clock tree attempt was made, since the top's balance rests on
+the tile's insertion.
+
+Top overflow
+============
+
+In R8, 29 of the 90 tracks of the first global route lay at y 252 to 259 um in both north port
+channels, on M3, M5 and M7. Of the 485 nets across y = 255.5 um in the west channel, 146 were the
+second-link registers' wires down to their pins, 132 were issue-stage bits on repair buffer chains
+and 155 the tiles' flush wires. Each issue register drives its bit to all eight tiles and sat high
+in the north middle channel, so its bits entered each port channel above the link pins and ran
+down through the pin zone to the band and the south links. Fencing the second-link registers at
+their pins alone (N7) cut their crossings from 146 to 4, but the issue chains rose from 132 to 168
+and the channels kept 37 tracks. Fencing the issue stage at the foot of the middle channel (N12)
+cleared both channels, with the second-link registers still above their pins: 0 tracks there in
+every one of 14 fenced runs, against 26 to 29 without the fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - first global route (M2/M3/M4/M5/M6/M7 = total)
+     - north port channels
+   * - R8
+     - release 1.3's top, rebuilt
+     - 1/22/12/1/48/6 = 90
+     - 29
+   * - N0
+     - R8 with the spares
+     - 0/23/1/1/60/12 = 97
+     - 26
+   * - N1, N2
+     - every link cell of a tile fenced beside its pins
+     - placement failed (1,892 and 576 sites short)
+     -
+   * - N7
+     - second-link registers fenced at their pins
+     - 2/21/0/9/72/12 = 116
+     - 37
+   * - N12
+     - the issue stage fenced 12 um high at the middle channel's foot
+     - 2/3/4/0/72/5 = 86
+     - 0
+   * - N11, N14
+     - the fence 20 and 14 um high
+     - 119, 444
+     - 0, 4
+   * - N13, N18, N19
+     - N12 with the gathers' floor at 50, 38, 46 um
+     - 484, 161, 105
+     - 1, 0, 0
+   * - N15
+     - N12 with one M6 strap in four over the bricks, on T2's views
+     - 1/0/1/2/71/2 = 77
+     - 0
+
+The same settings gave first routes from 77 to 116 tracks on T2's views, and R9, on T3's views
+with the grade's constraints in every stage, 210 (7/5/8/0/183/7), of which 141 are M6 over the
+inner bricks (45 in the gap between ``u_brick1`` and ``u_brick5``, 39 over each of ``u_brick5`` and
+``u_brick6``), where every M6 track carries the read data of four bricks to one gather. That is a
+limit of the floorplan, which revision B keeps as 1.1's, and it stays open. Detailed routing ended
+with no violation.
+
+With the grade's constraints now read by the clock and route stages (before, R8's timed at
+941 ps), R9 left routing at +17.0 ps at SS, and its timing ECO moved one cell and one SRAM clock
+leaf to SLVT, against R8's 1,044 cells.
+
+Spares
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - greatest reach from a logic cell
+     - farthest from its planned point
+   * - T3
+     - 8
+     - 72
+     - 8.9 um2
+     - 51.1 um
+     - 0.72 um
+   * - R9
+     - 90
+     - 1,170
+     - 158.8 um2
+     - 123.3 um (the north port channels)
+     - 0.92 um
+
+``make spare-check-tile-1200-final spare-check-top-1200`` on the routed layouts: every spare in
+place, fixed, tied, off the chains, of its planned master. The spare maps are
+``doc/images/pmd_tile_1200_spares.png`` and ``doc/images/pmd_top_1200_spares.png``.
+
+State
+=====
+
+Sign-off of T3 and R9 and the grade's own checks on them are given in the README's table, from
+the runs named there. Not run on revision B: the release bars, the hand-off, the power windows and
+gate duty; they belong to the release run of 1.4.
