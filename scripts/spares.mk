@@ -67,11 +67,15 @@ spare-check-selftest: spare-check-tile-1200
 	grep "^FAULT $$(cat $(SPARE_CHECKS)/moved.name) stands" $(SPARE_CHECKS)/moved.log
 	@echo "spare check: failed on a moved spare as it must"
 
+# the grade tile is placed with SLVT cells, so its timing reads all three flavours
+SPARE_TEST_LIBS = $(SS_LIBS) $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib.gz)) \
+	$(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 # The timing check after placement must excuse the spares' tied clocks and fail on a planted flop
 # outside the spares with its clock tied.
 spare-clock-selftest: place-tile-1200
 	mkdir -p $(SPARE_CHECKS)
-	SPARE_TEST_LIBS="$(SS_LIBS)" SPARE_TEST_DB=$(SPARE_TILE_RESULTS)/3_3_place_gp.odb \
+	SPARE_TEST_LIBS="$(SPARE_TEST_LIBS)" SPARE_TEST_DB=$(SPARE_TILE_RESULTS)/3_3_place_gp.odb \
 		SPARE_TEST_SDC=constraints/pmd_tile_1200.func.sdc \
 		$(call layout_script,scripts/spare_clock_test.tcl,$(SPARE_CHECKS)/clock_test.log)
 	grep -E "^timing: [0-9]+ spare clock pins excused|^spare test:" $(SPARE_CHECKS)/clock_test.log
