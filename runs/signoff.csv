@@ -15,18 +15,18 @@ pmd_tile,timed_endpoints,16224
 pmd_tile,wire_length_um,119043
 pmd_tile_1200,bench_deposit_lanes,8
 pmd_tile_1200,bench_particles_per_kcycle,2000
-pmd_tile_1200,cell_area_um2,4169.3
+pmd_tile_1200,cell_area_um2,4046.62
 pmd_tile_1200,core_area_um2,6503.38
 pmd_tile_1200,die_area_um2,6752.06
 pmd_tile_1200,excepted_endpoints,0
 pmd_tile_1200,exceptions,2
-pmd_tile_1200,hold_slack_ns,0.008445
+pmd_tile_1200,hold_slack_ns,0.009843
 pmd_tile_1200,period_ns,0.833
-pmd_tile_1200,power_mw,11.6857
-pmd_tile_1200,setup_slack_ns,0.01673
+pmd_tile_1200,power_mw,11.4396
+pmd_tile_1200,setup_slack_ns,0.017998
 pmd_tile_1200,synth_cells,25750
 pmd_tile_1200,timed_endpoints,16224
-pmd_tile_1200,wire_length_um,127567
+pmd_tile_1200,wire_length_um,126070
 pmd_top,bench_deposit_lanes,8
 pmd_top,bench_particles_per_kcycle,2000
 pmd_top,cell_area_um2,7331.68
@@ -45,20 +45,20 @@ pmd_top,timed_endpoints,49905
 pmd_top,wire_length_um,905793
 pmd_top_1200,bench_deposit_lanes,8
 pmd_top_1200,bench_particles_per_kcycle,2000
-pmd_top_1200,cell_area_um2,7438.92
+pmd_top_1200,cell_area_um2,7655.68
 pmd_top_1200,core_area_um2,90390.4
 pmd_top_1200,deposit_rate,1
 pmd_top_1200,die_area_um2,91541.9
 pmd_top_1200,excepted_endpoints,750
 pmd_top_1200,exceptions,14
-pmd_top_1200,hold_slack_ns,0.009284
+pmd_top_1200,hold_slack_ns,0.008478
 pmd_top_1200,max_delays_ns,10.833
 pmd_top_1200,period_ns,0.833
-pmd_top_1200,power_mw,249.258
-pmd_top_1200,setup_slack_ns,0.013334
-pmd_top_1200,synth_cells,37546
+pmd_top_1200,power_mw,249.428
+pmd_top_1200,setup_slack_ns,0.01213
+pmd_top_1200,synth_cells,37153
 pmd_top_1200,timed_endpoints,50465
-pmd_top_1200,wire_length_um,869312
+pmd_top_1200,wire_length_um,880671
 pmd_top_eco,bench_deposit_lanes,8
 pmd_top_eco,bench_particles_per_kcycle,2000
 pmd_top_eco,cell_area_um2,7414.69

@@ -18,8 +18,8 @@ workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
 from_ns = 473.357
 to_ns = 2179.341
 # Each tile draws its own sign-off power in the deposit window, rounded up to the next 0.5 mW: the
-# grade's tile drew 11.69 mW in its sign-off.
-macro_mw.pmd_tile = 12.0
+# grade's tile of revision B (T3) drew 11.44 mW in its sign-off.
+macro_mw.pmd_tile = 11.5
 
 # constraints by mode
 [[mode]]
