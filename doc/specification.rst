@@ -2109,8 +2109,10 @@ Each open target that a project script holds stands in ``signoff/pending`` under
 colon, ``LEVEL.TARGET``, with its best figure, and ``make targets`` fails on a missed target with
 no row and on a row whose target is met. The sign-off command takes such rows as the project's own
 and does not judge them, so its verdict does not show them: a short run (``--only lock``) prints
-nothing for them, and its lock check counts only rows under its own keys. A level that passes the
-command with rows open is not signed off in full. The figures are from revision B's working runs
+nothing for them, and its lock check counts only rows under its own keys. Under the release bars
+(T3, ``signoff run --release``) it printed nothing for them either, and the verdict was SIGNOFF PASS
+with 28 checks while the tile's two rows stood open. A level that passes the command with rows open
+is not signed off in full. The figures are from revision B's working runs
 (*Revision B of the 1.2 GHz grade*).
 
 .. list-table::

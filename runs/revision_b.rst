@@ -287,6 +287,31 @@ place, fixed, tied, off the chains, of its planned master. The spare maps are
 State
 =====
 
-Sign-off of T3 and R9 and the grade's own checks on them are given in the README's table, from
-the runs named there. Not run on revision B: the release bars, the hand-off, the power windows and
-gate duty; they belong to the release run of 1.4.
+T3's sign-off (``make signoff-tile-1200``, 25 December) gave SIGNOFF PASS with 27 checks: setup
++18.0 ps at SS, hold +9.8 ps at FF, 11.44 mW in the deposit window, drop 0.25%, skew 19.3 ps by
+sign-off's measure, 28,136 cells. Its equivalence with the synthesized netlist rests on random
+cycles for 358 of 11,981 compare points (the charge-velocity products), as sign-off notes.
+
+R9's first sign-off run passed 28 checks and failed ``levels``: it was started before T3's own
+run had finished, so no tile run had yet judged that GDS. ``--only levels`` then passed, and the
+whole run was made again after T3's, and gave SIGNOFF PASS with 29 checks: setup +12.1 ps at SS,
+hold +8.5 ps at FF, shift setup +123.2 ps, 249.4 mW in the deposit window with each tile charged
+12.0 mW, drop 2.32%, skew 32.3 ps by sign-off's measure, port skew 17.3 ps, 58,046 cells, no
+router violation. ``make ir-split-1200`` then failed on the tile's charge alone, since T3 draws
+11.44 mW and the charge is the tile's power rounded up to 0.5 mW. With the charge set to 11.5 mW,
+sign-off's power and drop checks were run again (``--only power,ir``): 245.4 mW in the deposit window, drop 2.03% VDD
+and 2.32% VSS at the top, 2.28% and 2.57% with the tile's 0.25% (``make ir-split`` on that run:
+IR SPLIT PASS).
+
+The grade's checks on T3 and R9: ``make cell-mix-1200`` (SLVT 7.6% and 6.9%, 11 SLVT flops at the
+top, 1 SLVT SRAM clock leaf), ``make flat-timing-1200`` (+10.9 ps setup at SS, +9.3 ps hold at FF,
+accumulator loop +26.0 ps in each tile), ``make clock-figures-1200`` (skew 19.1 ps tile and 34.0 ps
+top at SS, SRAM clock pins inside the registers' spread, gating setup +33.8 ps at SS), ``make
+scan-shift-1200`` (33 chains of 1,253 bits, no spare on a chain), the spare checks, and ``make
+handoff-1200`` (every view read back; against 1.1's, the tile's 361 pins with 381 shapes and 16
+ports, the top's 1,028 pins with 1,860 shapes, 514 field bus pins in order and 31 ports, all
+equal). ``make targets`` lists the open rows of the specification's pending list.
+
+Not run on revision B: the release bars of the top, the power windows and gate duty; they belong to
+the release run of 1.4. The base's levels were rebuilt from commit ``4c5aa88`` in a working build
+and their GDS came out identical to 1.3's (sha256 prefixes 753bd524, 9ee9c8de, 38959369).

@@ -31,9 +31,9 @@ byte-identical to 1.2.1's. A tag, where one is set, is only a pointer to a relea
 figures come from the release run of `f56f55a` from a clean checkout on 24 December 2026
 (`make signoff`, `make release`, `make handoff`, `make power-windows` and `make gate-duty` of all
 five levels, *Release run of 1.3* in [runs/](runs/index.rst)), except where a row names another
-run; 1.1's top gave the figures of release 1.2.1 again. Commits after `f56f55a` change documents,
-records and the generated integration tables only (the run's own, with the run named in their
-headers). Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
+run; 1.1's top gave the figures of release 1.2.1 again. The commits after `f56f55a` up to
+`0c83002` change records only; those after it are revision B's work for release 1.4 (below), and
+its figures are in the section of their own. Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
 typical-only view derated by 10%, so it is an estimate. Power is at TT and names its window
 (*Power windows* in the specification). Where the grade's limit differs from the base's, the
 specification column gives both, the grade's second.
@@ -70,18 +70,64 @@ specification column gives both, the grade's second.
 | router and deck violations | none | 0 | 0 | 0 | 0 |
 | coverage, lines and branches | | 100%, 100% | 99.4%, 99.0% | 100%, 100% | 99.4%, 99.0% |
 | mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | **PASS**, also under the release bars | **PASS**, also under the release bars | **PASS**, also under the release bars | **PASS**, also under the release bars |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS, also under the release bars; own targets open in `signoff/pending` | PASS, also under the release bars; own target open | PASS, also under the release bars; own target open |
+
+## Revision B of the grade, in work for release 1.4
+
+Revision B lays the 1.2 GHz grade out again as tile T3 and top R9, with spare cells at both levels
+for metal-only fixes after tape-out (8 groups, 72 cells in the tile; 90 groups, 1,170 cells at the
+top), the grade's constraints read by every stage of the top (R8's clock and route stages had read
+the base's 941 ps), the tile's multiplies closed by SLVT in place of buffers, the feeder's issue
+stage fenced below the tiles' link pins, and no reset synchronizer in SLVT (*Revision B of the 1.2
+GHz grade* in the specification and in [runs/](runs/index.rst)). Release 1.3's grade layouts are
+rebuilt from its commit `f56f55a`, not from this branch; the base's levels are unchanged, and a
+rebuild of `pmd_tile`, 1.1's `pmd_top` and `pmd_top_eco` from commit `4c5aa88` gave GDS identical
+to 1.3's (sha256 prefixes 753bd524, 9ee9c8de, 38959369). The base's levels carry no spare cells.
+
+Figures of revision B's working runs at commit `c2810bd` (tile T3 and top R9 in `build/`, made
+by `make route-tile-1200 views-tile-1200 eco-top-1200 signoff-tile-1200 signoff-top-1200` and the
+grade's checks), beside release 1.3's T2 and R8. Bold marks a target that is missed and stands in
+`signoff/pending`.
+
+| figure | T2 (1.3) | T3 | R8 (1.3) | R9 |
+|---|---|---|---|---|
+| sign-off | PASS, 27 checks | PASS, 27 checks; 28 under the release bars | PASS, 29 checks | PASS, 29 checks (tiles charged 12.0 mW) |
+| setup at SS, hold at FF | +16.7, +8.4 ps | +18.0, +9.8 ps | +13.3, +9.3 ps | +12.1, +8.5 ps |
+| flat timing, setup and hold; accumulator loop in each tile | | | +4.4, +0.8 ps; +33.2 ps | +10.9, +9.3 ps; +26.0 ps |
+| clock gating check, setup at SS and hold at FF | +185.7, +97.4 ps | +223.9, +93.6 ps | +8.2, +113.0 ps | +33.8, +115.8 ps |
+| power, deposit window (tile bar 11.0 mW) | **11.69 mW** | **11.44 mW** | 249.3 mW, own 32.4 mW | 245.4 mW with each tile charged 11.5 mW (249.4 mW at 12.0) |
+| skew at SS, clock figures (at most 1.3's) | 15.6 ps | **19.1 ps** | 27.0 ps | **34.0 ps** |
+| SRAM clock pins at SS | | | inside the registers' spread | 468.6 to 486.3 ps, inside 457.4 to 491.4 ps |
+| first global route | 0 | 0 | **90 tracks** | **210 tracks** (north port channels 0) |
+| cells; SLVT share | 29,075; 0% | 28,136 with 72 spares; 7.6% | 55,828; 7.3% | 58,046 with 1,170 spares; 6.9% |
+| placed utilization (58% ± 3) | 60.8% | 60.5% with spares | | |
+| static drop, VDD / VSS (0.3% tile, 2.7% top) | 0.21% | 0.25% / 0.25% | 1.98% / 2.31% | 2.03% / 2.32%; 2.28% / 2.57% with the tile |
+| timing ECO on the routed top | | | 1,044 cells to SLVT | 1 cell and 1 SRAM leaf to SLVT |
+| spare reach, greatest distance from a logic cell | | 51.1 um | | 123.3 um (north port channels) |
+| scan shift | | | 33 chains, 1,253 bits | 33 chains, 1,253 bits, no spare on a chain |
+| hand-off views, read back; against 1.1 | | all; pins, shapes and ports equal | | all; pins, shapes, field bus order and ports equal |
+
+The release run of 1.4 is still to be made. Its plan keeps at most two top-level runs at once,
+since a top's sign-off held 9.3 GB in 1.3 and one was killed when three tops, two tiles and the
+power runs shared the machine's 47 GB: `make signoff THREADS=7` (two chains, one sign-off each at a
+time), then `make release` in three pairs (`make -j2 release-level-pmd_top
+release-level-pmd_tile_1200`, `make -j2 release-level-pmd_top_eco release-level-pmd_tile`, then
+`make release-level-pmd_top_1200` beside `make handoff`), then `make power-windows` and `make
+gate-duty`, each alone.
 
 ## Status
 
 Closed: the specification, the interface and the review table at 1.3; the RTL of every unit at
 full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases and bench (twelve
 runs), which fails on 1.1's RTL as it should; the ECO on 1.1's routed top as scripted stages;
-`pmd_tile`, `pmd_top` and `pmd_top_eco` signed off with SIGNOFF PASS, also under the release bars,
-with layouts byte-identical to 1.2.1's; the 1.2 GHz grade's `pmd_tile_1200` and `pmd_top_1200`,
-laid out by the base's flow scripts with settings of their own and a timing ECO on the routed top,
-signed off with SIGNOFF PASS, also under the release bars, with their timing budget, Vt plan and
-pending list in the specification; the hand-off views of all five levels, each read back, with the
+`pmd_tile` signed off in full: SIGNOFF PASS, also under the release bars, and no own target open;
+`pmd_top` and `pmd_top_eco` pass the sign-off command, also under the release bars, with layouts
+byte-identical to 1.2.1's, and with own targets open (the first global route of 1.1 and the SRAM
+clock pins, rows of `signoff/pending`), so they are not signed off in full; the 1.2 GHz grade's
+`pmd_tile_1200` and `pmd_top_1200` of release 1.3, laid out by the base's flow scripts with
+settings of their own and a timing ECO on the routed top, pass the command, also under the release
+bars, with the grade's missed targets open, so they are not signed off in full either (`make
+targets` holds every own target against `signoff/pending`); the hand-off views of all five levels, each read back, with the
 ECO's and the grade's pins, shapes, field bus pin order and ports equal to 1.1's; the grade's IR
 split, flat timing with the accumulator loop in each tile, clock figures with the SRAM clock pins
 inside the registers' spread, scan shift through all 33 chains and four-state reset run; the power
@@ -90,15 +136,21 @@ windows and gate duty at both clocks. Sign-off's figures of the five levels are 
 
 Open:
 
-- the grade's pending list (*Orizaba-PMD specification*, Pending list of the grade): the tile's
-  deposit-window power (11.69 mW against 11.0), the top's first global route (90 tracks over the
-  adjusted capacity, against 402 in 1.1; detailed routing ends with no violation), and the
-  particle link's hold padding, each missed after three or more attempts;
-- the flow's repair put six reset synchronizers' second stages of the grade's top in SLVT, which
-  the Vt plan does not name (*Orizaba-PMD design review*, row 46);
+- revision B of the grade (above) is not released: its release run (`make signoff`, `make release`,
+  `make handoff`, `make power-windows` and `make gate-duty` at both clocks from a clean checkout)
+  is still to be made, and the power windows and gate duty of T3 and R9 were not run;
+- own targets open in `signoff/pending`, held by `make targets` (*Orizaba-PMD specification*,
+  Pending list of revision B): the grade tile's deposit-window power (11.44 mW in T3 against 11.0),
+  the grade top's first global route (210 tracks in R9, M6 over the inner bricks; detailed routing
+  ends with no violation), the skew of both grade levels against 1.3's (19.1 and 34.0 ps against
+  15.6 and 27.0), and of the base's 1.1 and ECO tops the first global route and the SRAM clock
+  pins; the particle link's hold padding stays open as in 1.3, with no script counting it;
+- the 1.0625 GHz levels carry no spare cells, so a fix there needs new base layers;
+- in revision B no reset synchronizer is SLVT, but the placement's repair put 11 other flops of
+  R9 in SLVT, which the Vt plan of revision B names (*Orizaba-PMD design review*, row 59);
 - global routing of 1.1's top overflows by 402 tracks in the flow's first route; its cause was
-  found (*Global-route overflow of release 1.1*) and is fixed in the grade's layout, not in 1.1's,
-  which stays byte-identical;
+  found (*Global-route overflow of release 1.1*) and worked on in the grade's layouts, not in
+  1.1's, which stays byte-identical;
 - in 1.1's tree and the ECO's, the SRAM clock pins are clocked up to 24 ps after the latest of the
   top's registers at SS, and the skew is 42.1 ps (41.8 in the ECO); the grade's tree fixes both;
 - the ECO moved the top's worst gating check from +28.5 to +20.2 ps and its worst hold from +8.8
@@ -122,17 +174,22 @@ placement on the tile's views, the early sign-off of every level, the floorplan,
 checks, the own checks (SLVT share, scan shift, four-state reset), and the ECO configuration's
 lock, design and bench on the patched copy (`make eco-function`), and the 1.2 GHz grade's lock
 and design at both levels (`make function-1200`) with its tile through global placement and the
-tile's early sign-off (`make early-tile-1200`). A rehearsal of CI from a clean clone of `f56f55a`
-with an empty home folder passed its 11 steps in 22 minutes, while the release run's last steps
-shared the machine; earlier rehearsals on an idle machine took 15 to 17 minutes.
+tile's early sign-off (`make early-tile-1200`), the spare check on the grade tile's placement with
+the self-tests of the spare check, of the timing check's excuse of the spares' tied clocks and of
+`make targets`. A rehearsal of CI from a clean clone of `c2810bd` with an empty home
+folder passed its 15 steps in 23 minutes while a top's sign-off shared the machine. The rehearsal
+before it, of `56f02ce`, failed the spare clock self-test, which read no SLVT views; `c2810bd`
+mends that.
 
 `make signoff` builds both levels of 1.1 to GDS, applies release 1.2's ECO to the routed top
 (`make eco-layout`, from the patches in `eco/`), and runs the whole sign-off of the tile, of 1.1's
 top and of the ECO's top (`pmd_top_eco`) on the same tile GDS, all with `--record`, then flat
 timing, the clock figures, the IR split and the scan shift of both tops and the four-state reset
 run of the patched RTL. Beside it, as a second chain, it builds and signs off the 1.2 GHz grade's
-tile and top (with the top's timing ECO, `make eco-top-1200`) and runs the same checks on them;
-each step's log is in `build/logs/signoff`. `make release` then runs all five levels under the
+tile and top (with the top's timing ECO, `make eco-top-1200`) and runs the same checks on them,
+with the spare checks of both grade levels; each step's log is in `build/logs/signoff`. Last it
+runs `make targets`, which holds every own target of the specification against
+`signoff/pending`. `make release` then runs all five levels under the
 release bars, as make jobs (`make -j5 release`). In the release run of 1.3, `make signoff` took
 154 minutes with seven threads a chain. Its first run of 1.1's top under the release bars was
 killed by the kernel for want of memory, with 9.3 GB held, while three tops' and two tiles'
