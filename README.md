@@ -176,8 +176,9 @@ lock, design and bench on the patched copy (`make eco-function`), and the 1.2 GH
 and design at both levels (`make function-1200`) with its tile through global placement and the
 tile's early sign-off (`make early-tile-1200`), the spare check on the grade tile's placement with
 the self-tests of the spare check, of the timing check's excuse of the spares' tied clocks and of
-`make targets`. A rehearsal of CI from a clean clone of `c2810bd` with an empty home
-folder passed its 15 steps in 23 minutes while a top's sign-off shared the machine. The rehearsal
+`make targets`. A rehearsal of CI from a clean clone of `900fc05` with an empty home
+folder passed its 15 steps in 28 minutes, and one of `c2810bd` in 23 minutes while a top's
+sign-off shared the machine. The rehearsal
 before it, of `56f02ce`, failed the spare clock self-test, which read no SLVT views; `c2810bd`
 mends that.
 
