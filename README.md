@@ -107,13 +107,17 @@ grade's checks), beside release 1.3's T2 and R8. Bold marks a target that is mis
 | scan shift | | | 33 chains, 1,253 bits | 33 chains, 1,253 bits, no spare on a chain |
 | hand-off views, read back; against 1.1 | | all; pins, shapes and ports equal | | all; pins, shapes, field bus order and ports equal |
 
-The release run of 1.4 is still to be made. Its plan keeps at most two top-level runs at once,
-since a top's sign-off held 9.3 GB in 1.3 and one was killed when three tops, two tiles and the
-power runs shared the machine's 47 GB: `make signoff THREADS=7` (two chains, one sign-off each at a
-time), then `make release` in three pairs (`make -j2 release-level-pmd_top
-release-level-pmd_tile_1200`, `make -j2 release-level-pmd_top_eco release-level-pmd_tile`, then
-`make release-level-pmd_top_1200` beside `make handoff`), then `make power-windows` and `make
-gate-duty`, each alone.
+The release run of 1.4 is still to be made. Its plan is `scripts/release_run.sh "release 1.4"`
+in a clean checkout, which starts each step as soon as what it reads is built: `make signoff
+THREADS=7` (two chains, one sign-off each at a time); each tile under the release bars (one
+thread) once the chain's run of that tile has started; each top under the release bars (three
+threads) once the chain's own run of that top has started, so that the tile run that its levels
+check reads has ended; after `make signoff`, `make handoff`, the integration tables, the pictures,
+both halves of `make power-windows` and then `make gate-duty`. Since a top's sign-off held 9.3 GB
+in 1.3 and one was killed when three tops, two tiles and the power runs shared the machine's
+47 GB, the script holds at most three runs with a top in memory at once (a top's sign-off run, of
+the chain or under the release bars, or a power-window run), and starts none with less than 12 GB
+available. `build/logs/release_run/steps.txt` lists each step's start, exit, minutes and end.
 
 ## Status
 
