@@ -81,6 +81,7 @@ gate-duty-1200: eco-src gate-duty-base
 # power of both grade levels over the whole run and in the quiet window, at 833 ps
 power-windows-1200: eco-src
 	$(call power_windows,pmd_tile_1200 pmd_top_1200,$(POWER_1200))
+	$(MAKE) --no-print-directory spare-power-1200
 
 # both clocks: the base's levels at 941 ps, then the grade's at 833 ps
 gate-duty: gate-duty-base gate-duty-1200

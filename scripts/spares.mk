@@ -97,3 +97,35 @@ picture-spares-1200:
 	mkdir -p $(SPARE_CHECKS)
 	$(call spare_picture,$(SPARE_TILE_RESULTS)/6_final.def,$(SPARE_LEFS),doc/images/pmd_tile_1200_spares.png,0.06)
 	$(call spare_picture,$(SPARE_TOP_FINAL),$(SPARE_TOP_LEFS),doc/images/pmd_top_1200_spares.png,0.25)
+
+# The spares' share of each power window of the grade, from the per-instance tables of make
+# power-windows-1200 (POWER_1200), with the count held to the plan.
+SPARE_POWER_WINDOWS = whole quiet
+spare_power = python3 scripts/spare_power.py --level $(1) --plan $(2) \
+	$(foreach window,$(SPARE_POWER_WINDOWS),--table $(window)=$(POWER_1200)/$(1).$(window)/power/instances.tsv)
+
+.PHONY: spare-power-1200 spare-power-selftest
+
+spare-power-1200:
+	mkdir -p $(SPARE_CHECKS)
+	{ $(call spare_power,pmd_tile_1200,$(SPARE_TILE_PLAN)) && $(call spare_power,pmd_top_1200,$(SPARE_TOP_PLAN)); } \
+		> $(SPARE_CHECKS)/power.log 2>&1; status=$$?; cat $(SPARE_CHECKS)/power.log; exit $$status
+
+# The figure script must fail on a table with one spare missing and on a line it cannot read, and
+# pass on a table with the plan's spares, all built here from the tile's plan.
+spare-power-selftest:
+	mkdir -p $(SPARE_CHECKS)/power_test
+	awk -F'\t' 'BEGIN { OFS = "\t"; print "instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w" } \
+		/^# mix / { n = split(substr($$0, 7), mix, " "); next } \
+		/^g[0-9]+\t/ { for (i = 1; i <= n; i++) print "spare_" $$1 "_" i, "CELL", "0", "0", "1e-12", "1e-12" } \
+		END { print "u_logic", "CELL", "1e-6", "1e-6", "1e-9", "2.001e-6" }' $(SPARE_TILE_PLAN) > $(SPARE_CHECKS)/power_test/good.tsv
+	python3 scripts/spare_power.py --level test --plan $(SPARE_TILE_PLAN) --table good=$(SPARE_CHECKS)/power_test/good.tsv
+	grep -v '^spare_g000_1	' $(SPARE_CHECKS)/power_test/good.tsv > $(SPARE_CHECKS)/power_test/missing.tsv
+	! python3 scripts/spare_power.py --level test --plan $(SPARE_TILE_PLAN) \
+		--table missing=$(SPARE_CHECKS)/power_test/missing.tsv > $(SPARE_CHECKS)/power_test/missing.log
+	grep -q 'FAIL test: 71 spares' $(SPARE_CHECKS)/power_test/missing.log
+	sed '3s/\t1e-12$$/\tn\/a/' $(SPARE_CHECKS)/power_test/good.tsv > $(SPARE_CHECKS)/power_test/unread.tsv
+	! python3 scripts/spare_power.py --level test --plan $(SPARE_TILE_PLAN) \
+		--table unread=$(SPARE_CHECKS)/power_test/unread.tsv > $(SPARE_CHECKS)/power_test/unread.log
+	grep -q 'unread.tsv:3: ' $(SPARE_CHECKS)/power_test/unread.log
+	@echo "spare power: failed on a missing spare and on an unread line as it must"
