@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Release run: every release step of the five levels in one checkout, started as soon as what it
 # reads is built, with at most HEAVY runs at a time that hold a top in memory (a top's sign-off run,
-# chain or release bars, or a power-window run), and none started with less than MIN_FREE_GB of
-# memory available. A top's sign-off held 9.3 GB in release 1.3's run, which lost one to the
-# kernel's out-of-memory killer when three tops, two tiles and the power runs shared 47 GB.
+# chain or release bars, or a power-window run), none started with less than MIN_FREE_GB of memory
+# available or within STAGGER seconds of the last, and none at all with less than MIN_DISK_GB of
+# disk free at the start. A top's sign-off held 9.3 GB in release 1.3's run, which lost one to the
+# kernel's out-of-memory killer when three tops, two tiles and the power runs shared 47 GB; in 1.4's,
+# a third top starting beside two tops and two tile runs left 2.6 GB, since a top's first quarter
+# hour (its simulators' builds) holds the most, and the disk filled with old builds beside the run.
 #
 # Usage: scripts/release_run.sh "release 1.4"   (run from the checkout's top folder)
 # Each step's output goes to LOGS/STEP.log, and LOGS/steps.txt lists each step's start, exit,
@@ -12,12 +15,18 @@ set -u
 name=${1:?usage: scripts/release_run.sh RUN_NAME}
 LOGS=${LOGS:-build/logs/release_run}
 HEAVY=${HEAVY:-3}
-MIN_FREE_GB=${MIN_FREE_GB:-12}
+MIN_FREE_GB=${MIN_FREE_GB:-16}
+MIN_DISK_GB=${MIN_DISK_GB:-60}
+STAGGER=${STAGGER:-900}
 CHAIN_THREADS=${CHAIN_THREADS:-7}
-TOP_THREADS=${TOP_THREADS:-3}
-TILE_THREADS=${TILE_THREADS:-1}
+TOP_THREADS=${TOP_THREADS:-4}
+TILE_THREADS=${TILE_THREADS:-2}
 POWER_THREADS=${POWER_THREADS:-2}
 POLL=${POLL:-30}
+disk_gb=$(df -BG --output=avail . | tail -1 | tr -dc 0-9)
+if [ "$disk_gb" -lt "$MIN_DISK_GB" ]; then
+    echo "release run: $disk_gb GB of disk free, at least $MIN_DISK_GB needed"; exit 1
+fi
 mkdir -p "$LOGS"
 steps=$LOGS/steps.txt
 echo "commit $(git rev-parse HEAD) run '$name' started $(date -u)" >> "$steps"
@@ -58,11 +67,18 @@ heavy_now() {
     echo "$n"
 }
 free_gb() { awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo; }
-room() { [ "$(heavy_now)" -lt "$HEAVY" ] && [ "$(free_gb)" -ge "$MIN_FREE_GB" ]; }
+last_heavy=0
+room() { [ "$(heavy_now)" -lt "$HEAVY" ] && [ "$(free_gb)" -ge "$MIN_FREE_GB" ] \
+    && [ $(( $(date +%s) - last_heavy )) -ge "$STAGGER" ]; }
 
 start signoff make THREADS="$CHAIN_THREADS" signoff
+seen_heavy=0
 while :; do
     poll
+    # a chain's own top starting counts for the stagger too
+    now_heavy=$(heavy_now)
+    [ "$now_heavy" -gt "$seen_heavy" ] && last_heavy=$(date +%s)
+    seen_heavy=$now_heavy
     # tiles under the release bars, once the chain has built their layouts and views
     if is release-pmd_tile_1200 waiting && chain_started pmd_tile_1200; then
         start release-pmd_tile_1200 make THREADS="$TILE_THREADS" release-level-pmd_tile_1200; fi
@@ -72,7 +88,7 @@ while :; do
     # built and the tile's run, which the levels check reads, has ended), one at a time
     for level in pmd_top_1200 pmd_top pmd_top_eco; do
         if is "release-$level" waiting && chain_started "$level" && room; then
-            start "release-$level" make THREADS="$TOP_THREADS" "release-level-$level"; sleep 5; break; fi
+            start "release-$level" make THREADS="$TOP_THREADS" "release-level-$level"; last_heavy=$(date +%s); break; fi
     done
     if ended signoff; then
         if is handoff waiting; then start handoff make THREADS=2 HANDOFF_RUN="$name" handoff; fi
@@ -82,7 +98,8 @@ while :; do
             start pictures make picture-tile picture-top picture-eco picture-tile-1200 picture-top-1200 picture-spares-1200; fi
         for part in 1200 base; do
             if is "power-windows-$part" waiting && room; then
-                start "power-windows-$part" make POWER_THREADS="$POWER_THREADS" "power-windows-$part"; sleep 5; break; fi
+                start "power-windows-$part" make POWER_THREADS="$POWER_THREADS" "power-windows-$part"
+                last_heavy=$(date +%s); break; fi
         done
         if is gate-duty waiting && ended power-windows-1200 && ended power-windows-base; then
             start gate-duty make gate-duty; fi
