@@ -24,8 +24,9 @@ through them. Rows 45 to 47 were found while the results of the grade's
 working runs and of the release run of 1.3 were read. Rows 48 to 52 are the
 findings of a review of release 1.3 read from its records at commit
 ``0c83002`` with no flow run, rows 53 to 59 come from the review of the plan
-of revision B before it was filed, and rows 60 and 61 were found in revision
-B's working runs.
+of revision B before it was filed, rows 60 and 61 were found in revision
+B's working runs, and rows 62 to 65 while its clock trees and the release
+run of 1.4 were read.
 
 Coverage names the bench test or the run that shows each fix. Every bench
 test named here passes in the sign-off bench check at both levels. Rows
@@ -742,5 +743,41 @@ stay open until that check has run.
      - With spares the tile's sign-off skew rose to 19 to 21 ps against
        T2's 15.9 ps.
      - minor
-     - Open, held by ``make targets`` against 1.3's skew.
+     - Open, held by ``make targets`` against 1.3's skew. The cause was
+       read after the release run of 1.4 had started: 64 registers of lanes
+       3 and 7 one tree level deeper than the rest (*Revision B of the 1.2
+       GHz grade*, Skew); two fixes met 15.6 ps on copies of T3 and wait
+       for the next layout.
      - ``make clock-figures-1200``
+   * - 62
+     - The clock figures follow only BUF and INV cells behind a clock gate,
+       so registers behind a CKINVDC clock inverter count as free: 11 in
+       T2. The spreads do not change, only the gated and free counts.
+     - minor
+     - Open; the release run of 1.4 used the script as it stands.
+     - ``make clock-figures-1200``
+   * - 63
+     - The tile's SLVT swap after the tree keeps each cell's size, so five
+       cells that synthesis had mapped to the xp sizes, which the layout's
+       repairs may not use, became SLVT cells of those sizes in T3.
+     - minor
+     - Open; the cells meet every check of sign-off.
+     - T3's clock stage log
+   * - 64
+     - The tile's spare plan names its groups by T2's lanes; in T3 lanes 3
+       and 7, not 2 and 6, lie in the west strip, so a group's region label
+       can name a lane that lies beside it.
+     - minor
+     - Open; the groups' places and reach are held by the spare check, not
+       their labels.
+     - ``make spare-check-tile-1200-final``
+   * - 65
+     - The release run's first plan held three runs with a top in memory
+       at once: a third top started beside two tops and two tile runs left
+       2.6 GB free, and the disk, shared with old builds, filled during the
+       run and stopped every step then running.
+     - major
+     - The run was resumed in the same checkout with each failed step run
+       again once (*Release run of 1.4*); the plan for the next release
+       counts the tile runs and keeps disk room.
+     - the release run of 1.4

@@ -2131,10 +2131,13 @@ is not signed off in full. The figures are from revision B's working runs
        gather; the north port channels are clear since the issue stage is fenced
    * - ``pmd_tile_1200.skew``
      - 19.1 ps at SS by the clock figures in T3 (T2 15.6 ps)
-     - not found; it rose with the spares on T2's placement too (21.2 ps by sign-off)
+     - 64 registers of lanes 3 and 7 one tree level deeper than the rest, which routing leaves
+       10 to 12 ps late; a leaf slew of 47 ps for the tree builder (15.2 ps) or one leaf under
+       each of those gates (15.4 ps) met it on copies of T3, not yet in a layout
    * - ``pmd_top_1200.skew``
      - 34.0 ps at SS by the clock figures in R9 (R8 27.0 ps)
-     - not found; R9's tree is the first of the grade built against 833 ps constraints
+     - equal to R8's at the clock stage; routing adds 14.1 ps against 7.6, most on gated groups
+       spread wider than in R8 (``u_merge3.u_ghost_gate``: 128 registers 70 um apart)
    * - ``pmd_top.first_route_overflow``, ``pmd_top.sram_clock_pins``,
        ``pmd_top_eco.sram_clock_pins``
      - 402 tracks; SRAMs up to 24 ps after the latest register (1.1 and the ECO)

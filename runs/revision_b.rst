@@ -255,6 +255,78 @@ With the grade's constraints now read by the clock and route stages (before, R8'
 941 ps), R9 left routing at +17.0 ps at SS, and its timing ECO moved one cell and one SRAM clock
 leaf to SLVT, against R8's 1,044 cells.
 
+Skew
+====
+
+Both grade levels missed skew against release 1.3 (T3 19.1 ps against T2 15.6 ps, R9 34.0 ps
+against R8 27.0 ps, registers' spread at SS by the clock figures). The cause was read on 25
+December, after revision B's layouts had gone into the release run of 1.4, from each register's
+clock arrival and clock path in T2, T3, R8 and R9 (the per-register figures give the reports'
+spreads to 0.1 ps).
+
+In T3 the excess is 64 registers behind two clock gates of lanes 3 and 7 in the tile's west strip
+(``u_window.g_lane[7].u_lane.g_group[0].u_copy_gate`` and
+``u_window.g_lane[3].u_lane.g_group[0].u_window_gate``), the tile's only registers at depth 8: the
+tree builder split each group of 32 into three leaves behind one more BUFx10 (26.8 ps), and
+clocked the gate only 14.4 ps earlier. They arrive 10 to 12 ps over the mean; without them the
+spread is 15.1 ps. The tree is balanced once, on placement estimates, and routing then speeds up
+branches with long wires (about 2.3 ps per 100 um of clock wire) more than this branch, which is
+mostly cell delay: the spread went from 17.7 ps at the clock stage to 19.1 ps routed (T2: 16.9 to
+15.6). Every clock cell is RVT in both tiles, no register or clock cell moved after the tree, the
+spares push no clock cell aside, and the SLVT swaps and hold buffers after the tree are on no clock
+path. In R9 the trees are equal to R8's at the clock stage (19.9 against 19.4 ps) and all the rise
+is at routing (+14.1 against +7.6 ps): R9's gated groups are spread wider, the worst
+``u_merge3.u_ghost_gate``, whose 128 registers stand in two clusters about 70 um apart with 489 um
+of clock net behind the gate against 160 um in R8, and are the top's latest (+17.7 ps over the
+mean). Neither tail is useful skew: the latest and earliest registers keep at least 21.7 ps of
+setup in the tile and 62 ps at the top.
+
+Three attempts at the tile's cause were run on copies of T3's placed and clocked databases in a
+scratch folder (two threads, the grade's own stages from placement to detailed route; the stock
+settings gave T3 again, 19.2 ps). The figure is the registers' spread at SS, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - depth of the late groups
+     - skew, routed
+     - setup at SS, hold at FF
+   * - 1, the tree builder's leaf slew
+     - a target leaf slew of 47 ps, just above T3's largest register slew (46.3 ps), with sink
+       clustering and clock net repair in the tile's clock-stage arguments
+     - 6, as every register
+     - 15.2 ps
+     - +11.2 ps, +10.1 ps
+   * - 2, the two late branches rebuilt after the tree
+     - a clock-stage hook that finds the gates whose registers sit one level deeper than their
+       siblings and gives each group one BUFx24 leaf under its gate, before the SLVT swaps and the
+       hold repair
+     - 7
+     - 15.4 ps
+     - +15.0 ps, +9.6 ps
+   * - 3, the tree repaired after routing
+     - the router's clock-tree repair on extracted parasitics, on the routed database
+     - 8
+     - 19.2 ps (its one round gave 48.0 ps and was undone: it counts the register-to-gate pair
+       as skew, 42.2 ps, so it cannot aim at the registers' spread)
+     - unchanged
+
+Attempts 1 and 2 bring the tile under release 1.3's 15.6 ps with setup and hold kept; both are
+settings of the grade alone, so the base stays byte-identical. Attempt 1's leaf slew is an option of
+the router's own, so its line would stand in ``tools/``; attempt 2 keeps to OpenROAD's commands
+but fixes the leaf cell. Neither was run to a final layout, views, sign-off or power windows, hold
+after attempt 2 (+9.6 ps) is under the grade's 10 ps repair margin, and the top was not laid out on
+such a tile, so release 1.4 carries T3 and R9 as they are and the skew rows stay in
+``signoff/pending``, with the fix named for the next layout. Two side findings of the same reading:
+the tile's spare plan names its groups by T2's lanes, and in T3 lanes 3 and 7, not 2 and 6, sit in
+the west strip; and the clock figures follow only BUF and INV cells behind a gate, so T2's 11
+registers behind a CKINVDCx5p33 count as free (the spreads do not change). A third, from the
+clock stage's log of T3: the SLVT swap after the tree keeps each cell's size, so five cells that
+synthesis had mapped to the xp sizes, which the layout's repairs may not use, became SLVT cells of
+those sizes (four NAND2xp67 and NOR2xp67, one INVxp33; the router warns of each).
+
 Spares
 ======
 
