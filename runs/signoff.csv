@@ -54,7 +54,7 @@ pmd_top_1200,exceptions,14
 pmd_top_1200,hold_slack_ns,0.008478
 pmd_top_1200,max_delays_ns,10.833
 pmd_top_1200,period_ns,0.833
-pmd_top_1200,power_mw,249.428
+pmd_top_1200,power_mw,245.428
 pmd_top_1200,setup_slack_ns,0.01213
 pmd_top_1200,synth_cells,37153
 pmd_top_1200,timed_endpoints,50465
