@@ -2037,7 +2037,9 @@ of both grade levels to their plans.
 
 The spares' leakage is counted in every power window, since they are cells of the routed netlist
 that sign-off's power check reads. From the Liberty tables with inputs low it is 0.17 uW at the top
-and 0.07 uW in the eight tiles together at TT.
+and 0.07 uW in the eight tiles together at TT. ``make power-windows-1200`` ends by summing the
+spares' rows of each window's per-instance power table and holds their count to the plan
+(``scripts/spare_power.py``): in the release run of 1.4, 0.009 uW for the tile's 72 spares and 0.158 uW for the top's 1,170 in the whole run and in the quiet window alike, as in sign-off's deposit window, all leakage.
 
 Budget and Vt plan of revision B
 --------------------------------
@@ -2111,9 +2113,11 @@ no row and on a row whose target is met. The sign-off command takes such rows as
 and does not judge them, so its verdict does not show them: a short run (``--only lock``) prints
 nothing for them, and its lock check counts only rows under its own keys. Under the release bars
 (T3, ``signoff run --release``) it printed nothing for them either, and the verdict was SIGNOFF PASS
-with 28 checks while the tile's two rows stood open. A level that passes the command with rows open
-is not signed off in full. The figures are from revision B's working runs
-(*Revision B of the 1.2 GHz grade*).
+with 28 checks while the tile's two rows stood open. In the release run of 1.4 the command printed
+nothing for them in any level's run, with or without the release bars; its lock check read "0
+pending rows are not on the locked list" in each. A level that passes the command with rows open
+is not signed off in full. The figures are from the release run of 1.4, whose layouts T3 and R9
+are those of revision B's working runs (*Revision B of the 1.2 GHz grade*).
 
 .. list-table::
    :header-rows: 1

@@ -331,5 +331,6 @@ Release 1.2's records: *ECO of release 1.2* (``eco_1_2.rst``), *Release run of 1
 Release 1.2.1's record: *Release run of 1.2.1* (``release_1_2_1.rst``).
 The 1.2 GHz grade's working runs: *Closure of the 1.2 GHz grade* (``grade_1200.rst``).
 Release 1.3's record: *Release run of 1.3* (``release_1_3.rst``).
-Revision B of the 1.2 GHz grade, in work for release 1.4: *Revision B of the 1.2 GHz grade*
+Revision B of the 1.2 GHz grade, released in 1.4: *Revision B of the 1.2 GHz grade*
 (``revision_b.rst``).
+Release 1.4's record: *Release run of 1.4* (``release_1_4.rst``).

@@ -384,6 +384,8 @@ handoff-1200`` (every view read back; against 1.1's, the tile's 361 pins with 38
 ports, the top's 1,028 pins with 1,860 shapes, 514 field bus pins in order and 31 ports, all
 equal). ``make targets`` lists the open rows of the specification's pending list.
 
-Not run on revision B: the release bars of the top, the power windows and gate duty; they belong to
-the release run of 1.4. The base's levels were rebuilt from commit ``4c5aa88`` in a working build
+The release bars of the top, the power windows and the gate duty were not run on these working
+builds; they were run in the release run of 1.4, which built T3 and R9 again from commit
+``590d5c3`` with GDS byte-identical to these (sha256 prefixes 6d85eb19 and 6801976a) and gave every
+figure above again (*Release run of 1.4*). The base's levels were rebuilt from commit ``4c5aa88`` in a working build
 and their GDS came out identical to 1.3's (sha256 prefixes 753bd524, 9ee9c8de, 38959369).
