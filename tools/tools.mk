@@ -57,3 +57,9 @@ simulate_log = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 
 layout_steps = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
+
+# reference of a top whose tiles and memories are compared at their pins:
+# $(call box_reference,TOP,FILE_LIST,OUT,MACRO_LIBS,BOX,LANES)
+box_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS) $(4)) --blackbox $(5) --threads $(THREADS) \
+	--remove-port scan_out --remove-port scan_apb_out -G DEPOSIT_LANES=$(6) --findings $(3).findings -o $(3) -f $(2) \
+	> $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
