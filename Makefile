@@ -366,8 +366,8 @@ signoff-tile: route-tile views-tile
 # levels and the grade's share only the patched sources, made first, and run as two chains side by
 # side, each step's output in its own log (SIGNOFF_LOGS).
 SIGNOFF_STEPS_BASE = signoff-tile signoff-top flat-timing clock-figures ir-split scan-shift-top \
-	signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
-SIGNOFF_STEPS_1200 = signoff-tile-1200 signoff-top-1200 spare-check-tile-1200-final spare-check-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 \
+	equivalence-eco signoff-eco flat-timing-eco clock-figures-eco ir-split-eco scan-shift-eco reset-x-eco
+SIGNOFF_STEPS_1200 = signoff-tile-1200 equivalence-top-1200 signoff-top-1200 spare-check-tile-1200-final spare-check-top-1200 cell-mix-1200 flat-timing-1200 clock-figures-1200 \
 	ir-split-1200 scan-shift-1200 reset-x-1200
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_BASE) $(SIGNOFF_STEPS_1200)
 SIGNOFF_LOGS ?= build/logs/signoff
@@ -428,6 +428,7 @@ include scripts/eco_bench.mk
 include scripts/handoff.mk
 include scripts/grade.mk
 include scripts/grade_top.mk
+include scripts/top_equivalence.mk
 include scripts/grade_checks.mk
 include scripts/grade_handoff.mk
 include scripts/spares.mk

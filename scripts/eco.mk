@@ -3,7 +3,8 @@
 # written again by its own model.
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# applied in this order, each on the result of those before it
+ECO_PATCHES = $(addprefix eco/,model.patch rtl.patch tb.patch tile_lanes.patch)
 ECO_FROZEN = $(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*))
 
 .PHONY: eco-src eco-synth eco-layout

@@ -1,0 +1,32 @@
+# equivalence of the tops built from the patched sources with those sources, the tiles and SRAMs
+# compared at their pins, and the binding of each tile to the tile's own cell
+TOP_MACRO_LIBS = $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
+# the grade's layout also places SLVT cells
+SLVT_SS_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib.gz)) \
+	$(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+TOP_TILES = $(addprefix u_tile,0 1 2 3 4 5 6 7)
+
+.PHONY: equivalence-eco equivalence-top-1200
+
+# $(call top_equivalence,OUT,SYNTH_NETLIST,FINAL_NETLIST,MORE_LIBS)
+define top_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(ECO_RTL) > $(1)/files.f
+	$(call box_reference,pmd_top,$(1)/files.f,$(1)/reference.v,$(TOP_MACRO_LIBS),pmd_tile,$(LANES))
+	for netlist in synth:$(2) final:$(3); do \
+		python3 scripts/box_binding.py $${netlist#*:} --top pmd_top --cell pmd_tile $(addprefix --instance ,$(TOP_TILES)) \
+			|| exit 1; \
+		$(equivalence_job) $(addprefix --lib ,$(TOP_MACRO_LIBS) $(4)) --top pmd_top --reference $(1)/reference.v \
+			--netlist $${netlist#*:} --clock clk --clock pclk --constant scan_en=0 --drop-port scan_out \
+			--drop-port scan_apb_out --out $(1)/$${netlist%%:*} || exit 1; \
+		( $(call equivalence,$(1)/$${netlist%%:*}) ) || exit 1; \
+		echo "equivalence of the $${netlist%%:*} netlist $${netlist#*:}: passed"; \
+	done
+endef
+
+equivalence-eco: eco-src eco-layout
+	$(call top_equivalence,$(ECO_BUILD)/equivalence,$(ECO_SYNTH)/pmd_top.v,$(ECO_RESULTS)/6_final.v)
+
+equivalence-top-1200: eco-src eco-top-1200
+	$(call top_equivalence,$(ECO_1200_BUILD)/equivalence,build/pmd_top_1200/synth/pmd_top.v,$(ECO_1200_RESULTS)/6_final.v,$(SLVT_SS_LIBS))
