@@ -11,6 +11,8 @@ reference for the testbench and the reference model.
 
 All datapath signals are in the core clock domain (``clk``) except the APB
 port, which is in the ``pclk`` domain. The two clocks are asynchronous.
+In ``func`` the core clock period must not exceed 2 ns, and the core clock
+may stop only while ``BUSY`` reads clear. ``pclk`` may stop outside a reset.
 
 Top ports
 =========
@@ -361,7 +363,9 @@ Readout stream
 The stream holds 1,184 words. First 1,176 grid words, node-major and
 brick-minor: for z from 0 to 2, y from 0 to 6, x from 0 to 6, and for each
 node brick 0 to 7. Then eight residual words, brick 0 to 7. ``rd_last`` is set
-with the last residual word only.
+with the last residual word only. With ``rd_ready`` high the grid words leave
+one a cycle, and the residual words follow the last grid word after seven
+idle cycles, one a cycle.
 
 The residual of owned node (x, y, z) is formed wide and saturated::
 
@@ -413,7 +417,8 @@ the records of that pair are deposited and the link then closes.
 
 ``part_ready`` is low outside a deposit pass, after the last pair, and while
 the core is in reset. The sender must not change a pair while
-``part_valid`` is high and ``part_ready`` low. Pairs offered while
+``part_valid`` is high and ``part_ready`` low. While ``rst_n`` is asserted
+the sender may withdraw or change its pair. Pairs offered while
 ``part_ready`` is low are not taken.
 
 Within a pair, slot 0 is deposited before slot 1. The two records of a pair
@@ -424,8 +429,9 @@ Sender's order
 
 The block reaches two particles a cycle only when the sender keeps to local
 cell-major, brick-minor order: records are sorted by the cell index within
-the brick (bits 10:3), and for each cell index the bricks follow one
-another, so that every 16 cycles carry four records for each brick. Records
+the brick (bits 10:3), and for each cell index the bricks take turns in
+groups of four records (a brick's last group of the cell may be shorter), so
+that every 16 cycles carry four records for each brick. Records
 of one brick then arrive sorted by cell. Any other order gives the same grid
 at a lower rate. Records of one cell that do not arrive together cost a
 second flush of that cell, which the merge adds correctly.
@@ -506,8 +512,10 @@ the core is in reset, as seen through a synchronizer. ``LAST_CMD`` is the
 code of the last accepted command. ``DROPPED`` and ``STALLS`` are copied from
 the core when a deposit pass finishes and hold until the next deposit pass
 finishes. Both count up to 2^32 - 1 and stop there. A deposit pass stopped by a core
-reset does not change them, and neither may a deposit pass that ends within
-two pclk cycles before a core reset.
+reset does not change them, and a deposit pass that ends within two pclk
+cycles before a core reset may or may not change them. ``STALLS`` reads 0
+after a deposit in which every cell of each tile, apart from its first and
+last, holds four particles or more.
 
 Error responses
 ---------------

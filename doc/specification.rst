@@ -688,8 +688,9 @@ Crossings
      - two-flop synchronizer without reset
    * - command code, ``SHIFT``
      - pclk, clk
-     - data qualified by the request, stable from step 1 to step 3, paths
-       held to one core period by a max-delay constraint
+     - data qualified by the request, stable from step 1 until the core
+       accepts at step 2, paths held to one core period by a max-delay
+       constraint
    * - acknowledge
      - clk, pclk
      - two-flop synchronizer without reset
@@ -1361,7 +1362,8 @@ README. Timing figures are at SS for setup and at FF for hold.
      - 2,000
      - bench workload, sign-off goal
    * - stalls
-     - none inside the measuring window at four particles a cell
+     - ``STALLS`` reads 0 after a deposit in which every cell of each tile,
+       apart from its first and last, holds four particles or more
      - none
      - bench assertion
    * - SLVT

@@ -62,7 +62,7 @@ reason = "the acknowledge is held until the request falls and reaches the APB si
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.command_code", "u_apb_regs.command_shift"]
-reason = "code and shift stay still while the request is high, since a CONFIG write is refused while busy, and the core takes them only in the cycle that it accepts the synchronized request"
+reason = "code and shift stay still from the command write until the core accepts, since a CONFIG write is refused while busy and, with the core clock at 2 ns or faster, the core accepts before the next pclk edge, the first at which an APB reset could clear them; the core takes them only in the cycle that it accepts the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
