@@ -411,6 +411,7 @@ $(RELEASE_RUNS): release-level-%:
 
 # CI runs every step, then fails if any failed
 CI_STEPS = function place-tile equivalence-tile place-top early check-floorplan channels-top checks eco-function \
+	lanes-bench lanes-bench-unmended \
 	function-1200 early-tile-1200 targets-selftest spare-check-tile-1200 spare-check-selftest spare-clock-selftest spare-power-selftest
 
 ci:

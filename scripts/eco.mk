@@ -4,7 +4,7 @@
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
 # applied in this order, each on the result of those before it
-ECO_PATCHES = $(addprefix eco/,model.patch rtl.patch tb.patch tile_lanes.patch)
+ECO_PATCHES = $(addprefix eco/,model.patch rtl.patch tb.patch tile_lanes.patch tile_lanes_bench.patch)
 ECO_FROZEN = $(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*))
 
 .PHONY: eco-src eco-synth eco-layout

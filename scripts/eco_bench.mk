@@ -42,3 +42,47 @@ eco-bench-base: $(ECO_SRC)/applied
 	done; \
 	echo "eco-bench-base: $$missed runs missed"; \
 	test $$missed -eq 0; }
+
+# every run of the patched bench with the top built at four deposit lanes, and the lane test, which
+# the bench's list leaves out, at four and at eight
+LANES4_BENCH_TOP = pmd_tb_lanes4
+LANES4_BENCH_FILES = $(ECO_BENCH_FILES) $(ECO_SRC)/tb/pmd_tb_lanes4.sv
+LANES_RUN = +test=lane_rate +seed=13 +cases=$(ECO_SRC)/tests/cases
+
+.PHONY: lanes-bench lanes-bench-unmended
+
+lanes-bench: $(ECO_SRC)/applied
+	rm -rf $(ECO_BUILD)/bench_lanes4
+	mkdir -p $(ECO_BUILD)/bench_lanes4
+	{ $(eco_bench_runs); echo '$(LANES_RUN)'; } | \
+	while read -r plusargs; do \
+		log=$(ECO_BUILD)/bench_lanes4/$$(echo $$plusargs | sed 's/ +cases=[^ ]*//' | tr -c 'a-z0-9_\n' _).log; \
+		$(call simulate,$(LANES4_BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(ECO_TOP_RTL) $(LANES4_BENCH_FILES),$$plusargs,$$log); \
+	done
+	$(call simulate,$(ECO_BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(ECO_TOP_RTL) $(ECO_BENCH_FILES),$(LANES_RUN),$(ECO_BUILD)/bench_lanes4/lanes8.log)
+	grep -h '^lane_rate:' $(ECO_BUILD)/bench_lanes4/_test_lane_rate_*.log $(ECO_BUILD)/bench_lanes4/lanes8.log
+
+# The lane test on a copy with every patch but the tiles' lanes, where each tile keeps eight lanes
+# whatever the top's DEPOSIT_LANES. At four lanes it must fail on the rate alone; at eight it must
+# pass.
+LANES_UNMENDED = $(ECO_BUILD)/unmended
+LANES_UNMENDED_RTL = $(patsubst $(ECO_SRC)/%,$(LANES_UNMENDED)/%,$(ECO_TOP_RTL))
+LANES_UNMENDED_BENCH = $(patsubst $(ECO_SRC)/%,$(LANES_UNMENDED)/%,$(LANES4_BENCH_FILES))
+
+lanes-bench-unmended: $(ECO_SRC)/applied
+	rm -rf $(LANES_UNMENDED)
+	mkdir -p $(LANES_UNMENDED)
+	cp -r rtl model tb tests $(LANES_UNMENDED)/
+	for file in $(filter-out eco/tile_lanes.patch,$(ECO_PATCHES)); do \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(LANES_UNMENDED) < $$file || exit 1; done
+	! grep -q 'pmd_tile #(' $(LANES_UNMENDED)/rtl/pmd_top.sv
+	$(call simulate_log,$(LANES4_BENCH_TOP),$(CELL_MODELS) $(MEMORY_MODELS) $(LANES_UNMENDED_RTL) $(LANES_UNMENDED_BENCH),$(LANES_RUN),$(LANES_UNMENDED)/lanes4.log)
+	$(call simulate,pmd_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(LANES_UNMENDED_RTL) $(filter-out %/pmd_tb_lanes4.sv,$(LANES_UNMENDED_BENCH)),$(LANES_RUN),$(LANES_UNMENDED)/lanes8.log)
+	@log=$(LANES_UNMENDED)/lanes4.log; \
+	if tail -1 $$log | grep -q '^BENCH FAIL' && [ $$(grep -c '^errors of kind' $$log) -eq 1 ] \
+		&& grep -q "^errors of kind ' records taken in  cycles at  lanes" $$log; then \
+		echo "lanes-bench-unmended: four lanes fail on the rate as expected: $$(grep -m1 'records taken in' $$log | sed 's/.*: //')"; \
+		echo "lanes-bench-unmended: eight lanes pass"; \
+	else \
+		echo "lanes-bench-unmended: missed, four lanes ended with: $$(tail -1 $$log)"; exit 1; \
+	fi
