@@ -30,3 +30,17 @@ equivalence-eco: eco-src eco-layout
 
 equivalence-top-1200: eco-src eco-top-1200
 	$(call top_equivalence,$(ECO_1200_BUILD)/equivalence,build/pmd_top_1200/synth/pmd_top.v,$(ECO_1200_RESULTS)/6_final.v,$(SLVT_SS_LIBS))
+
+# every level's GDS and DEF against those of the release run of 1.4
+.PHONY: layouts-unchanged
+
+layouts-unchanged:
+	@failed=0; \
+	while read -r file digest; do \
+		case "$$file" in ''|'#'*) continue;; esac; \
+		if [ ! -s "$$file" ]; then echo "layouts-unchanged: $$file is missing"; failed=1; continue; fi; \
+		found=$$(sha256sum "$$file" | cut -c1-16); \
+		if [ "$$found" = "$$digest" ]; then echo "same as 1.4: $$file"; \
+		else echo "changed since 1.4: $$file ($$found, 1.4 $$digest)"; failed=1; fi; \
+	done < runs/layouts_1_4.txt; \
+	test $$failed -eq 0
