@@ -273,6 +273,9 @@ tile and the top): the tile came to 23,516 cells at 8 lanes and 20,855 at 4,
 so 8 comes nearest the estimate of 27,000 cells, and only 8 gives two
 particles a cycle for the block. The lanes and the accumulator loop meet
 941 ps at SS at that size. The ``LANES`` register reports the value built.
+The top's ``DEPOSIT_LANES`` sets every tile's in the patched sources, and the
+hardened tile is built with the same value. Release 1.1's frozen top leaves
+its tiles at the default of 8 whatever its own value.
 
 Top
 ===

@@ -32,7 +32,10 @@ byte-identical to 1.3's. A tag, where one is set, is only a pointer to a release
 figures come from the release run of `590d5c3` from a clean checkout on 25 December 2026 (`make
 signoff`, `make release`, `make handoff`, `make power-windows` and `make gate-duty` of all five
 levels, *Release run of 1.4* in [runs/](runs/index.rst)), except where a row names another run.
-The commits after `590d5c3` change records and the release run script only. Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
+The commits after `590d5c3` change records and the release run script, pass the top's
+`DEPOSIT_LANES` to its tiles as a new patch of the sources with a bench test, and settle six
+points of the documents; every layout is byte-identical to the release run's (*Deposit lanes of the
+tiles*, below). The sign-off row gives the verdicts of the runs on `5d761fd`. Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
 typical-only view derated by 10%, so it is an estimate. Power is at TT and names its window
 (*Power windows* in the specification). Where the grade's limit differs from the base's, the
 specification column gives both, the grade's second.
@@ -70,7 +73,7 @@ specification column gives both, the grade's second.
 | router and deck violations | none | 0 | 0 | 0 | 0 |
 | coverage, lines and branches | | 100%, 100% | 99.4%, 99.0% | 100%, 100% | 99.4%, 99.0% |
 | mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS, also under the release bars; own targets open in `signoff/pending` | PASS, also under the release bars; own targets open | PASS, also under the release bars; own targets open |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS, also under the release bars in 1.4, and PASS on `5d761fd`; own targets open in `signoff/pending` | OPEN on `5d761fd`, five `tool:` rows (below); PASS in 1.4, also under the release bars; own targets open | OPEN on `5d761fd`, its tile's run open; PASS in 1.4, also under the release bars; own targets open |
 
 ## Revision B of the grade
 
@@ -113,18 +116,52 @@ again once in the same checkout (*Release run of 1.4*). The script now starts a 
 to start with less than 60 GB of disk free: a top's first quarter hour, where its simulators are
 built, holds the most memory, and three tops with two tile runs left 2.6 GB.
 
+## Deposit lanes of the tiles
+
+The top passed `DEPOSIT_LANES` to its registers but not to its eight tiles, so a top built at four
+lanes read `LANES` = 4 with tiles at eight. `eco/tile_lanes.patch` passes it to each tile, and
+`eco/tile_lanes_bench.patch` adds the bench test `lane_rate` with a top built at four lanes
+(*Deposit lanes of the tiles in the top* in [runs/](runs/index.rst)). At eight lanes synthesis gives
+byte-identical netlists at both clocks, and every layout rebuilt from this tree has the GDS and DEF
+of the release run of 1.4 (`make layouts-unchanged`). `make equivalence-eco` and `make
+equivalence-top-1200` prove the ECO's and R9's synthesized and final netlists equal to the patched
+sources, with u_tile0 to u_tile7 bound to the cell `pmd_tile` without parameters. `make
+lanes-bench` passes the bench's twelve runs and `lane_rate` at four lanes, and `make
+lanes-bench-unmended` shows `lane_rate` failing without the mend (250 records in 1,000 cycles
+against 125).
+
+The sign-off command wants a hardened block instantiated with no parameter override. At the grade
+tile's level, where the tile is tested inside the top's bench, it counts the eight instances as the
+bench overriding the tile's parameters, and its benches on the tile's netlist and on mutated copies,
+which have no `DEPOSIT_LANES`, do not build. Those five items (design, gatesim, power, ir, mutants)
+stand in `signoff/pending` as `tool:` rows, with the checks above and `make layouts-unchanged`
+standing in, and R9's levels check is open because T3's run is. The base levels keep 1.1's frozen
+top and are not touched.
+
+| level | sign-off on `5d761fd` | release run of 1.4 |
+|---|---|---|
+| `pmd_tile` | PASS, 27 checks | PASS, 27 |
+| `pmd_top` (1.1) | PASS, 29 | PASS, 29 |
+| `pmd_top_eco` | PASS, 30 | PASS, 30 |
+| `pmd_tile_1200` (T3) | OPEN, 22 passed; design, gatesim, power, ir, mutants open (`tool:`) | PASS, 27 |
+| `pmd_top_1200` (R9) | OPEN, 28 passed; levels open | PASS, 29 |
+
 ## Status
 
-Closed: the specification, the interface and the review table at 1.4; the RTL of every unit at
-full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases and bench (twelve
-runs), which fails on 1.1's RTL as it should; the ECO on 1.1's routed top as scripted stages;
+Closed: the specification, the interface and the review table at 1.4, with the core clock's limits
+in `func`, the sender's turns and five more points of the interface settled since; the RTL of every
+unit at full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases and bench
+(twelve runs), which fails on 1.1's RTL as it should; the tiles' lane count from the top, as a
+patch with a bench test that fails without it, with no netlist or layout changed; the ECO on 1.1's
+routed top as scripted stages;
 `pmd_tile` signed off in full: SIGNOFF PASS, also under the release bars, and no own target open;
 `pmd_top` and `pmd_top_eco` pass the sign-off command, also under the release bars, with layouts
 byte-identical to 1.3's, and with own targets open (the first global route of 1.1 and the SRAM
 clock pins, rows of `signoff/pending`), so they are not signed off in full; revision B of the 1.2
 GHz grade, `pmd_tile_1200` (T3) and `pmd_top_1200` (R9), with spare cells at both levels and a
-timing ECO on the routed top, passes the command, also under the release bars, with the grade's
-missed targets open in `signoff/pending`, so it is not signed off in full either (`make targets`
+timing ECO on the routed top, passed the command in 1.4, also under the release bars, with the
+grade's missed targets open in `signoff/pending`, so it is not signed off in full either, and is
+open on `5d761fd` (below) (`make targets`
 holds every own target against that file; the command prints nothing for those rows); the spare
 checks of both grade levels; the hand-off views of all five levels, each read back, with the ECO's
 and the grade's pins, shapes, field bus pin order and ports equal to 1.1's; the grade's IR split,
@@ -135,6 +172,13 @@ recorded in [runs/signoff.csv](runs/signoff.csv).
 
 Open:
 
+- the grade's sign-off on `5d761fd`: `pmd_tile_1200` is SIGNOFF OPEN on five `tool:` rows (design,
+  gatesim, power, ir, mutants), because the command wants a hardened block instantiated with no
+  parameter override and builds the top's bench on the tile's netlist, which has no
+  `DEPOSIT_LANES`; `pmd_top_1200` is open on its levels check for that reason alone; the stand-ins
+  are the equivalence, binding, layout and lane checks (*Deposit lanes of the tiles*, above);
+- `lane_rate` stays out of the designs' run lists, which the command holds to twelve runs, and runs
+  in `make lanes-bench` and CI; it checks the rate and registers, not the grid;
 - own targets in `signoff/pending`, held by `make targets` (*Orizaba-PMD specification*, Pending
   list of revision B): the grade tile's deposit-window power (11.44 mW in T3 against 11.0), the
   grade top's first global route (210 tracks in R9, M6 over the inner bricks; detailed routing ends
@@ -176,7 +220,10 @@ lock, design and bench on the patched copy (`make eco-function`), and the 1.2 GH
 and design at both levels (`make function-1200`) with its tile through global placement and the
 tile's early sign-off (`make early-tile-1200`), the spare check on the grade tile's placement with
 the self-tests of the spare check, of the timing check's excuse of the spares' tied clocks, of the
-spares' power sum and of `make targets`. A rehearsal of CI from a clean clone of `82c0151` with an empty home folder passed its 16 steps in 31 minutes, while the release run of 1.4 shared the machine.
+spares' power sum and of `make targets`, and the lane test at four lanes with and without its
+mend (`make lanes-bench`, `make lanes-bench-unmended`). A rehearsal of CI from a clean clone of
+`5d761fd` with an empty home folder passed its 18 steps in 18 minutes, while two top sign-offs
+shared the machine.
 
 `make signoff` builds both levels of 1.1 to GDS, applies release 1.2's ECO to the routed top
 (`make eco-layout`, from the patches in `eco/`), and runs the whole sign-off of the tile, of 1.1's
@@ -193,6 +240,9 @@ top's run holding 9.3 GB, and in 1.4's three tops and two tiles left 2.6 GB. `sc
 runs the whole release with the memory and disk in view (above). `make eco-bench`
 runs the ECO's twelve bench runs on the patched copy, and `make eco-bench-base` shows them failing
 on 1.1's RTL.
+`make equivalence-eco` and `make equivalence-top-1200`, steps of `make signoff`, prove the patched
+tops' synthesized and final netlists against the patched sources and check the tiles' binding, and
+`make layouts-unchanged` compares every level's GDS and DEF with the release run of 1.4.
 `make power-windows` gives each level's power over the whole workload run and in the quiet window,
 beside sign-off's deposit window, for the tile, 1.1's top and the ECO's top at 941 ps and for the
 grade's levels at 833 ps, and `make gate-duty` checks the windows' times and gives each clock
