@@ -65,6 +65,12 @@ foreach dir $includes {
 if {[info exists option(lanes)]} {
     lappend read_options -parameter DEPOSIT_LANES=$option(lanes)
 }
+# defines of the sources, NAME=VALUE, comma-separated
+if {[info exists option(define)]} {
+    foreach definition [split $option(define) ,] {
+        lappend read_options -define $definition
+    }
+}
 if {[info exists option(blackbox)]} {
     foreach module [split $option(blackbox) ,] {
         lappend read_options -blackbox $module

@@ -17,6 +17,9 @@ equivalence = cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1
 	|| { tail -5 run.log; exit 1; }
 equivalence_job = python3 tools/equivalence_job.py $(addprefix --lib ,$(SS_LIBS)) --threads $(THREADS)
 
+# a macro defined for every source of a simulation, among its files: $(call simulator_define,NAME=VALUE)
+simulator_define = +define+$(1)
+
 # simulation of one testbench run: $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim --threads $(THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 \
 	&& tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -5 $(4); exit 1; }
@@ -58,8 +61,12 @@ layout_steps = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2) PRE_RESIZE_TCL=$(abspath tools/top_parts.tcl)
 
+# the lane word of synthesis in the reference's options: lanes=N sets the parameter DEPOSIT_LANES of
+# the top, define=NAME=VALUE defines a macro of the sources: $(call reference_lanes,WORD)
+reference_lanes = $(if $(filter define=%,$(1)),-D $(patsubst define=%,%,$(1)),-G DEPOSIT_LANES=$(patsubst lanes=%,%,$(1)))
+
 # reference of a top whose tiles and memories are compared at their pins:
-# $(call box_reference,TOP,FILE_LIST,OUT,MACRO_LIBS,BOX,LANES)
+# $(call box_reference,TOP,FILE_LIST,OUT,MACRO_LIBS,BOX,LANE_WORD)
 box_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS) $(4)) --blackbox $(5) --threads $(THREADS) \
-	--remove-port scan_out --remove-port scan_apb_out -G DEPOSIT_LANES=$(6) --findings $(3).findings -o $(3) -f $(2) \
+	--remove-port scan_out --remove-port scan_apb_out $(call reference_lanes,$(6)) --findings $(3).findings -o $(3) -f $(2) \
 	> $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
