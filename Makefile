@@ -1,6 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
 LANES ?= 8
+# The lane count reaches release 1.1's frozen sources as the parameter DEPOSIT_LANES of the level
+# synthesized, and the patched sources as the define PMD_DEPOSIT_LANES, from which their tiles and
+# top both take it (eco/tile_lanes.patch).
+FROZEN_LANE_WORD = lanes=$(LANES)
+PATCHED_LANE_WORD = define=PMD_DEPOSIT_LANES=$(LANES)
+LANE_WORD ?= $(FROZEN_LANE_WORD)
 SIGNOFF_OUT ?= build/signoff
 
 # cells the layout flow never uses: the kit's smallest sizes, scan flops and clock gates (placed by
@@ -73,7 +79,7 @@ bench:
 	done
 
 # tile synthesis
-TILE_SYNTH_WORDS = reset=rst lanes=$(LANES)
+TILE_SYNTH_WORDS = reset=rst $(LANE_WORD)
 $(TILE_BUILD)/synth/inputs.sum: FORCE
 	$(call write_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk,$(TILE_SYNTH_WORDS))
 
@@ -85,8 +91,8 @@ synth-tile: $(TILE_BUILD)/synth/pmd_tile.v
 
 # top synthesis, with the tile as a black box timed by the routed tile's slow view
 TILE_BOX_VIEWS = $(TILE_VIEWS)/pmd_tile_slow.lib $(TILE_VIEWS)/pmd_tile.lef
-TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn lanes=$(LANES) blackbox=pmd_tile \
-	box_lib=$(TILE_VIEWS)/pmd_tile_slow.lib box_lef=$(TILE_VIEWS)/pmd_tile.lef
+TOP_BOX_WORDS = blackbox=pmd_tile box_lib=$(TILE_VIEWS)/pmd_tile_slow.lib box_lef=$(TILE_VIEWS)/pmd_tile.lef
+TOP_SYNTH_WORDS = reset=rst_n$(comma)presetn $(LANE_WORD) $(TOP_BOX_WORDS)
 # Views given from another build (TILE_VIEWS=FOLDER) are taken as they stand.
 $(TOP_BUILD)/synth/inputs.sum: FORCE | $(if $(filter $(TILE_BUILD)/views,$(TILE_VIEWS)),views-tile)
 	$(call write_stamp,$(TOP_RTL) $(TILE_BOX_VIEWS) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
@@ -324,7 +330,7 @@ picture-tile: $(TILE_PICTURE)
 # equivalence of the placed tile with its RTL
 $(TILE_BUILD)/equivalence/reference.v: $(TILE_BUILD)/synth/inputs.sum
 	mkdir -p $(dir $@)
-	$(call reference,pmd_tile,$(TILE_BUILD)/synth/files.f,$@,-G DEPOSIT_LANES=$(LANES))
+	$(call reference,pmd_tile,$(TILE_BUILD)/synth/files.f,$@,$(call reference_lanes,$(LANE_WORD)))
 
 $(TILE_BUILD)/equivalence/inputs.sum: FORCE
 	$(call write_stamp,tools/equivalence_job.py,)

@@ -1,6 +1,7 @@
 {
   "top": "pmd_tile",
   "files": [
+    "build/eco/src/rtl/pmd_lanes_pkg.sv",
     "build/eco/src/rtl/pmd_clock_gate.sv",
     "build/eco/src/rtl/pmd_tile_queue.sv",
     "build/eco/src/rtl/pmd_weight.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pmd_top",
   "files": [
+    "build/eco/src/rtl/pmd_lanes_pkg.sv",
     "build/eco/src/rtl/pmd_sync.sv",
     "build/eco/src/rtl/pmd_clock_gate.sv",
     "build/eco/src/rtl/pmd_field_bus.sv",

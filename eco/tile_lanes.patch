@@ -1,90 +1,54 @@
+--- a/rtl/pmd_lanes_pkg.sv
++++ b/rtl/pmd_lanes_pkg.sv
+@@ -0,0 +1,13 @@
++// Deposit lanes of every tile and of the top that holds them (Orizaba-PMD specification, Lane
++// count): 8, or the value of PMD_DEPOSIT_LANES where the build defines it (4 or 8). The tile and the
++// top both take their lane count from here, so the two cannot differ, and the top's instances of the
++// tile carry no parameter.
++package pmd_lanes_pkg;
++
++`ifdef PMD_DEPOSIT_LANES
++  localparam int DEPOSIT_LANES = `PMD_DEPOSIT_LANES;
++`else
++  localparam int DEPOSIT_LANES = 8;
++`endif
++
++endpackage
+--- a/rtl/pmd_tile.sv
++++ b/rtl/pmd_tile.sv
+@@ -1,6 +1,4 @@
+-module pmd_tile #(
+-  parameter int DEPOSIT_LANES = 8
+-) (
++module pmd_tile (
+   input  logic         clk,
+   input  logic         rst,
+   input  logic [1:0]   rec_valid,
+@@ -19,6 +17,7 @@
+   output logic [3:0]   scan_out
+ );
+ 
++  localparam int DEPOSIT_LANES = pmd_lanes_pkg::DEPOSIT_LANES;
+   localparam int CORNERS = DEPOSIT_LANES / 4;
+   localparam int STEPS = 32 / DEPOSIT_LANES;
+   localparam int STEP_BITS = (STEPS > 1) ? $clog2(STEPS) : 1;
 --- a/rtl/pmd_top.sv
 +++ b/rtl/pmd_top.sv
-@@ -218,7 +218,9 @@
-   );
+@@ -1,6 +1,4 @@
+-module pmd_top #(
+-  parameter int DEPOSIT_LANES = 8
+-) (
++module pmd_top (
+   input  logic         clk,
+   input  logic         rst_n,
+   input  logic         pclk,
+@@ -34,6 +32,9 @@
+   output logic         scan_apb_out
+ );
  
-   // tiles, each owning the brick of its number
--  pmd_tile u_tile0 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile0 (
-     .clk(clk),
-     .rst(tile_reset[0]),
-     .rec_valid(rec_valid[0]),
-@@ -237,7 +239,9 @@
-     .scan_out(scan_out[3:0])
-   );
- 
--  pmd_tile u_tile1 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile1 (
-     .clk(clk),
-     .rst(tile_reset[1]),
-     .rec_valid(rec_valid[1]),
-@@ -256,7 +260,9 @@
-     .scan_out(scan_out[7:4])
-   );
- 
--  pmd_tile u_tile2 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile2 (
-     .clk(clk),
-     .rst(tile_reset[2]),
-     .rec_valid(rec_valid[2]),
-@@ -275,7 +281,9 @@
-     .scan_out(scan_out[11:8])
-   );
- 
--  pmd_tile u_tile3 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile3 (
-     .clk(clk),
-     .rst(tile_reset[3]),
-     .rec_valid(rec_valid[3]),
-@@ -294,7 +302,9 @@
-     .scan_out(scan_out[15:12])
-   );
- 
--  pmd_tile u_tile4 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile4 (
-     .clk(clk),
-     .rst(tile_reset[4]),
-     .rec_valid(rec_valid[4]),
-@@ -313,7 +323,9 @@
-     .scan_out(scan_out[19:16])
-   );
- 
--  pmd_tile u_tile5 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile5 (
-     .clk(clk),
-     .rst(tile_reset[5]),
-     .rec_valid(rec_valid[5]),
-@@ -332,7 +344,9 @@
-     .scan_out(scan_out[23:20])
-   );
- 
--  pmd_tile u_tile6 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile6 (
-     .clk(clk),
-     .rst(tile_reset[6]),
-     .rec_valid(rec_valid[6]),
-@@ -351,7 +365,9 @@
-     .scan_out(scan_out[27:24])
-   );
- 
--  pmd_tile u_tile7 (
-+  pmd_tile #(
-+    .DEPOSIT_LANES(DEPOSIT_LANES)
-+  ) u_tile7 (
-     .clk(clk),
-     .rst(tile_reset[7]),
-     .rec_valid(rec_valid[7]),
++  // the tiles' lane count, which the registers report
++  localparam int DEPOSIT_LANES = pmd_lanes_pkg::DEPOSIT_LANES;
++
+   logic [7:0]        tile_reset;
+   logic [7:0]        merge_reset;
+   logic              link_open;

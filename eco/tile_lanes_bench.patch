@@ -154,19 +154,17 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
---- /dev/null
+--- a/tb/pmd_tb_lanes4.sv
 +++ b/tb/pmd_tb_lanes4.sv
-@@ -0,0 +1,13 @@
+@@ -0,0 +1,11 @@
 +`timescale 1ns/1ps
 +
++// The bench with the top built at four lanes: the build defines PMD_DEPOSIT_LANES as 4 for every
++// source, and the bench is told the count it should measure and read.
 +module pmd_tb_lanes4;
 +
-+  localparam int LANES = 4;
-+
 +  pmd_tb #(
-+    .BUILT_LANES(LANES)
++    .BUILT_LANES(4)
 +  ) bench ();
-+
-+  defparam bench.dut.DEPOSIT_LANES = LANES;
 +
 +endmodule

@@ -21,16 +21,18 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sum
 
 eco-src: $(ECO_SRC)/applied
 
-# synthesis of the patched top, with the same script, words and tile views as the base
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+# synthesis of the patched top, with the same script, tile views and words as the base but for the
+# lane count, which the patched sources take as a define
+ECO_RTL = $(call json_list,designs/pmd_top_eco.json,["files"])
+ECO_SYNTH_WORDS = reset=rst_n$(comma)presetn $(PATCHED_LANE_WORD) $(TOP_BOX_WORDS)
 ECO_SYNTH = $(ECO_BUILD)/synth
 
 $(ECO_SYNTH)/inputs.sum: $(ECO_SRC)/applied FORCE | views-tile
-	$(call write_stamp,$(ECO_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+	$(call write_stamp,$(ECO_RTL) $(TILE_BOX_VIEWS) constraints/pmd_top.func.sdc tools/synth.tcl tools/tools.mk,$(ECO_SYNTH_WORDS))
 
 $(ECO_SYNTH)/pmd_top.v: $(ECO_SYNTH)/inputs.sum
 	printf '%s\n' $(ECO_RTL) > $(ECO_SYNTH)/files.f
-	$(call synthesize,pmd_top,$(ECO_SYNTH)/files.f,constraints/pmd_top.func.sdc,$(ECO_SYNTH),$(TOP_SYNTH_WORDS))
+	$(call synthesize,pmd_top,$(ECO_SYNTH)/files.f,constraints/pmd_top.func.sdc,$(ECO_SYNTH),$(ECO_SYNTH_WORDS))
 
 eco-synth: $(ECO_SYNTH)/pmd_top.v
 

@@ -6,7 +6,7 @@
 # The grade's views read SLVT too, which its repair may use.
 GRADE_1200 = TILE_LEVEL=pmd_tile_1200 TOP_LEVEL=pmd_top_1200 \
 	TILE_DESIGN=designs/pmd_tile_1200.json TOP_DESIGN=designs/pmd_top_1200.json VIEW_VTS="RVT LVT SLVT" \
-	LAYOUT_DONT_USE="$(LAYOUT_DONT_USE) $(GRADE_NO_SLVT_FLOPS)"
+	LAYOUT_DONT_USE="$(LAYOUT_DONT_USE) $(GRADE_NO_SLVT_FLOPS)" LANE_WORD=$(PATCHED_LANE_WORD)
 TILE_1200_VIEWS ?= build/pmd_tile_1200/views
 # The repair may move a flop to LVT, never to SLVT. In R8 the global route's repair put six reset
 # synchronizers in SLVT whose paths met in LVT.

@@ -13,7 +13,7 @@ define top_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)
 	printf '%s\n' $(ECO_RTL) > $(1)/files.f
-	$(call box_reference,pmd_top,$(1)/files.f,$(1)/reference.v,$(TOP_MACRO_LIBS),pmd_tile,$(LANES))
+	$(call box_reference,pmd_top,$(1)/files.f,$(1)/reference.v,$(TOP_MACRO_LIBS),pmd_tile,$(PATCHED_LANE_WORD))
 	for netlist in synth:$(2) final:$(3); do \
 		python3 scripts/box_binding.py $${netlist#*:} --top pmd_top --cell pmd_tile $(addprefix --instance ,$(TOP_TILES)) \
 			|| exit 1; \
