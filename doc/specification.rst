@@ -273,9 +273,13 @@ tile and the top): the tile came to 23,516 cells at 8 lanes and 20,855 at 4,
 so 8 comes nearest the estimate of 27,000 cells, and only 8 gives two
 particles a cycle for the block. The lanes and the accumulator loop meet
 941 ps at SS at that size. The ``LANES`` register reports the value built.
-The top's ``DEPOSIT_LANES`` sets every tile's in the patched sources, and the
-hardened tile is built with the same value. Release 1.1's frozen top leaves
-its tiles at the default of 8 whatever its own value.
+In the patched sources the tile and the top take ``DEPOSIT_LANES`` from one
+package, ``pmd_lanes_pkg``: 8, or ``PMD_DEPOSIT_LANES`` where the build
+defines it, so the two cannot differ and the top's tile instances carry no
+parameter. A four-lane top is built by defining ``PMD_DEPOSIT_LANES`` as 4 for
+every source file; the hardened tile is synthesized with the same define.
+Release 1.1's frozen top leaves its tiles at the default of 8 whatever its own
+value.
 
 Top
 ===
