@@ -334,5 +334,5 @@ Release 1.3's record: *Release run of 1.3* (``release_1_3.rst``).
 Revision B of the 1.2 GHz grade, released in 1.4: *Revision B of the 1.2 GHz grade*
 (``revision_b.rst``).
 Release 1.4's record: *Release run of 1.4* (``release_1_4.rst``).
-The tiles' lane count from the top, after 1.4: *Deposit lanes of the tiles in the top*
-(``tile_lanes.rst``).
+The tiles' lane count, after 1.4, first from the top and then from one package: *Deposit lanes of
+the tiles in the top* (``tile_lanes.rst``).

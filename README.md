@@ -32,10 +32,10 @@ byte-identical to 1.3's. A tag, where one is set, is only a pointer to a release
 figures come from the release run of `590d5c3` from a clean checkout on 25 December 2026 (`make
 signoff`, `make release`, `make handoff`, `make power-windows` and `make gate-duty` of all five
 levels, *Release run of 1.4* in [runs/](runs/index.rst)), except where a row names another run.
-The commits after `590d5c3` change records and the release run script, pass the top's
-`DEPOSIT_LANES` to its tiles as a new patch of the sources with a bench test, and settle six
-points of the documents; every layout is byte-identical to the release run's (*Deposit lanes of the
-tiles*, below). The sign-off row gives the verdicts of the runs on `5d761fd`. Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
+The commits after `590d5c3` change records and the release run script, give the tiles and the top
+of the patched sources their lane count from one package with a bench test, and settle six points
+of the documents; every netlist and layout is byte-identical to the release run's (*Deposit lanes
+of the tiles*, below). The sign-off row gives the verdicts of the runs on `743cd2c` (below). Timing through a tile or an SRAM rests on its timing view, and through an SRAM on its
 typical-only view derated by 10%, so it is an estimate. Power is at TT and names its window
 (*Power windows* in the specification). Where the grade's limit differs from the base's, the
 specification column gives both, the grade's second.
@@ -73,7 +73,7 @@ specification column gives both, the grade's second.
 | router and deck violations | none | 0 | 0 | 0 | 0 |
 | coverage, lines and branches | | 100%, 100% | 99.4%, 99.0% | 100%, 100% | 99.4%, 99.0% |
 | mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS, also under the release bars in 1.4, and PASS on `5d761fd`; own targets open in `signoff/pending` | OPEN on `5d761fd`, five `tool:` rows (below); PASS in 1.4, also under the release bars; own targets open | OPEN on `5d761fd`, its tile's run open; PASS in 1.4, also under the release bars; own targets open |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS on `743cd2c`, also under the release bars in 1.4; own targets open in `signoff/pending` | PASS on `743cd2c`, also under the release bars in 1.4; own targets open | PASS on `743cd2c`, also under the release bars in 1.4; own targets open |
 
 ## Revision B of the grade
 
@@ -118,50 +118,52 @@ built, holds the most memory, and three tops with two tile runs left 2.6 GB.
 
 ## Deposit lanes of the tiles
 
-The top passed `DEPOSIT_LANES` to its registers but not to its eight tiles, so a top built at four
-lanes read `LANES` = 4 with tiles at eight. `eco/tile_lanes.patch` passes it to each tile, and
-`eco/tile_lanes_bench.patch` adds the bench test `lane_rate` with a top built at four lanes
-(*Deposit lanes of the tiles in the top* in [runs/](runs/index.rst)). At eight lanes synthesis gives
-byte-identical netlists at both clocks, and every layout rebuilt from this tree has the GDS and DEF
-of the release run of 1.4 (`make layouts-unchanged`). `make equivalence-eco` and `make
-equivalence-top-1200` prove the ECO's and R9's synthesized and final netlists equal to the patched
-sources, with u_tile0 to u_tile7 bound to the cell `pmd_tile` without parameters. `make
-lanes-bench` passes the bench's twelve runs and `lane_rate` at four lanes, and `make
-lanes-bench-unmended` shows `lane_rate` failing without the mend (250 records in 1,000 cycles
-against 125).
+In the patched sources the tile and the top take `DEPOSIT_LANES` from one package, `pmd_lanes_pkg`
+(`eco/tile_lanes.patch`): 8, or `PMD_DEPOSIT_LANES` where the build defines it. The top's eight
+instances of the hardened tile carry no parameter, so the tiles and the top cannot be built with
+different lane counts. A four-lane top is built by defining `PMD_DEPOSIT_LANES` as 4 for every source
+file; `make LANES=4` gives the define to the synthesis of the patched levels. Release 1.1's frozen
+sources keep their parameter.
 
-The sign-off command wants a hardened block instantiated with no parameter override. At the grade
-tile's level, where the tile is tested inside the top's bench, it counts the eight instances as the
-bench overriding the tile's parameters, and its benches on the tile's netlist and on mutated copies,
-which have no `DEPOSIT_LANES`, do not build. Those five items (design, gatesim, power, ir, mutants)
-stand in `signoff/pending` as `tool:` rows, with the checks above and `make layouts-unchanged`
-standing in, and R9's levels check is open because T3's run is. The base levels keep 1.1's frozen
-top and are not touched.
+`make lanes-bench` runs the bench's twelve runs and its lane test `lane_rate`
+(`eco/tile_lanes_bench.patch`) with the top built at four lanes, and `lane_rate` at eight: one
+tile's rate and `LANES` (124 records in 1,000 cycles and `LANES` 4; 250 and 8). `make
+lanes-bench-unmended` builds the sources without the package, with the top at four lanes by its
+parameter, and `lane_rate` fails there on the rate alone (250 records against 125). At eight lanes
+synthesis gives the same netlists at every level as without the package, byte for byte, and every
+layout has the GDS and DEF of the release run of 1.4 (`make layouts-unchanged`). `make
+equivalence-eco` and `make equivalence-top-1200` prove the ECO's and R9's synthesized and final
+netlists equal to the patched sources, with u_tile0 to u_tile7 bound to the cell `pmd_tile` without
+parameters (*Deposit lanes of the tiles in the top* in [runs/](runs/index.rst)).
 
-| level | sign-off on `5d761fd` | release run of 1.4 |
+| level | last sign-off of the files of `743cd2c` | release run of 1.4 |
 |---|---|---|
-| `pmd_tile` | PASS, 27 checks | PASS, 27 |
-| `pmd_top` (1.1) | PASS, 29 | PASS, 29 |
+| `pmd_tile` | PASS, 27 checks (run on release 1.4's files for this level, which are unchanged) | PASS, 27 |
+| `pmd_top` (1.1) | PASS, 29 (run on `91d463f`, whose files for this level are unchanged) | PASS, 29 |
 | `pmd_top_eco` | PASS, 30 | PASS, 30 |
-| `pmd_tile_1200` (T3) | OPEN, 22 passed; design, gatesim, power, ir, mutants open (`tool:`) | PASS, 27 |
-| `pmd_top_1200` (R9) | OPEN, 28 passed; levels open | PASS, 29 |
+| `pmd_tile_1200` (T3) | PASS, 27 | PASS, 27 |
+| `pmd_top_1200` (R9) | PASS, 29 | PASS, 29 |
+
+The runs of `pmd_top_eco` and of T3 with `--record` ran on `e41c04b`, whose files differ from
+`743cd2c`'s only in the specification and in T3's five rows of `signoff/pending`, which the
+command reported as failing nothing; T3 ran again without them and passed.
 
 ## Status
 
 Closed: the specification, the interface and the review table at 1.4, with the core clock's limits
 in `func`, the sender's turns and five more points of the interface settled since; the RTL of every
 unit at full size, frozen at 1.1, and the change of 1.2 as a patch with its model, cases and bench
-(twelve runs), which fails on 1.1's RTL as it should; the tiles' lane count from the top, as a
-patch with a bench test that fails without it, with no netlist or layout changed; the ECO on 1.1's
-routed top as scripted stages;
+(twelve runs), which fails on 1.1's RTL as it should; the tiles' and the top's lane count from one
+package of the patched sources, with no override on the hardened tile and a bench test that fails
+without it, with no netlist or layout changed; the ECO on 1.1's routed top as scripted stages;
 `pmd_tile` signed off in full: SIGNOFF PASS, also under the release bars, and no own target open;
 `pmd_top` and `pmd_top_eco` pass the sign-off command, also under the release bars, with layouts
 byte-identical to 1.3's, and with own targets open (the first global route of 1.1 and the SRAM
 clock pins, rows of `signoff/pending`), so they are not signed off in full; revision B of the 1.2
 GHz grade, `pmd_tile_1200` (T3) and `pmd_top_1200` (R9), with spare cells at both levels and a
-timing ECO on the routed top, passed the command in 1.4, also under the release bars, with the
-grade's missed targets open in `signoff/pending`, so it is not signed off in full either, and is
-open on `5d761fd` (below) (`make targets`
+timing ECO on the routed top, passes the command on `743cd2c` and passed it in 1.4 under the
+release bars too, with the grade's missed targets open in `signoff/pending`, so it is not signed
+off in full either (`make targets`
 holds every own target against that file; the command prints nothing for those rows); the spare
 checks of both grade levels; the hand-off views of all five levels, each read back, with the ECO's
 and the grade's pins, shapes, field bus pin order and ports equal to 1.1's; the grade's IR split,
@@ -172,11 +174,6 @@ recorded in [runs/signoff.csv](runs/signoff.csv).
 
 Open:
 
-- the grade's sign-off on `5d761fd`: `pmd_tile_1200` is SIGNOFF OPEN on five `tool:` rows (design,
-  gatesim, power, ir, mutants), because the command wants a hardened block instantiated with no
-  parameter override and builds the top's bench on the tile's netlist, which has no
-  `DEPOSIT_LANES`; `pmd_top_1200` is open on its levels check for that reason alone; the stand-ins
-  are the equivalence, binding, layout and lane checks (*Deposit lanes of the tiles*, above);
 - `lane_rate` stays out of the designs' run lists, which the command holds to twelve runs, and runs
   in `make lanes-bench` and CI; it checks the rate and registers, not the grid;
 - own targets in `signoff/pending`, held by `make targets` (*Orizaba-PMD specification*, Pending
@@ -222,8 +219,8 @@ tile's early sign-off (`make early-tile-1200`), the spare check on the grade til
 the self-tests of the spare check, of the timing check's excuse of the spares' tied clocks, of the
 spares' power sum and of `make targets`, and the lane test at four lanes with and without its
 mend (`make lanes-bench`, `make lanes-bench-unmended`). A rehearsal of CI from a clean clone of
-`5d761fd` with an empty home folder passed its 18 steps in 18 minutes, while two top sign-offs
-shared the machine.
+`743cd2c` with an empty home folder passed its 18 steps in 20 minutes, while the grade top's
+sign-off shared the machine.
 
 `make signoff` builds both levels of 1.1 to GDS, applies release 1.2's ECO to the routed top
 (`make eco-layout`, from the patches in `eco/`), and runs the whole sign-off of the tile, of 1.1's
