@@ -137,15 +137,15 @@ Runs of 25 December 2026 on commit ``e41c04b`` and its tools commit ``8de3682``:
    * - ``make lanes-bench-unmended``
      - four lanes fail on the rate alone (250 records, expected 125 ± 2, ``LANES`` 4); eight lanes
        pass
-   * - its verdict on bad inputs, by hand
+   * - its verdict's conditions, run in a shell on bad inputs
      - "missed" on the mended four-lane log (a passing run) and on a copy of the unmended log with
        ``LANES`` 8
    * - synthesis of the grade tile at four lanes (``make synth-tile`` with the grade's design,
        ``LANES=4`` and the define, into a scratch folder)
      - 22,022 cells and 3,837 registers, lanes 0 to 3 only, against 25,750 and 3,947 at eight
    * - synthesis of all five levels at eight lanes (every stamp changed with the tools commit)
-     - every netlist byte-identical to the one built before the mend, itself that of the release
-       run of 1.4
+     - every netlist byte-identical to the one built from the first mend's files, whose layouts
+       are the release run of 1.4's
    * - the five layouts rebuilt, ``make layouts-unchanged``
      - 10 of 10 GDS and DEF equal to the release run of 1.4's; no ECO or new run needed, and no
        script or patch of a layout went out of use
