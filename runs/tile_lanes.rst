@@ -181,6 +181,10 @@ are in ``excerpts/signoff_lane_package.txt``.
      - SIGNOFF PASS, 30 checks
      - PASS, 30
 
+Under the release bars (``make release-level-LEVEL``, ``--release``) on ``743cd2c`` the three
+levels passed as in the release run of 1.4: T3 SIGNOFF PASS with 28 checks, R9 with 30 and
+``pmd_top_eco`` with 31.
+
 A rehearsal of CI from a clean clone of ``743cd2c`` with an empty home folder passed its 18 steps,
 ``make lanes-bench`` and ``make lanes-bench-unmended`` among them, in 20 minutes.
 

@@ -73,7 +73,7 @@ specification column gives both, the grade's second.
 | router and deck violations | none | 0 | 0 | 0 | 0 |
 | coverage, lines and branches | | 100%, 100% | 99.4%, 99.0% | 100%, 100% | 99.4%, 99.0% |
 | mutants, all and control | | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 27 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS on `743cd2c`, also under the release bars in 1.4; own targets open in `signoff/pending` | PASS on `743cd2c`, also under the release bars in 1.4; own targets open | PASS on `743cd2c`, also under the release bars in 1.4; own targets open |
+| sign-off | SIGNOFF PASS | **PASS**, also under the release bars; signed off in full | PASS on `743cd2c`, also under the release bars; own targets open in `signoff/pending` | PASS on `743cd2c`, also under the release bars; own targets open | PASS on `743cd2c`, also under the release bars; own targets open |
 
 ## Revision B of the grade
 
@@ -136,13 +136,13 @@ equivalence-eco` and `make equivalence-top-1200` prove the ECO's and R9's synthe
 netlists equal to the patched sources, with u_tile0 to u_tile7 bound to the cell `pmd_tile` without
 parameters (*Deposit lanes of the tiles in the top* in [runs/](runs/index.rst)).
 
-| level | last sign-off of the files of `743cd2c` | release run of 1.4 |
-|---|---|---|
-| `pmd_tile` | PASS, 27 checks (run on release 1.4's files for this level, which are unchanged) | PASS, 27 |
-| `pmd_top` (1.1) | PASS, 29 (run on `91d463f`, whose files for this level are unchanged) | PASS, 29 |
-| `pmd_top_eco` | PASS, 30 | PASS, 30 |
-| `pmd_tile_1200` (T3) | PASS, 27 | PASS, 27 |
-| `pmd_top_1200` (R9) | PASS, 29 | PASS, 29 |
+| level | last sign-off of the files of `743cd2c` | release bars on `743cd2c` | release run of 1.4 |
+|---|---|---|---|
+| `pmd_tile` | PASS, 27 checks (run on release 1.4's files for this level, which are unchanged) | not run again | PASS, 27; 28 under the bars |
+| `pmd_top` (1.1) | PASS, 29 (run on `91d463f`, whose files for this level are unchanged) | not run again | PASS, 29; 30 |
+| `pmd_top_eco` | PASS, 30 | PASS, 31 | PASS, 30; 31 |
+| `pmd_tile_1200` (T3) | PASS, 27 | PASS, 28 | PASS, 27; 28 |
+| `pmd_top_1200` (R9) | PASS, 29 | PASS, 30 | PASS, 29; 30 |
 
 The runs of `pmd_top_eco` and of T3 with `--record` ran on `e41c04b`, whose files differ from
 `743cd2c`'s only in the specification and in T3's five rows of `signoff/pending`, which the
@@ -161,8 +161,8 @@ without it, with no netlist or layout changed; the ECO on 1.1's routed top as sc
 byte-identical to 1.3's, and with own targets open (the first global route of 1.1 and the SRAM
 clock pins, rows of `signoff/pending`), so they are not signed off in full; revision B of the 1.2
 GHz grade, `pmd_tile_1200` (T3) and `pmd_top_1200` (R9), with spare cells at both levels and a
-timing ECO on the routed top, passes the command on `743cd2c` and passed it in 1.4 under the
-release bars too, with the grade's missed targets open in `signoff/pending`, so it is not signed
+timing ECO on the routed top, passes the command on `743cd2c`, also under the release bars, with
+the grade's missed targets open in `signoff/pending`, so it is not signed
 off in full either (`make targets`
 holds every own target against that file; the command prints nothing for those rows); the spare
 checks of both grade levels; the hand-off views of all five levels, each read back, with the ECO's
